@@ -1,0 +1,489 @@
+Plan
+====
+
+washboard-tts is the switching core of an eight-port time-triggered Ethernet
+switch for avionics. It receives frames from eight 100 Mbit/s RMII ports and
+from the host, polices them by traffic class, stores them in a 12 KB buffer and
+sends them on their egress ports at their scheduled times or by priority. It is
+one flat block in sky130hd with ten 512x32 SRAMs, signed off at 75 MHz. The
+traffic classes, their priority, the timely block and the permanence function
+are those of the TTEthernet dataflow concept (TTEthernet Dataflow Concept,
+sections II and III) and of the synchronization services in Design and
+Realization of TTE Network Based on EDA (section II). What is seen at the ports
+is in the interface document.
+
+Data flow
+---------
+
+A frame's path is ``rmii_rx``, receive FIFO, ``rx_port``, ``frame_buffer``,
+``dispatcher``, transmit FIFO and ``rmii_tx``. The receiver checks the CRC,
+drops the FCS and packs the bytes into 32-bit words, which cross into the core
+clock through an asynchronous FIFO. The start-of-frame delimiter crosses by a
+toggle synchronizer and is stamped on the local count. ``rx_port`` reads the
+destination address, asks the policer for a verdict, writes the frame into
+cells and, at the frame's end, commits it or releases its cells. The commit
+enqueues the frame for its egress ports, or for TT records it in the flow
+state. Each dispatcher takes its next frame by class and time, reads it from
+the buffer into its transmit FIFO and sends a launch across to its
+transmitter. The host is a ninth source and sink of the buffer.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 9 66
+
+   * - Unit
+     - Copies
+     - Clock
+     - Function
+   * - ``rmii_rx``
+     - 8
+     - port
+     - preamble and delimiter, CRC-32 check, FCS removal, packing, frame
+       errors, delimiter toggle
+   * - ``rx_port``
+     - 8
+     - core
+     - arrival stamp, header request, cell allocation and writes, commit or
+       release at the frame's end
+   * - ``policer``
+     - 1
+     - core
+     - header arbiter, flow lookup, acceptance window, RC gap, verdict,
+       commit and enqueue
+   * - ``guardian``
+     - 1
+     - core
+     - violation count per port, blocking
+   * - ``frame_buffer``
+     - 1
+     - core
+     - six SRAMs, free-cell map, links, reference counts, quotas, write and
+       read arbiters, chain releases
+   * - ``flow_tables``
+     - 1
+     - core
+     - configuration, schedule and state SRAMs, their arbitration, the state
+       read-modify-write engine, the sweep and the RC scan
+   * - ``time_base``
+     - 1
+     - core
+     - local count, cluster cycle, offset step, schedule half
+   * - ``schedule_walker``
+     - 1
+     - core
+     - a read position per port in the active schedule, dispatch points as
+       local times, a horizon per port
+   * - ``dispatcher``
+     - 8
+     - core
+     - queues, dispatch points, PCF permanence, timely block, TT prefetch,
+       transparent clock, launch
+   * - ``rmii_tx``
+     - 8
+     - port
+     - preamble, serializer, CRC-32, gap, launch
+   * - ``host_port``
+     - 1
+     - core
+     - the two host streams, as a writer and a reader of the buffer
+   * - ``apb_bridge``
+     - 1
+     - APB and core
+     - APB3 slave and its four-phase handshake into the core
+   * - ``registers``
+     - 1
+     - core
+     - registers, counters, interrupt, table access
+
+Wrappers: ``sram_512x32`` (the SRAM and its read register), ``cdc_fifo``
+(gray pointers, DEPTH of 4, 8 or 16), ``sync_2ff``, ``toggle_sync``,
+``reset_sync`` and ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp_1``, test
+enable from ``scan_en``). A read of ``sram_512x32`` driven in cycle *c* is
+sampled by the SRAM at the end of *c*, its data comes after the falling edge
+in *c* + 1, and it is registered at the end of *c* + 1, so ``rdata`` is valid
+in cycle *c* + 2.
+
+Conventions inside the core
+---------------------------
+
+Every signal between units is registered at its source, except an arbiter's
+grant. A request with a grant (``*_req`` and ``*_gnt``) holds its request and
+payload until the grant is high in a cycle, and the transfer happens in that
+cycle. A grant is a one-cycle pulse. A ``*_valid`` without a grant is a
+one-cycle pulse that is always taken. Results come with the grant unless a
+response is named.
+
+Words in the buffer and the FIFOs hold byte *k* of the frame in bits
+8(*k* mod 4)+7 to 8(*k* mod 4). The destination address is passed as
+``hdr_da[47:0]`` with its first byte in bits 47:40. Frames are stored without
+FCS, 60 to 1514 bytes, in at most 24 cells. Cell *c* is in bank *c*/32 at
+addresses 16(*c* mod 32) to 16(*c* mod 32)+15.
+
+Class codes are 0 BE, 1 RC low, 2 RC high, 3 TT and 4 PCF. The four egress
+queues are indexed 0 BE, 1 RC low, 2 RC high and 3 PCF.
+
+Unit interfaces
+---------------
+
+The names are those of ``washboard_tts``. Source indices 0 to 7 are the ports
+and 8 is the host. Chain-release indices 0 to 8 are the writers, 9 to 17 the
+readers and 18 the policer.
+
+.. list-table:: rmii_rx to the receive FIFO
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Signal
+     - Meaning
+   * - ``fifo_wr_en``, ``fifo_data``
+     - One word a cycle when written. ``last`` marks the frame's final word,
+       with ``nbytes`` valid bytes less one, and ``err`` set if the frame is
+       in error. A frame with no whole word still gets a final word with
+       ``err`` set.
+   * - ``fifo_full``
+     - A word written while full is lost, and the frame's final word gets
+       ``err``.
+   * - ``sfd_toggle``
+     - Changes in the cycle after the delimiter's last dibit is sampled.
+
+.. list-table:: rx_port and the policer
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Signal
+     - Meaning
+   * - ``hdr_req``, ``hdr_da``, ``hdr_stamp``, ``hdr_gnt``
+     - One header request a frame, with a grant.
+   * - ``vd_valid[p]``, ``vd``
+     - The verdict for port *p*'s request, on a bus shared by all ports.
+       ``accept`` 0 drops the frame. ``violation`` is informational.
+       For TT, ``mask[8]`` is 0 and ``window`` is the next window to store.
+   * - ``cm_req``, ``cm_desc``, ``cm_ack``
+     - A commit of a complete good frame. ``cm_ack`` is a response pulse when
+       the policer has taken over the frame's references, after which the
+       writer forgets the frame. Commits from the host have ``flow`` 0 and
+       ``window`` 0.
+
+.. list-table:: writers and frame_buffer
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Signal
+     - Meaning
+   * - ``al_req``, ``al_group``, ``al_has_prev``, ``al_prev``, ``al_count``
+     - Allocate a cell with a reference count of ``al_count`` and, if
+       ``al_has_prev``, link ``al_prev`` to it. ``al_group`` 1 is a BE or
+       host-bound frame under the quota.
+   * - ``al_gnt``, ``al_ok``, ``al_cell``
+     - With the grant, ``al_ok`` 0 means no cell, and the writer drops the
+       frame. Writers never wait for a cell.
+   * - ``wr_req``, ``wr_cell``, ``wr_word``, ``wr_data``, ``wr_gnt``
+     - Write one word.
+   * - ``ch_req``, ``ch_head``, ``ch_cells``, ``ch_dec``, ``ch_gnt``
+     - Take ``ch_dec`` references from ``ch_cells`` cells, starting at
+       ``ch_head`` and following the links. The grant is taken at once and
+       the walk goes on inside the buffer. A cell whose count reaches 0 is
+       free.
+
+.. list-table:: readers and frame_buffer
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Signal
+     - Meaning
+   * - ``rd_req``, ``rd_cell``, ``rd_word``, ``rd_gnt``
+     - Read one word. A reader may have several reads outstanding.
+   * - ``rd_valid[s]``, ``rd_data``, ``rd_link``
+     - The response, in request order for each reader, on buses shared by
+       all readers. ``rd_link`` is the link of the cell read.
+   * - ``rel_req``, ``rel_cell``, ``rel_gnt``
+     - Take one reference from a cell once its last needed word is read.
+
+.. list-table:: the enqueue bus
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Signal
+     - Meaning
+   * - ``enq_valid``, ``enq_desc``
+     - A frame for every destination in ``enq_desc.mask`` whose queue has
+       space. Never high in two cycles running.
+   * - ``q_space[s]``
+     - Bit *q* is 1 while queue *q* of destination *s* has a free entry. The
+       host has one queue and sets all four bits alike.
+
+.. list-table:: flow_tables
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Signal
+     - Meaning
+   * - ``cfg_rd_req``, ``cfg_rd_addr``
+     - Read both configuration words of an entry. Always taken.
+       ``cfg_rd_valid`` and ``cfg_rd_data`` ({high, low}) follow 2 cycles
+       later.
+   * - ``sched_p_*``
+     - The policer's schedule read, always taken, data 2 cycles later.
+   * - ``sched_w_*``
+     - The walker's schedule read, with a grant, data 2 cycles after it.
+   * - ``st_req``, ``st_op``, ``st_flow``, ``st_wdata``, ``st_min_delta``
+     - A state operation for the policer, done whole before any other
+       operation on the state memory. ST_READ returns the word.
+       ST_COMMIT_TT writes ``st_wdata`` and returns the old word.
+       ST_COMMIT_RC passes when the old word is not valid or its stamp is at
+       most the new stamp (``st_wdata[30:0]``) less ``st_min_delta``, on a
+       31-bit wrapped difference, and then writes ``{1, stamp}``.
+   * - ``st_ack``, ``st_pass``, ``st_rdata``
+     - The response pulse.
+   * - ``tt_req[p]``, ``tt_flow[p]``
+     - A dispatcher's read-modify-write of a TT record: if the record holds a
+       frame with pending bit *p*, clear the bit.
+   * - ``tt_ack[p]``, ``tt_hit``, ``tt_head``, ``tt_len``
+     - The response pulse. ``tt_hit`` 1 hands the dispatcher one reference to
+       the frame.
+   * - ``tb_*``
+     - Table access for the registers, word address ``paddr[15:2]``. The
+       datapath goes first.
+   * - ``busy``
+     - High during the sweep after reset.
+
+.. list-table:: schedule_walker and dispatchers
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Signal
+     - Meaning
+   * - ``pt_valid``, ``pt_ready``, ``pt_time``, ``pt_flow``
+     - A dispatch point on the local count, with a valid and ready handshake.
+       A dispatcher holds up to four.
+   * - ``horizon[p]``
+     - Every point of port *p* before ``horizon[p]`` has been handed over or
+       is offered.
+
+Time base
+---------
+
+The local count ``now`` is a 32-bit free-running count of core cycles. It
+wraps after 57.3 s, and every comparison of two times uses the signed 32-bit
+difference, so any two times compared must lie within 28.6 s of each other.
+The current cluster cycle started at ``cycle_start`` and the previous one at
+``prev_start``. The next one starts at ``next_start``, which is fixed one cycle
+ahead. When ``now`` reaches ``next_start``, ``cycle_wrap`` pulses for one
+cycle, the starts move on, ``active_half`` takes ``next_half``, and the new
+``next_start`` is the new start plus CYCLE_LEN plus any offset step written
+since the last boundary. ``next_half`` takes the requested half at the same
+moment. A step or a half switch written in cycle *N* therefore acts at the
+start of cycle *N* + 2, and the walker, which places the points of cycle
+*N* + 1 during *N*, always knows the start and half of the cycle it places.
+The synchronized time is ``now`` plus the sum of the steps taken. A step never
+jumps a dispatch point, because dispatch points are local times. While the
+schedule is disabled, or CYCLE_LEN is 0, no boundary is taken, and enabling it
+starts a cluster cycle at once.
+
+Schedule walker
+---------------
+
+The walker keeps for each port a read position in the active half, with the
+start time of the cluster cycle that position belongs to. Ports are served in
+turn. A position advances past entries of other ports, hands each of its own
+entries to its dispatcher as the local time ``cycle_start + offset``, and
+stops when its dispatcher holds four points or when the entry lies more than
+LOOKAHEAD = 32,768 cycles (437 us) ahead of ``now``. At the end of the list a
+position of the current cycle wraps to the first entry of ``next_half``, with
+``next_start`` as its base. A position already in the next cycle waits at the
+end of the list until the boundary, and its horizon is then the end of the
+next cycle. ``horizon[p]`` is the time of the entry at which
+position *p* stands, so a port with few or no points always has a horizon at
+least LOOKAHEAD ahead, longer than the 9,228 cycles of a maximum frame with its
+gap. A full dispatcher stops only its own position. With the schedule disabled,
+or CYCLE_LEN or DISPATCH_COUNT at 0, no point is given and every horizon is
+``now`` plus LOOKAHEAD.
+
+Dispatcher
+----------
+
+A dispatcher holds four dispatch points, four queues and one frame in
+transmission. ``wire_free`` is the local time at which the port's current frame
+and its gap end. The duration of a frame of *L* stored bytes is
+(*L* + 24) x 6 cycles: preamble and delimiter 8 bytes, FCS 4, gap 12.
+
+TT. At PREFETCH_LEAD = 64 cycles before its next point *P*, the dispatcher asks
+for the TT record of the point's flow. With a hit it checks that
+*P* + WIRE_LATENCY + duration + GUARD is not after the following point (or the
+horizon). If not, it releases the frame and counts it too long. Otherwise it
+reads the frame into the transmit FIFO behind any frame still there, and
+toggles the launch within 3 cycles of ``now`` reaching *P*. A TT frame whose
+first word is not in the FIFO at *P* is released. Without a hit the point
+passes unused.
+
+Other classes. When no frame is being read, the dispatcher takes the head of
+the first queue, in the order PCF (once its permanence point has passed),
+RC high, RC low, BE, whose frame fits. The launch time is
+*T* = max(``now`` + LAUNCH_DELAY, ``wire_free``). The frame fits when
+*T* + WIRE_LATENCY + duration + GUARD is not after the next point, or the
+horizon if it holds none. It then reads the first words into the transmit
+FIFO and toggles the launch at *T*.
+
+PCF. The permanence point is the arrival stamp plus PCF_DELAY less the
+transparent clock carried in the frame, taken in core cycles as
+(TC / 2\ :sup:`16` ns) x 0.075. On its way to the FIFO the transparent clock
+is increased by (*T* + SFD_LATENCY - stamp) x 873,813, where SFD_LATENCY =
+WIRE_LATENCY + 48 cycles is the time from the launch to the delimiter.
+
+Reading. The dispatcher reads its frame word by word, gives up its reference to
+each cell once its last needed word is read, and follows ``rd_link`` to the
+next cell. A frame it drops before the end is released by a chain release of
+its remaining cells.
+
+Port down. While ``link_up`` or ``enable`` is low, queued frames are released
+as they reach the head, TT records are taken and released at their points, and
+no launch is sent.
+
+Derived sizes and margins
+-------------------------
+
+Buffer. 12 KB in cells of 64 bytes is 192 cells, 32 in each SRAM. With all
+eight ports receiving at line rate and each egress port fed at most at line
+rate, a port holds at most the cells of the frame it receives, the frame it
+sends and one waiting frame of one cell, so *c* + 2 cells for frames of *c*
+cells. Eight ports then need 8(*c* + 2) cells. For minimum frames this is 24
+cells. BE frames are lossless while 8(*c* + 2) is within the quota of 160,
+that is up to *c* = 18, frames of 1,152 bytes. Critical traffic, with the whole
+192, is lossless up to *c* = 22, frames of 1,408 bytes. The reserve of 32 cells
+keeps one maximum frame of every critical class on its way while BE fills its
+quota.
+
+Bandwidth. Eight ports at line rate write one word every 3 core cycles and read
+one every 3. The arbiters grant one write and one read a cycle, with the write
+first on the same bank, so the buffer has three times the needed rate.
+
+Queues. A minimum frame takes 504 cycles on the wire. A queue that one ingress
+port feeds at line rate holds at most two frames. The limits (4 PCF, 8 RC high,
+8 RC low, 16 BE, 16 host) allow for four ingress ports bursting into one
+egress port while the quota, not the queue, decides what is dropped.
+
+Verdict time. The policer serves one header at a time in at most 12 cycles, so
+eight waiting headers are served within 96 cycles. While it waits, ``rx_port``
+holds up to four words beside the two address words, and the receive FIFO
+holds FIFO_DEPTH more. Words arrive every 24 cycles, so at depth 4 the port
+can wait 8 x 24 = 192 cycles, twice the worst case.
+
+Stamp error. The delimiter is sampled on a port edge, crosses through two core
+flops and is stamped on the next core edge. Metastability adds up to one core
+cycle and the phase of the core edge another, and the port clock quantizes by
+20 ns. The stamp is ``now`` less STAMP_LATENCY = 7 cycles, the nominal latency,
+and its error is within 2 core cycles plus 20 ns, 46.7 ns or 3.5 cycles.
+WINDOW_WIDEN resets to 4 cycles.
+
+RC tolerance. Two stamps differ by at most 7 cycles of stamp error, and a
+sender at +100 ppm against a switch at -100 ppm shortens a gap *G* by
+2 x 10\ :sup:`-4` *G*. RC_TOLERANCE must be at least 7 + 2 x 10\ :sup:`-4` *G*
+for the largest gap. Its reset value of 32 serves gaps up to 125,000 cycles
+(1.67 ms). The flow state keeps 31 bits of stamp, which wrap after 28.6 s, and
+the background scan clears a stamp older than 2\ :sup:`24` cycles, the largest
+gap, visiting each entry every 4,096 cycles, every 28 ms in all.
+
+Guard band. All ports share ``clk_port``, so ingress and egress run at one
+rate, but ``clk_port`` may differ from ``clk_core`` by 200 ppm in all. Over the
+9,228 cycles of a maximum frame with its gap that is 1.9 cycles. The launch
+crosses with a spread of one port cycle, 1.5 core cycles. GUARD = 12 cycles
+covers both with 8 cycles to spare.
+
+Launch latency. The launch toggles within 3 core cycles of the dispatch point.
+It is sampled by the first flop of the port-side synchronizer within one port
+cycle, the second flop and the edge detector take one more each, and the
+transmitter registers its first dibit on the next edge, so the dibit leaves
+within 3 core cycles plus 4 port cycles, 120 ns, of the point. The requirement
+is 7 core plus 5 port cycles, 193.3 ns. WIRE_LATENCY = 8 core cycles bounds
+the launch-to-pin time in the dispatcher's arithmetic.
+
+Bounds between clocks. Each crossing is bounded by ``set_max_delay
+-ignore_clock_latency`` from its source register to its first destination
+register, with ``set_false_path -hold``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Crossing
+     - Bound
+     - Reason
+   * - gray pointer bits, both directions
+     - 10 ns
+     - below the 13.333 ns core period, so a pointer is never sampled two
+       counts apart
+   * - FIFO storage to the read-side register
+     - 20 ns
+     - a word is written one write cycle and two read cycles before its
+       pointer is seen, at least 26.7 ns
+   * - delimiter and launch toggles
+     - 6 ns
+     - inside the launch and stamp budgets above
+   * - APB request and acknowledge bits
+     - 10 ns
+     - below the core period
+   * - APB address, write data and read data
+     - 20 ns
+     - held stable for two destination cycles before the bit that qualifies
+       them is seen
+   * - raw resets to their synchronizers
+     - 10 ns
+     - asynchronous assertion, released through two flops
+
+The bits of one gray pointer must arrive within 3 ns of each other after
+routing, measured from the source flops' clock pins to the first synchronizer
+flops' data pins, so that a pointer change is never seen as more than one
+count.
+
+Size
+----
+
+The planned size is 38,000 cells with FIFO_DEPTH at 8. The count at the first
+synthesis is recorded in the runs, and FIFO_DEPTH is then set to 4, 8 or 16,
+whichever comes nearest.
+
+Floorplan
+---------
+
+The outline is 3:1. The core area is set by 46% utilization counting standard
+cells and SRAMs. With about 0.44 mm\ :sup:`2` of cells and ten SRAMs of
+284,538 um\ :sup:`2` the core is about 4,630 x 1,545 um. The south band, about
+330 um tall, holds eight port slices west to east under their RMII pins. The
+six buffer SRAMs stand in one row in R0 above it, 60 um apart, their pins
+facing south. The four table SRAMs stand in a row in R0 about 30 um below the
+north core edge, centred, with a 60 um gap in the middle above the buffer
+row's middle channel. The policer, guardian, time base, walker, registers,
+host port and the core side of the APB bridge lie between the rows. Host pins
+are on the north edge west of the table row, APB pins east of it, and
+``clk_core`` in the middle. Test ports are on the west edge. ``clk_port`` and
+``rst_port_n`` enter in the middle of the south edge.
+
+Power
+-----
+
+The grid has met1 rails, met4 straps kept off the SRAMs, and met5 straps across
+the whole width that also feed the SRAMs' power pins. The met5 straps are the
+block's supply pins and continue the chip's met5 grid. The supply is taken at
+their west and east ends only. With ten SRAMs at 8 mW and about 50 mW of
+logic, the block draws about 130 mW, 72 mA at 1.8 V. A strap of length *l* and
+width *w* fed at both ends with a uniform load *I* drops *I R* / 8 at its
+middle, with *R* = 0.0285 ohm per square x *l* / *w* on met5. With *N* straps a
+net over the full length of 4,630 um, a drop of 40 mV (of the 54 mV allowed)
+needs *N w* of at least 32 um. Straps of 3.2 um at a pitch of 100 um a net
+give *N w* = 48 um.
+
+Clock trees
+-----------
+
+``clk_core`` reaches sinks up to 3.9 mm from its pin, beyond what a stock tree
+reaches within 3.5 ns at ss_100C_1v60. It gets a trunk of ``clkbuf_16`` about
+1 mm apart on met4 with a non-default rule, from the pin down the middle gaps
+of the table row and the buffer row, then west and east along the top of the
+south band with a tap for each slice. The tree builder completes the branches
+from the taps. The insertion budget is 3.0 ns at ss, 1.9 ns at tt and 1.4 ns
+at ff, with skew within 0.6 ns. ``clk_port`` enters in the middle of the south
+edge and spans the south band. ``clk_apb`` stays in the north-east corner. The
+SRAM clock pins are balanced with the flops beside them.
