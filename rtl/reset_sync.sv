@@ -1,0 +1,30 @@
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage1_reg;
+  logic stage2_reg;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin : stage1
+    if (!rst_in_n) begin
+      stage1_reg <= 1'b0;
+    end else begin
+      stage1_reg <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_in_n) begin : stage2
+    if (!rst_in_n) begin
+      stage2_reg <= 1'b0;
+    end else begin
+      stage2_reg <= stage1_reg;
+    end
+  end
+
+  // scan test takes the reset straight from the pin so that it stays controllable
+  assign rst_out_n = test_mode ? rst_in_n : stage2_reg;
+
+endmodule
