@@ -45,8 +45,8 @@ Clocks and resets
      - Eight scan chains. ``scan_out`` is 0 until the chains are stitched.
 
 Every reset is released through a two-flop synchronizer in its own clock. The
-first clock edge after release at which a domain acts is the second rising edge
-of its clock after the reset input rises.
+synchronized reset rises at the second rising edge of the domain's clock after
+the reset input rises, so the domain first acts at the third.
 
 RMII ports
 ----------
@@ -157,9 +157,10 @@ APB3 slave
 ----------
 
 ``apb_*`` follows APB3 on ``clk_apb``. Addresses are byte addresses and only
-word accesses exist, so ``apb_paddr[1:0]`` is ignored. Every access takes at
+word accesses exist, so ``apb_paddr[1:0]`` is ignored. An access takes at
 least 4 ``clk_apb`` cycles in its access phase, since it is carried into the
-core clock and back. ``apb_pslverr`` is high with ``apb_pready`` when:
+core clock and back. One answered with an error because the core is in reset
+takes 2. ``apb_pslverr`` is high with ``apb_pready`` when:
 
 - the address is not mapped,
 - the core is in reset, and then the access has no effect,

@@ -394,9 +394,11 @@ covers both with 8 cycles to spare.
 
 Launch latency. The launch toggles within 3 core cycles of the dispatch point.
 It is sampled by the first flop of the port-side synchronizer within one port
-cycle, the second flop and the edge detector take one more each, and the
-transmitter registers its first dibit on the next edge, so the dibit leaves
-within 3 core cycles plus 4 port cycles, 120 ns, of the point. The requirement
+cycle and by the second on the next edge. The edge detector is combinational
+from the second flop and its delayed copy, and the transmitter registers its
+first dibit on the following edge, so the dibit leaves within 3 core cycles
+plus 3 port cycles, 100 ns, of the point, or one port cycle later when the
+first flop goes metastable. The requirement
 is 7 core plus 5 port cycles, 193.3 ns. WIRE_LATENCY = 8 core cycles bounds
 the launch-to-pin time in the dispatcher's arithmetic.
 

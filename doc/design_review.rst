@@ -1,0 +1,222 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the clock boundaries and corners, the clock and power plans, and the design's
+own hazards. Each finding below was shown with a failing case, and the plan was
+changed for it. A second set of cases (R-1 to R-5) was worked through the
+revised plan. The last column names the bench run (``+test=NAME``) or flow run
+that covers the case. Its state is in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An RC flow at its minimum gap from a sender 50 ppm fast is rejected on
+       every second frame, and an offset step between frames shortens the
+       measured gap.
+     - serious
+     - Gaps are measured on the free-running local count. A frame passes at
+       the last accepted stamp plus the gap less RC_TOLERANCE, sized for
+       200 ppm and the stamp error.
+     - bench ``rc``
+   * - DR-2
+     - A TT flow with three windows per cluster cycle is checked against one,
+       so two frames in three are rejected.
+     - serious
+     - The flow entry gives the first window and the count. The flow state
+       keeps the next window, and the policer steps through the flow's
+       windows, each checked one cycle from registered bounds.
+     - bench ``tt_windows``
+   * - DR-3
+     - A TT frame sent to two ports leaks its cells, or is sent again after
+       release when the next frame is lost upstream.
+     - serious
+     - The flow state holds a pending egress mask. Each dispatcher clears its
+       own bit in an atomic read-modify-write and gives up its own reference.
+     - bench ``tt_multicast``
+   * - DR-4
+     - One full dispatcher stalls the walker, so another port admits a long
+       frame over its dispatch point, and a just-fitting frame starts late.
+     - serious
+     - The walker keeps a position and a horizon per port, dispatchers hold
+       four points, every frame starts on a launch with its first words in the
+       FIFO, and the timely block keeps a guard band of 12 cycles.
+     - bench ``workload`` (FIGURE tt_dispatch_latency_ns)
+   * - DR-5
+     - Eight queued maximum BE frames take every cell, and a TT frame in its
+       window is lost.
+     - serious
+     - Cells are released one by one as their last reader leaves them. A
+       reserve of 32 cells is kept for critical traffic, and BE and host-bound
+       frames stay under a quota of 160.
+     - bench ``buffer``, ``workload`` (FIGURE frames_lost)
+   * - DR-6
+     - After a port reset alone the transmitter sees the dispatcher's launch
+       toggle out of step and launches early. After a core reset in mid-frame
+       the host's next data word is taken as a header.
+     - serious
+     - Both ends of every crossing are reset with either domain, a launch
+       needs a start word at the FIFO head, and the host port resynchronizes
+       on a header.
+     - bench ``resets``
+   * - DR-7
+     - A TT frame accepted at its header but ending with a bad CRC leaves a
+       record, and its dispatch point sends another frame's cells. A core reset
+       leaves stale records.
+     - serious
+     - The flow state is written only at commit, cells return at a count of
+       0, and the state memory is swept after a core reset.
+     - bench ``tt_multicast``, ``resets``
+   * - DR-8
+     - Nine writers each hold part of a maximum frame and take every cell with
+       no frame complete. Frames for a port in reset or a stalled host never
+       leave.
+     - serious
+     - Writers never wait for a cell and drop the frame. Each queue has a
+       limit. A port that cannot send releases its queue, a TT frame not
+       launched at its point is released, and the host queue is released after
+       HOST_STALL cycles.
+     - bench ``buffer``
+   * - DR-9
+     - A PCF behind a long frame waits up to 2.56 us in the FIFO with its
+       transparent clock already written.
+     - serious
+     - Every frame starts on a launch at a time the dispatcher chooses, and the
+       PCF's transparent clock is computed for that launch.
+     - bench ``pcf``
+   * - DR-10
+     - At a FIFO depth of 11 the count wraps from 21 to 0 with five bits
+       changing.
+     - serious
+     - FIFO_DEPTH is 4, 8 or 16, and any other value stops elaboration.
+     - elaboration at depth 6, bench at depths 4 and 16
+   * - DR-11
+     - A stock tree reaches the farthest slices 3.8 ns after the clock pin at
+       ss.
+     - serious
+     - A designed met4 trunk of ``clkbuf_16`` down the middle gaps and along
+       the south band, with a budget for each corner.
+     - clock-tree run, insertion and skew script
+   * - DR-12
+     - APB read data and FIFO words timed as synchronous paths fail setup by
+       3 to 5 ns and get needless hold padding.
+     - serious
+     - Every crossing gets ``set_max_delay -ignore_clock_latency`` and
+       ``set_false_path -hold`` on pins, with derived bounds, and a gray-skew
+       limit of 3 ns.
+     - sign-off constrained and slack checks, gray-skew script
+   * - DR-13
+     - Frames to the host carry no arrival stamp, so the firmware cannot work
+       out a PCF's permanence point.
+     - minor
+     - The host_tx header gives the ingress port, the class and the stamp.
+     - bench ``pcf``
+   * - DR-14
+     - The arrival stamp is not exact to one core cycle.
+     - minor
+     - The stamp error, 46.7 ns, is derived, and the windows are widened by
+       WINDOW_WIDEN.
+     - bench ``tt_windows``
+   * - DR-15
+     - Two flows whose identifiers share the low 9 bits cannot both be
+       configured.
+     - minor
+     - The rule is stated for the host, and a tag mismatch is a violation.
+     - bench ``policing``
+   * - DR-16
+     - A window's two words are written by two APB accesses, so an update is
+       not atomic.
+     - minor
+     - Two schedule halves, switched at a cluster-cycle boundary.
+     - bench ``schedule``
+   * - DR-17
+     - An equality compare is jumped by an offset step, and a window that
+       spans the cluster-cycle boundary has its open above its close.
+     - minor
+     - Compares on the free-running count with absolute times, steps at a
+       boundary, and windows that span the boundary handled.
+     - bench ``tt_windows``
+   * - DR-18
+     - After an APB reset the core's late acknowledge of an old write is taken
+       for a new one.
+     - minor
+     - A transaction bit is echoed in the acknowledge, and the staged low word
+       is cleared by either reset.
+     - bench ``resets``
+   * - DR-19
+     - With the table row flush to the north core edge, the port-1 tie-offs on
+       the SRAMs' top edge cannot be reached.
+     - minor
+     - The table row stands about 30 um below the north edge.
+     - placement run, LVS
+   * - DR-20
+     - The SRAM address and mask pins' 0.04 ns transition limit cannot be met
+       at ss.
+     - minor
+     - The flow reads a run-time copy of the view without it, the SDC sets a
+       transition limit on those pins, and the pins are listed under
+       ``[[timing.macro_pin]]``.
+     - sign-off electrical check
+   * - DR-21
+     - FIFO_DEPTH moves the size in coarse steps, and 38,000 cells leave little
+       for the dispatchers.
+     - minor
+     - Queue depths and quotas are derived in the plan, and the planned size is
+       corrected if the design is far from it.
+     - first synthesis count in runs/
+   * - DR-22
+     - Few tracks cross the buffer row, and per-port header buses alone need
+       550 to 810.
+     - minor
+     - One header bus through an arbiter, and the floorplan script counts the
+       crossing nets.
+     - global-route overflow map
+   * - R-1
+     - An RC flow that pauses for 30 s is rejected on its return, since its
+       32-bit stamp wrapped, and its port is blocked.
+     - serious
+     - The RC state keeps a valid bit with 31 bits of stamp. A background scan
+       clears a stamp older than the largest gap, and a flow with no valid
+       stamp is accepted.
+     - bench ``rc``
+   * - R-2
+     - An overlong TT frame from a faulty sender holds its port over the
+       following dispatch points.
+     - serious
+     - Before prefetch the dispatcher checks from the stored length that the
+       frame ends, gap and guard band included, before the following point or
+       the horizon, and otherwise releases and counts it.
+     - bench ``tt_multicast``
+   * - R-3
+     - A dense schedule on one port fills its dispatcher, the single walker
+       stops, and the horizon of a port with no points never allows a maximum
+       frame.
+     - serious
+     - Each port has its own read position and horizon, and a position looks
+       32,768 cycles ahead, beyond the 9,228 cycles of a maximum frame.
+     - bench ``schedule``
+   * - R-4
+     - A newer TT frame commits after the older one's prefetch began, the
+       older frame's cells are released and reused, and a mixture leaves with
+       a good CRC.
+     - serious
+     - The dispatcher clears its pending bit when prefetch starts and keeps its
+       reference until it has read the last cell. A commit releases only
+       references still pending. The generation count of the first plan is
+       then not needed and was left out.
+     - bench ``tt_multicast``
+   * - R-5
+     - Two frames of one RC flow on two ports pass the gap check before either
+       commits.
+     - serious
+     - The gap check is repeated at commit, inside the atomic
+       read-modify-write that stores the new stamp.
+     - bench ``rc``
