@@ -469,8 +469,8 @@ The buffer holds 192 cells of 64 bytes. A frame takes one cell per 64 bytes.
 BE frames and frames whose mask includes the host take cells only while fewer
 than the quota of such cells are in use and more than the reserve are free. A
 frame is dropped and counted on the ingress port when it finds no cell, or
-when its destination queues are all full. The queue limits are 4 PCF, 8 RC
-high, 8 RC low and 16 BE frames per egress port, and 16 frames for the host.
+when its destination queues are all full. The queue limits are 2 PCF, 4 RC
+high, 4 RC low and 8 BE frames per egress port, and 16 frames for the host.
 A frame for a full queue is not queued there and is counted once.
 
 Collisions

@@ -361,9 +361,12 @@ one every 3. The arbiters grant one write and one read a cycle, with the write
 first on the same bank, so the buffer has three times the needed rate.
 
 Queues. A minimum frame takes 504 cycles on the wire. A queue that one ingress
-port feeds at line rate holds at most two frames. The limits (4 PCF, 8 RC high,
-8 RC low, 16 BE, 16 host) allow for four ingress ports bursting into one
-egress port while the quota, not the queue, decides what is dropped.
+port feeds at line rate holds at most two frames. The limits (2 PCF, 4 RC high,
+4 RC low, 8 BE per port, 16 for the host) keep a burst of two ingress ports
+into one egress port lossless for 8 minimum frame times, 54 us, and a PCF
+behind another waiting for its permanence point. The queues are registers, so
+their depth is a trade of area against burst length. The host queue is deeper
+because the host reads in bursts.
 
 Verdict time. The policer serves one header at a time in at most 12 cycles, so
 eight waiting headers are served within 96 cycles. While it waits, ``rx_port``

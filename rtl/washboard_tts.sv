@@ -1,7 +1,7 @@
 module washboard_tts
   import wtts_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 4
 ) (
   // clocks and resets
   input  logic        clk_core,
