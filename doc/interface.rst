@@ -167,7 +167,9 @@ takes 2. ``apb_pslverr`` is high with ``apb_pready`` when:
 - the high word of a flow entry is written without a staged low word.
 
 An access to a table waits while the tables are swept after a core reset, and
-while the datapath uses the same memory in that cycle. Registers do not wait.
+while the datapath uses the same memory in that cycle. An access to a counter
+waits up to 73 core cycles for the counter's turn at the shared adder. Other
+registers do not wait.
 
 Address map
 -----------
@@ -310,6 +312,7 @@ Fields not named read 0 and ignore writes. RW fields reset to the value given.
        +0x10 frames not queued for a full egress queue
 
 Counters are 32 bits, saturate at all ones and are set to 0 by any write.
+A read returns every event counted up to the read.
 
 Flow configuration
 ------------------

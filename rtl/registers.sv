@@ -103,10 +103,19 @@ module registers
   localparam int COUNTERS = 8 * PORTS + 5;
   localparam int IRQ_BITS = 19;
 
-  typedef enum logic [1:0] {
+  localparam int RINGS = PORTS + 1;
+  localparam int HOST_COUNTERS = 5;
+
+  // each ring has its turn every ninth cycle, so a counter reaches the adder at
+  // least once in 72 cycles and seven bits of pending events never overflow
+  localparam int PENDING_BITS = 7;
+
+  typedef enum logic [2:0] {
     IDLE,
     ACCESS,
-    TABLE
+    TABLE,
+    WAIT,
+    RESULT
   } state_t;
 
   state_t      state;
@@ -121,6 +130,7 @@ module registers
   logic        table_space;
   logic        be_mask_hit;
   logic        counter_hit;
+  logic        counter_space;
   logic        register_hit;
   logic        write_enable;
   logic [31:0] read_value;
@@ -130,11 +140,26 @@ module registers
   logic [IRQ_BITS-1:0] irq_event;
   logic [IRQ_BITS-1:0] irq_clear;
 
-  logic [31:0] counter [COUNTERS];
+  logic [PENDING_BITS-1:0] pending [COUNTERS];
   logic [COUNTERS-1:0] counter_event;
   logic [6:0]  counter_index;
-  logic        counter_write;
-  logic [COUNTERS-1:0] counter_clear;
+  logic        counter_turn;
+  logic        counter_clear;
+  logic [3:0]  turn;
+  logic [2:0]  lap;
+  logic [2:0]  host_position;
+  logic        port_first;
+  logic        host_first;
+  logic        fresh;
+  logic [6:0]  head_index;
+  logic [31:0] ring_head [RINGS];
+  logic [3:0]  stage_turn;
+  logic [31:0] stage_value;
+  logic [PENDING_BITS-1:0] stage_pending;
+  logic [PENDING_BITS:0] low_sum;
+  logic [31:PENDING_BITS] high_sum;
+  logic        overflow;
+  logic [31:0] stage_result;
 
   // access capture
   assign start = (state == IDLE) & req & ~done;
@@ -159,10 +184,10 @@ module registers
 
   assign be_mask_hit = index[7:3] == BE_MASK_BASE[7:3];
   assign counter_hit = (index >= COUNTER_FIRST) & (index <= COUNTER_LAST);
+  assign counter_space = register_space & counter_hit;
   assign register_hit = register_space & ((index <= REG_LINK) | be_mask_hit | counter_hit);
 
   assign write_enable = (state == ACCESS) & access_write & register_space;
-  assign counter_write = write_enable & counter_hit;
 
   // access sequence
   assign live = req & ~abandoned;
@@ -184,11 +209,26 @@ module registers
         ACCESS: begin
           if (table_space) begin
             state <= TABLE;
+          end else if (counter_space) begin
+            err <= 1'b0;
+            state <= WAIT;
           end else begin
             done <= live;
             err <= ~register_hit;
             state <= IDLE;
           end
+        end
+        WAIT: begin
+          if (counter_turn & access_write) begin
+            done <= live;
+            state <= IDLE;
+          end else if (counter_turn) begin
+            state <= RESULT;
+          end
+        end
+        RESULT: begin
+          done <= live;
+          state <= IDLE;
         end
         TABLE: begin
           if (tb_ack) begin
@@ -218,6 +258,8 @@ module registers
   always_ff @(posedge clk) begin
     if (state == ACCESS) begin
       rdata <= read_value;
+    end else if (state == RESULT) begin
+      rdata <= stage_result;
     end else if (tb_ack) begin
       rdata <= tb_rdata;
     end
@@ -225,9 +267,7 @@ module registers
 
   // read mux
   always_comb begin
-    if (counter_hit) begin
-      read_value = counter[counter_index];
-    end else if (be_mask_hit) begin
+    if (be_mask_hit) begin
       read_value = {23'd0, be_mask[index[2:0]]};
     end else begin
       case (index)
@@ -365,7 +405,7 @@ module registers
     end
   end
 
-  // counters
+  // counter events
   for (genvar p = 0; p < PORTS; p++) begin : g_port_event
     assign counter_event[8*p+0] = ev_rx_frame[p];
     assign counter_event[8*p+1] = ev_rx_error[p];
@@ -383,35 +423,98 @@ module registers
   assign counter_event[8*PORTS+3] = ev_host_tx_release;
   assign counter_event[8*PORTS+4] = ev_enq_drop;
 
-  // the clear is registered to keep the address decode off the counter paths
+  // turns
+  assign turn = head_index[6:3];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      counter_clear <= '0;
-    end else begin
-      for (int c = 0; c < COUNTERS; c++) begin
-        counter_clear[c] <= counter_write & (counter_index == 7'(c));
+      head_index <= '0;
+      lap <= '0;
+      host_position <= '0;
+      port_first <= 1'b1;
+      host_first <= 1'b1;
+    end else if (turn == 4'(RINGS - 1)) begin
+      head_index <= {4'd0, lap + 3'd1};
+      lap <= lap + 3'd1;
+      if (lap == 3'd7) begin
+        port_first <= 1'b0;
       end
+      if (host_position == 3'(HOST_COUNTERS - 1)) begin
+        host_position <= '0;
+        host_first <= 1'b0;
+      end else begin
+        host_position <= host_position + 3'd1;
+      end
+    end else if (turn == 4'(RINGS - 2)) begin
+      head_index <= {4'(RINGS - 1), host_position};
+    end else begin
+      head_index <= {turn + 4'd1, lap};
     end
   end
 
-  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
-    logic [31:0] carry;
+  // the counter values have no reset, so until its ring has gone round once
+  // after reset the counter at the head is taken as 0
+  assign fresh = (turn == 4'(RINGS - 1)) ? host_first : port_first;
 
-    assign carry[0] = counter_event[c] & ~&counter[c];
+  assign counter_turn = (state == WAIT) & (head_index == counter_index);
+  assign counter_clear = counter_turn & access_write;
 
-    for (genvar b = 1; b < 32; b++) begin : g_carry
-      assign carry[b] = carry[b-1] & counter[c][b-1];
-    end
-
+  // pending events
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_pending
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        counter[c] <= '0;
-      end else if (counter_clear[c]) begin
-        counter[c] <= '0;
+        pending[c] <= '0;
+      end else if (head_index == 7'(c)) begin
+        pending[c] <= PENDING_BITS'(counter_event[c]);
       end else begin
-        counter[c] <= counter[c] ^ carry;
+        pending[c] <= pending[c] + PENDING_BITS'(counter_event[c]);
       end
     end
   end
+
+  // the head of the ring whose turn it is goes through the adder and is written
+  // to the tail a cycle later, which holds because no ring has two turns in a row
+  for (genvar r = 0; r < RINGS; r++) begin : g_ring
+    localparam int LENGTH = (r < PORTS) ? 8 : HOST_COUNTERS;
+
+    logic [31:0] slot [LENGTH];
+
+    for (genvar k = 0; k < LENGTH - 1; k++) begin : g_slot
+      always_ff @(posedge clk) begin
+        if (turn == 4'(r)) begin
+          slot[k] <= slot[k+1];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage_turn == 4'(r)) begin
+        slot[LENGTH-1] <= stage_result;
+      end
+    end
+
+    assign ring_head[r] = slot[0];
+  end
+
+  // adder input
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_turn <= 4'(RINGS - 1);
+    end else begin
+      stage_turn <= turn;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_value <= (fresh | counter_clear) ? '0 : ring_head[turn];
+    stage_pending <= counter_clear ? '0 : pending[head_index];
+  end
+
+  // the pending count reaches the upper bits only as one carry, so the sum
+  // overflows just when they are all ones and the lower sum carries
+  assign low_sum = {1'b0, stage_value[PENDING_BITS-1:0]} + {1'b0, stage_pending};
+  assign high_sum = stage_value[31:PENDING_BITS] + (32 - PENDING_BITS)'(low_sum[PENDING_BITS]);
+  assign overflow = low_sum[PENDING_BITS] & (&stage_value[31:PENDING_BITS]);
+  assign stage_result = overflow ? '1 : {high_sum, low_sum[PENDING_BITS-1:0]};
 
 endmodule

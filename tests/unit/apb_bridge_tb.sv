@@ -557,14 +557,19 @@ module apb_bridge_tb;
     read_expect(16'h0200, 32'd0);
   endtask
 
-  // saturation, from a preset near the top
+  // saturation, from a preset near the top given while the counter is at the adder
   task automatic test_saturation();
     @(posedge clk_core);
     #1;
-    force u_registers.counter[10] = 32'hFFFF_FFFD;
+    while (u_registers.head_index != 7'd10) begin
+      @(posedge clk_core);
+      #1;
+    end
     @(posedge clk_core);
     #1;
-    release u_registers.counter[10];
+    force u_registers.stage_value = 32'hFFFF_FFFD;
+    @(negedge clk_core);
+    release u_registers.stage_value;
     read_expect(16'h0128, 32'hFFFF_FFFD);
     pulse_event(RX_DROP, 1, 4);
     read_expect(16'h0128, 32'hFFFF_FFFF);
