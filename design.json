@@ -40,7 +40,17 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +phase_ps=0",
+      "+test=resets +phase_ps=3100",
+      "+test=rc +phase_ps=7700",
+      "+test=tt_windows +phase_ps=11300",
+      "+test=tt_multicast +phase_ps=15900",
+      "+test=buffer +phase_ps=19100",
+      "+test=pcf +phase_ps=23700",
+      "+test=schedule +phase_ps=28300",
+      "+test=policing +phase_ps=34900"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/wtts_model_pkg.sv",

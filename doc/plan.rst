@@ -330,8 +330,13 @@ FIFO and toggles the launch at *T*.
 PCF. The permanence point is the arrival stamp plus PCF_DELAY less the
 transparent clock carried in the frame, taken in core cycles as
 (TC / 2\ :sup:`16` ns) x 0.075. On its way to the FIFO the transparent clock
-is increased by (*T* + SFD_LATENCY - stamp) x 873,813, where SFD_LATENCY =
-WIRE_LATENCY + 48 cycles is the time from the launch to the delimiter.
+is increased by (*T* + SFD_LATENCY - stamp) x 873,813. SFD_LATENCY = 52
+cycles is the mean time from ``now`` reaching *T* to the delimiter's last
+dibit at the pin: the toggle flips 2 core cycles after *T*, the port-side
+synchronizer and the transmitter's output register take 2 to 3 port cycles
+after that, and the delimiter's last dibit follows the first preamble dibit by
+31 port cycles, 686.7 to 706.7 ns in all. The field's error is then within
+one port cycle.
 
 Reading. The dispatcher reads its frame word by word, gives up its reference to
 each cell once its last needed word is read, and follows ``rd_link`` to the
@@ -340,7 +345,9 @@ its remaining cells.
 
 Port down. While ``link_up`` or ``enable`` is low, queued frames are released
 as they reach the head, TT records are taken and released at their points, and
-no launch is sent.
+no new frame is chosen. A frame already chosen when ``enable`` falls is read
+and launched as planned, since its words may already be in the FIFO. A link
+drop cuts the frame in hand, which is released and reported as cut.
 
 Derived sizes and margins
 -------------------------

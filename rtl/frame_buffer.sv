@@ -51,6 +51,8 @@ module frame_buffer
 
   localparam int SPAN = 32;
   localparam int QUEUE_DEPTH = 4;
+  localparam int SLICE_CELLS = 16;
+  localparam int SLICES = CELLS / SLICE_CELLS;
 
   // ones in every position above the lowest set bit
   function automatic logic [SPAN-1:0] above_lowest(input logic [SPAN-1:0] bits);
@@ -62,33 +64,32 @@ module frame_buffer
     return result;
   endfunction
 
-  function automatic logic [SPAN-1:0] lowest(input logic [SPAN-1:0] bits);
-    return bits & ~above_lowest(bits);
-  endfunction
-
-  // the first request above the last grant, else the first request
-  function automatic logic [SPAN-1:0] round_robin(input logic [SPAN-1:0] request,
-                                                  input logic [SPAN-1:0] after);
+  // the requests above the last grant, else all requests
+  function automatic logic [SPAN-1:0] contenders(input logic [SPAN-1:0] request,
+                                                 input logic [SPAN-1:0] after);
     logic [SPAN-1:0] ahead;
     ahead = request & after;
-    return (ahead != '0) ? lowest(ahead) : lowest(request);
+    return (ahead != '0) ? ahead : request;
   endfunction
 
-  // the positions above the same grant, taken straight from the requests
-  function automatic logic [SPAN-1:0] round_robin_next(input logic [SPAN-1:0] request,
-                                                       input logic [SPAN-1:0] after);
-    logic [SPAN-1:0] ahead;
-    ahead = request & after;
-    return (ahead != '0) ? above_lowest(ahead) : above_lowest(request);
-  endfunction
-
-  function automatic logic [4:0] index_of(input logic [SPAN-1:0] onehot);
-    logic [4:0] index;
-    index = '0;
-    for (int i = 0; i < SPAN; i++) begin
-      index = index | ({5{onehot[i]}} & 5'(i));
-    end
-    return index;
+  // whether a bit is set and the index of the lowest, halving the span at
+  // each step
+  function automatic logic [5:0] first_set(input logic [SPAN-1:0] bits);
+    logic [15:0] half;
+    logic [7:0]  quarter;
+    logic [3:0]  eighth;
+    logic [1:0]  pair;
+    logic [4:0]  index;
+    index[4] = (bits[15:0] == '0);
+    half = index[4] ? bits[31:16] : bits[15:0];
+    index[3] = (half[7:0] == '0);
+    quarter = index[3] ? half[15:8] : half[7:0];
+    index[2] = (quarter[3:0] == '0);
+    eighth = index[2] ? quarter[7:4] : quarter[3:0];
+    index[1] = (eighth[1:0] == '0);
+    pair = index[1] ? eighth[3:2] : eighth[1:0];
+    index[0] = !pair[0];
+    return {pair != '0, index};
   endfunction
 
   function automatic logic [BANKS-1:0] bank_select(input logic [2:0] number);
@@ -97,6 +98,24 @@ module frame_buffer
       bank[b] = (number == 3'(b));
     end
     return bank;
+  endfunction
+
+  // one enable per cell, from the bank and the place in the bank
+  function automatic logic [CELLS-1:0] cell_select(input logic enable,
+                                                  input logic [7:0] cell_number);
+    logic [BANKS-1:0]          bank;
+    logic [CELLS_PER_BANK-1:0] place;
+    logic [CELLS-1:0]          select;
+    bank = enable ? bank_select(cell_number[7:5]) : '0;
+    for (int i = 0; i < CELLS_PER_BANK; i++) begin
+      place[i] = (cell_number[4:0] == 5'(i));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < CELLS_PER_BANK; i++) begin
+        select[CELLS_PER_BANK*b + i] = bank[b] & place[i];
+      end
+    end
+    return select;
   endfunction
 
   // requests as vectors
@@ -122,16 +141,48 @@ module frame_buffer
 
   // cell tables
   logic [CELLS-1:0] free_map;
-  logic [3:0]       count_table [CELLS];
   logic [7:0]       link_table [CELLS];
+  logic [3:0]       count_table [CELLS];
   logic             group_table [CELLS];
   logic [7:0]       free_count;
   logic [7:0]       group_used;
+  logic             clearing;
+  logic [7:0]       clear_cell;
 
   assign cells_free = free_count;
 
+  // counts have no reset, so they are cleared one cell a cycle after reset,
+  // while allocations and releases wait
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_cell <= '0;
+    end else if (clearing) begin
+      clearing <= (clear_cell != 8'(CELLS - 1));
+      clear_cell <= clear_cell + 8'd1;
+    end
+  end
+
+  // a table read takes two cycles, the place in each slice of sixteen cells
+  // first and then the slice, which keeps the read trees small
+  logic [7:0] link_index;
+  logic [7:0] link_slice [SLICES];
+  logic [3:0] link_slice_select;
+  logic [7:0] link_value;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < SLICES; g++) begin
+      link_slice[g] <= link_table[SLICE_CELLS*g + int'(link_index[3:0])];
+    end
+    link_slice_select <= link_index[7:4];
+  end
+
+  assign link_value = link_slice[link_slice_select];
+
   // write arbiter
   logic [SOURCES-1:0] write_after;
+  logic [SOURCES-1:0] write_pool;
+  logic [SOURCES-1:0] write_above;
   logic [SOURCES-1:0] write_pick;
   logic               write_any;
   logic [7:0]         write_cell;
@@ -139,7 +190,9 @@ module frame_buffer
   logic [31:0]        write_data;
 
   always_comb begin
-    write_pick = SOURCES'(round_robin(SPAN'(write_request), SPAN'(write_after)));
+    write_pool = SOURCES'(contenders(SPAN'(write_request), SPAN'(write_after)));
+    write_above = SOURCES'(above_lowest(SPAN'(write_pool)));
+    write_pick = write_pool & ~write_above;
     write_any = (write_request != '0);
     write_cell = '0;
     write_word = '0;
@@ -151,22 +204,30 @@ module frame_buffer
     end
   end
 
-  // read arbiter, which waits when the write takes the same bank
+  // read arbiter, which waits when the write takes the same bank or when the
+  // walker waits for the link port
+  logic               walk_blocked;
   logic [SOURCES-1:0] read_after;
+  logic [SOURCES-1:0] read_pool;
+  logic [SOURCES-1:0] read_above;
   logic [SOURCES-1:0] read_pick;
   logic               read_go;
   logic [7:0]         read_cell;
   logic [3:0]         read_word;
 
   always_comb begin
-    read_pick = SOURCES'(round_robin(SPAN'(read_request), SPAN'(read_after)));
+    read_pool = SOURCES'(contenders(SPAN'(read_request), SPAN'(read_after)));
+    read_above = SOURCES'(above_lowest(SPAN'(read_pool)));
+    read_pick = read_pool & ~read_above;
     read_cell = '0;
     read_word = '0;
     for (int s = 0; s < SOURCES; s++) begin
       read_cell = read_cell | ({8{read_pick[s]}} & rd_cell[s]);
       read_word = read_word | ({4{read_pick[s]}} & rd_word[s]);
     end
-    read_go = (read_request != '0) && !(write_any && read_cell[7:5] == write_cell[7:5]);
+    read_go = (read_request != '0)
+              && !(write_any && read_cell[7:5] == write_cell[7:5])
+              && !walk_blocked;
   end
 
   always_comb begin
@@ -182,10 +243,10 @@ module frame_buffer
       read_after <= '0;
     end else begin
       if (write_any) begin
-        write_after <= SOURCES'(round_robin_next(SPAN'(write_request), SPAN'(write_after)));
+        write_after <= write_above;
       end
       if (read_go) begin
-        read_after <= SOURCES'(round_robin_next(SPAN'(read_request), SPAN'(read_after)));
+        read_after <= read_above;
       end
     end
   end
@@ -196,17 +257,19 @@ module frame_buffer
   logic [31:0]        write_word_data;
   logic [BANKS-1:0]   read_bank;
   logic [8:0]         read_address;
-  logic [7:0]         read_issue_cell;
+  logic               read_issue;
   logic [SOURCES-1:0] read_issue_owner;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_bank <= '0;
       read_bank <= '0;
+      read_issue <= 1'b0;
       read_issue_owner <= '0;
     end else begin
       write_bank <= write_any ? bank_select(write_cell[7:5]) : '0;
       read_bank <= read_go ? bank_select(read_cell[7:5]) : '0;
+      read_issue <= read_go;
       read_issue_owner <= read_go ? read_pick : '0;
     end
   end
@@ -215,7 +278,6 @@ module frame_buffer
     write_address <= {write_cell[4:0], write_word};
     write_word_data <= write_data;
     read_address <= {read_cell[4:0], read_word};
-    read_issue_cell <= read_cell;
   end
 
   // sram banks
@@ -295,7 +357,6 @@ module frame_buffer
   // read response
   logic [BANKS-1:0]   read_wait_bank;
   logic [SOURCES-1:0] read_wait_owner;
-  logic [7:0]         read_wait_link;
   logic [BANKS-1:0]   read_ready_bank;
   logic [SOURCES-1:0] read_ready_owner;
   logic [7:0]         read_ready_link;
@@ -329,50 +390,61 @@ module frame_buffer
   end
 
   always_ff @(posedge clk) begin
-    read_wait_link <= link_table[read_issue_cell];
-    read_ready_link <= read_wait_link;
+    read_ready_link <= link_value;
     rd_data <= read_ready_data;
     rd_link <= read_ready_link;
   end
 
-  // free cell search, one bank summary per cycle
-  logic [BANKS-1:0] bank_has_free;
-  logic [4:0]       bank_first_free [BANKS];
-  logic [BANKS-1:0] load_bank;
-  logic [7:0]       load_cell;
-  logic             load;
-  logic             candidate_valid;
-  logic [7:0]       candidate;
+  // free cell search in the first bank with a free cell
+  logic [BANKS-1:0]          bank_has_free;
+  logic [BANKS-1:0]          search_bank;
+  logic [CELLS_PER_BANK-1:0] search_bits;
+  logic [2:0]                search_number;
+  logic [5:0]                search_first;
+  logic                      found;
+  logic [7:0]                found_cell;
+  logic                      load;
+  logic [7:0]                load_cell;
+  logic                      candidate_valid;
+  logic [7:0]                candidate;
+
+  always_comb begin
+    search_bank = bank_has_free & ~BANKS'(above_lowest(SPAN'(bank_has_free)));
+    search_bits = '0;
+    search_number = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      search_bits = search_bits | ({CELLS_PER_BANK{search_bank[b]}} & free_map[32*b +: 32]);
+      search_number = search_number | ({3{search_bank[b]}} & 3'(b));
+    end
+    search_first = first_set(search_bits);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_has_free <= '0;
+      found <= 1'b0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         bank_has_free[b] <= (free_map[32*b +: 32] != '0);
       end
+      found <= search_first[5];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_first_free[b] <= index_of(lowest(free_map[32*b +: 32]));
-    end
+    found_cell <= {search_number, search_first[4:0]};
   end
 
-  // the summary lags the map by a cycle, so a new candidate is loaded only
-  // into an empty slot, which is never the cycle after the last load
-  always_comb begin
-    load_bank = BANKS'(lowest(SPAN'(bank_has_free)));
-    load = !candidate_valid && (bank_has_free != '0);
-    load_cell = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      load_cell = load_cell | ({8{load_bank[b]}} & {3'(b), bank_first_free[b]});
-    end
-  end
+  // the search sees the map of the cycle before a load, so a new candidate is
+  // loaded only into an empty slot, which is never the cycle after the last
+  // load
+  assign load = !candidate_valid && found;
+  assign load_cell = found_cell;
 
   // allocation arbiter
   logic [SOURCES-1:0] alloc_after;
+  logic [SOURCES-1:0] alloc_pool;
+  logic [SOURCES-1:0] alloc_above;
   logic [SOURCES-1:0] alloc_pick;
   logic               alloc_pick_group;
   logic               alloc_pick_has_prev;
@@ -384,7 +456,9 @@ module frame_buffer
   logic               alloc_taken;
 
   always_comb begin
-    alloc_pick = SOURCES'(round_robin(SPAN'(alloc_request), SPAN'(alloc_after)));
+    alloc_pool = SOURCES'(contenders(SPAN'(alloc_request), SPAN'(alloc_after)));
+    alloc_above = SOURCES'(above_lowest(SPAN'(alloc_pool)));
+    alloc_pick = alloc_pool & ~alloc_above;
     alloc_pick_group = (alloc_pick & alloc_group) != '0;
     alloc_pick_has_prev = 1'b0;
     alloc_pick_prev = '0;
@@ -400,7 +474,7 @@ module frame_buffer
 
     // a refused request is answered at once, a granted one waits for a candidate
     alloc_decided = al_ok || (free_count == '0) || (alloc_pick_group && !group_room);
-    alloc_go = (alloc_request != '0) && alloc_decided;
+    alloc_go = (alloc_request != '0) && alloc_decided && !clearing;
     alloc_taken = alloc_go && al_ok;
 
     for (int s = 0; s < SOURCES; s++) begin
@@ -414,7 +488,7 @@ module frame_buffer
       candidate_valid <= 1'b0;
     end else begin
       if (alloc_go) begin
-        alloc_after <= SOURCES'(round_robin_next(SPAN'(alloc_request), SPAN'(alloc_after)));
+        alloc_after <= alloc_above;
       end
       if (alloc_taken) begin
         candidate_valid <= 1'b0;
@@ -430,10 +504,10 @@ module frame_buffer
     end
   end
 
-  // allocation writes, one cycle after the grant
+  // allocation writes, one cycle after the grant, while the candidate still
+  // holds the cell
   logic       alloc_write;
   logic       alloc_write_link;
-  logic [7:0] alloc_write_cell;
   logic [7:0] alloc_write_prev;
   logic [3:0] alloc_write_count;
   logic       alloc_write_group;
@@ -449,7 +523,6 @@ module frame_buffer
   end
 
   always_ff @(posedge clk) begin
-    alloc_write_cell <= candidate;
     alloc_write_prev <= alloc_pick_prev;
     alloc_write_count <= alloc_pick_count;
     alloc_write_group <= alloc_pick_group;
@@ -457,6 +530,8 @@ module frame_buffer
 
   // chain release queue
   logic [CHAINS-1:0] chain_after;
+  logic [CHAINS-1:0] chain_pool;
+  logic [CHAINS-1:0] chain_above;
   logic [CHAINS-1:0] chain_pick;
   logic              chain_go;
   logic [7:0]        chain_head;
@@ -471,7 +546,9 @@ module frame_buffer
   logic              queue_pop;
 
   always_comb begin
-    chain_pick = CHAINS'(round_robin(SPAN'(chain_request), SPAN'(chain_after)));
+    chain_pool = CHAINS'(contenders(SPAN'(chain_request), SPAN'(chain_after)));
+    chain_above = CHAINS'(above_lowest(SPAN'(chain_pool)));
+    chain_pick = chain_pool & ~chain_above;
     chain_go = (chain_request != '0) && (queue_count != 3'(QUEUE_DEPTH));
     chain_head = '0;
     chain_cells = '0;
@@ -492,7 +569,7 @@ module frame_buffer
       queue_count <= '0;
     end else begin
       if (chain_go) begin
-        chain_after <= CHAINS'(round_robin_next(SPAN'(chain_request), SPAN'(chain_after)));
+        chain_after <= chain_above;
         queue_write <= queue_write + 2'd1;
       end
       if (queue_pop) begin
@@ -513,38 +590,62 @@ module frame_buffer
   // chain walker
   logic       walk_busy;
   logic [7:0] walk_cell;
+  logic [7:0] walk_next;
   logic [4:0] walk_left;
   logic [3:0] walk_dec;
+  logic       walk_fetch;
+  logic       walk_ready;
   logic       walk_step;
 
   assign queue_pop = !walk_busy && (queue_count != '0);
 
-  // the next cell is taken from the link before this cell's decrement lands,
-  // so the cell cannot yet be free and taken again
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_busy <= 1'b0;
       walk_left <= '0;
-    end else if (queue_pop) begin
-      walk_busy <= (queue_cells[queue_read] != '0);
-      walk_left <= queue_cells[queue_read];
-    end else if (walk_step) begin
-      walk_busy <= (walk_left != 5'd1);
-      walk_left <= walk_left - 5'd1;
+      walk_fetch <= 1'b0;
+    end else begin
+      if (queue_pop) begin
+        walk_busy <= (queue_cells[queue_read] != '0);
+        walk_left <= queue_cells[queue_read];
+      end else if (walk_step) begin
+        walk_busy <= (walk_left != 5'd1);
+        walk_left <= walk_left - 5'd1;
+      end
+      walk_fetch <= walk_step;
+    end
+  end
+
+  // a step reads its cell's link on the link port and has it a cycle later,
+  // before the cell's decrement lands, so the cell cannot yet be free and
+  // taken again
+  always_comb begin
+    if (queue_pop) begin
+      walk_next = queue_head[queue_read];
+    end else if (walk_fetch) begin
+      walk_next = link_value;
+    end else begin
+      walk_next = walk_cell;
     end
   end
 
   always_ff @(posedge clk) begin
+    walk_cell <= walk_next;
     if (queue_pop) begin
-      walk_cell <= queue_head[queue_read];
       walk_dec <= queue_dec[queue_read];
-    end else if (walk_step) begin
-      walk_cell <= link_table[walk_cell];
     end
   end
 
-  // decrement arbiter, the walker and single releases take turns on contention
+  // link port, a read granted now is served next, else the walker
+  always_ff @(posedge clk) begin
+    link_index <= read_go ? read_cell : walk_next;
+  end
+
+  // count arbiter, an allocation write first, then the walker and single
+  // releases in turn on contention
   logic [SOURCES-1:0] release_after;
+  logic [SOURCES-1:0] release_pool;
+  logic [SOURCES-1:0] release_above;
   logic [SOURCES-1:0] release_pick;
   logic               release_any;
   logic               release_go;
@@ -552,125 +653,153 @@ module frame_buffer
   logic               walk_first;
 
   always_comb begin
-    release_pick = SOURCES'(round_robin(SPAN'(release_request), SPAN'(release_after)));
+    release_pool = SOURCES'(contenders(SPAN'(release_request), SPAN'(release_after)));
+    release_above = SOURCES'(above_lowest(SPAN'(release_pool)));
+    release_pick = release_pool & ~release_above;
     release_any = (release_request != '0);
     release_cell = '0;
     for (int s = 0; s < SOURCES; s++) begin
       release_cell = release_cell | ({8{release_pick[s]}} & rel_cell[s]);
     end
-    walk_step = walk_busy && (!release_any || walk_first);
-    release_go = release_any && !walk_step;
+    walk_ready = walk_busy && !walk_fetch && !read_issue && !alloc_write && !clearing;
+    walk_step = walk_ready && (!release_any || walk_first);
+    release_go = release_any && !alloc_write && !clearing && !walk_step;
     for (int s = 0; s < SOURCES; s++) begin
       rel_gnt[s] = release_pick[s] && release_go;
     end
   end
 
+  // a walker kept from its step holds off the next read grant, so that the
+  // link port is free for it a cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_after <= '0;
       walk_first <= 1'b0;
+      walk_blocked <= 1'b0;
     end else begin
       if (release_go) begin
-        release_after <= SOURCES'(round_robin_next(SPAN'(release_request), SPAN'(release_after)));
+        release_after <= release_above;
       end
-      if (walk_busy && release_any) begin
+      if (walk_ready && release_any) begin
         walk_first <= !walk_first;
       end
+      walk_blocked <= walk_busy && !walk_fetch && !walk_step;
     end
   end
 
-  // decrement, one cell per cycle over select, read and update
+  // count updates, one cell per cycle over select, read and write
   logic       dec_valid;
+  logic       dec_alloc;
   logic [7:0] dec_cell;
   logic [3:0] dec_amount;
-  logic [3:0] dec_old;
+  logic       dec_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
+      dec_alloc <= 1'b0;
     end else begin
-      dec_valid <= walk_step || release_go;
+      dec_valid <= alloc_write || walk_step || release_go;
+      dec_alloc <= alloc_write;
     end
   end
 
+  // an allocation carries its count in the amount
   always_ff @(posedge clk) begin
-    dec_cell <= walk_step ? walk_cell : release_cell;
-    dec_amount <= walk_step ? walk_dec : 4'd1;
+    if (alloc_write) begin
+      dec_cell <= candidate;
+      dec_amount <= alloc_write_count;
+    end else if (walk_step) begin
+      dec_cell <= walk_cell;
+      dec_amount <= walk_dec;
+    end else begin
+      dec_cell <= release_cell;
+      dec_amount <= 4'd1;
+    end
+    dec_group <= alloc_write_group;
   end
 
-  // count read, forwarded from an update of the same cell
-  logic       update_valid;
-  logic [7:0] update_cell;
-  logic [3:0] update_amount;
-  logic [3:0] update_old;
-  logic       update_group;
-  logic [3:0] update_new;
-  logic       update_frees;
-
-  // saturate at zero, and free a cell only on the step that reaches zero
-  always_comb begin
-    update_new = (update_old > update_amount) ? update_old - update_amount : 4'd0;
-    update_frees = update_valid && (update_old != 4'd0) && (update_old <= update_amount);
-    dec_old = (update_valid && update_cell == dec_cell) ? update_new : count_table[dec_cell];
-  end
+  // count read
+  logic         update_valid;
+  logic         update_alloc;
+  logic [7:0]   update_cell;
+  logic [3:0]   update_amount;
+  logic         update_alloc_group;
+  logic [4:0]   update_slice [SLICES];
+  logic         update_forward;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
+      update_alloc <= 1'b0;
     end else begin
       update_valid <= dec_valid;
+      update_alloc <= dec_alloc;
     end
   end
 
   always_ff @(posedge clk) begin
     update_cell <= dec_cell;
     update_amount <= dec_amount;
-    update_old <= dec_old;
-    update_group <= group_table[dec_cell];
-  end
-
-  // freed cells
-  logic       freed;
-  logic [7:0] freed_cell;
-  logic       freed_group;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      freed <= 1'b0;
-    end else begin
-      freed <= update_frees;
+    update_alloc_group <= dec_group;
+    for (int g = 0; g < SLICES; g++) begin
+      update_slice[g] <= {group_table[SLICE_CELLS*g + int'(dec_cell[3:0])],
+                          count_table[SLICE_CELLS*g + int'(dec_cell[3:0])]};
     end
+    update_forward <= update_valid && update_cell == dec_cell;
   end
 
+  // count write, saturating at zero, and freeing a cell only on the step that
+  // reaches zero
+  logic [3:0]       last_count;
+  logic             last_group;
+  logic [3:0]       update_read;
+  logic             update_read_group;
+  logic [3:0]       update_old;
+  logic [3:0]       update_taken;
+  logic             update_group;
+  logic [3:0]       update_new;
+  logic             update_frees;
+  logic [CELLS-1:0] update_select;
+  logic [CELLS-1:0] link_select;
+  logic [CELLS-1:0] load_select;
+
+  always_comb begin
+    {update_read_group, update_read} = update_slice[update_cell[7:4]];
+    update_taken = update_amount;
+    if (update_alloc) begin
+      update_old = update_amount;
+      update_taken = 4'd0;
+      update_group = update_alloc_group;
+    end else if (update_forward) begin
+      update_old = last_count;
+      update_group = last_group;
+    end else begin
+      update_old = update_read;
+      update_group = update_read_group;
+    end
+    update_new = (update_old > update_taken) ? update_old - update_taken : 4'd0;
+    update_frees = update_valid && (update_old != 4'd0) && (update_old <= update_taken);
+    update_select = cell_select(update_valid || clearing, clearing ? clear_cell : update_cell);
+    link_select = cell_select(alloc_write_link, alloc_write_prev);
+    load_select = cell_select(load, load_cell);
+  end
+
+  // the update in flight when the next cell was read
   always_ff @(posedge clk) begin
-    freed_cell <= update_cell;
-    freed_group <= update_group;
+    last_count <= update_new;
+    last_group <= update_group;
   end
 
   // tables
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < CELLS; c++) begin
-        count_table[c] <= '0;
-      end
-    end else begin
-      for (int c = 0; c < CELLS; c++) begin
-        if (alloc_write && alloc_write_cell == 8'(c)) begin
-          count_table[c] <= alloc_write_count;
-        end else if (update_valid && update_cell == 8'(c)) begin
-          count_table[c] <= update_new;
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int c = 0; c < CELLS; c++) begin
-      if (alloc_write && alloc_write_cell == 8'(c)) begin
-        group_table[c] <= alloc_write_group;
+      if (update_select[c]) begin
+        count_table[c] <= clearing ? 4'd0 : update_new;
+        group_table[c] <= update_group;
       end
-      if (alloc_write_link && alloc_write_prev == 8'(c)) begin
-        link_table[c] <= alloc_write_cell;
+      if (link_select[c]) begin
+        link_table[c] <= candidate;
       end
     end
   end
@@ -679,28 +808,29 @@ module frame_buffer
     if (!rst_n) begin
       free_map <= '1;
     end else begin
-      for (int c = 0; c < CELLS; c++) begin
-        if (load && load_cell == 8'(c)) begin
-          free_map[c] <= 1'b0;
-        end else if (freed && freed_cell == 8'(c)) begin
-          free_map[c] <= 1'b1;
-        end
-      end
+      free_map <= ~load_select & (free_map | (update_select & {CELLS{update_frees}}));
     end
   end
 
-  // counts
+  // counts, a cycle behind the freed cell
+  logic freed;
+  logic freed_group;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      freed <= 1'b0;
+      freed_group <= 1'b0;
       free_count <= 8'(CELLS);
       group_used <= '0;
     end else begin
+      freed <= update_frees;
+      freed_group <= update_frees && update_group;
       unique case ({alloc_taken, freed})
         2'b10: free_count <= free_count - 8'd1;
         2'b01: free_count <= free_count + 8'd1;
         default: ;
       endcase
-      unique case ({alloc_taken && alloc_pick_group, freed && freed_group})
+      unique case ({alloc_taken && alloc_pick_group, freed_group})
         2'b10: group_used <= group_used + 8'd1;
         2'b01: group_used <= group_used - 8'd1;
         default: ;

@@ -64,7 +64,8 @@ module policer
 
   output logic        viol_valid,
   output logic [2:0]  viol_port,
-  output logic        ev_enq_drop
+  output logic        ev_enq_drop,
+  output logic [8:0]  ev_queue_drop
 );
 
   typedef enum logic [2:0] {
@@ -662,12 +663,14 @@ module policer
       enq_valid <= 1'b0;
       ch_req <= 1'b0;
       ev_enq_drop <= 1'b0;
+      ev_queue_drop <= '0;
       for (int s = 0; s < SOURCES; s++) begin
         cm_ack[s] <= 1'b0;
       end
     end else begin
       enq_valid <= 1'b0;
       ev_enq_drop <= 1'b0;
+      ev_queue_drop <= '0;
       for (int s = 0; s < SOURCES; s++) begin
         cm_ack[s] <= commit_done & (commit_source == 4'(s));
       end
@@ -724,6 +727,7 @@ module policer
           end else begin
             ch_req <= 1'b1;
             ev_enq_drop <= 1'b1;
+            ev_queue_drop[commit_source] <= (commit_lost == commit_frame.mask);
             commit_state <= COMMIT_RELEASE;
           end
         end

@@ -70,6 +70,7 @@ module registers
   input  logic        ev_host_tx_frame,
   input  logic        ev_host_tx_release,
   input  logic        ev_enq_drop,
+  input  logic [8:0]  ev_queue_drop,
   output logic        host_irq
 );
 
@@ -392,7 +393,7 @@ module registers
   end
 
   // interrupt
-  assign irq_event = {ev_enq_drop, ev_host_tx_release, ev_host_rx_drop, ev_rx_cut, ev_block};
+  assign irq_event = {ev_enq_drop, ev_host_tx_release, ev_host_rx_drop | ev_queue_drop[HOST], ev_rx_cut, ev_block};
   assign irq_clear = (write_enable & (index == REG_IRQ_STATUS)) ? access_wdata[IRQ_BITS-1:0] : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -409,7 +410,7 @@ module registers
   for (genvar p = 0; p < PORTS; p++) begin : g_port_event
     assign counter_event[8*p+0] = ev_rx_frame[p];
     assign counter_event[8*p+1] = ev_rx_error[p];
-    assign counter_event[8*p+2] = ev_rx_drop[p];
+    assign counter_event[8*p+2] = ev_rx_drop[p] | ev_queue_drop[p];
     assign counter_event[8*p+3] = ev_rx_cut[p];
     assign counter_event[8*p+4] = ev_tx_frame[p];
     assign counter_event[8*p+5] = ev_tx_release[p];
@@ -418,7 +419,7 @@ module registers
   end
 
   assign counter_event[8*PORTS+0] = ev_host_rx_frame;
-  assign counter_event[8*PORTS+1] = ev_host_rx_drop;
+  assign counter_event[8*PORTS+1] = ev_host_rx_drop | ev_queue_drop[HOST];
   assign counter_event[8*PORTS+2] = ev_host_tx_frame;
   assign counter_event[8*PORTS+3] = ev_host_tx_release;
   assign counter_event[8*PORTS+4] = ev_enq_drop;

@@ -290,6 +290,7 @@ module washboard_tts
   logic [7:0]  ev_rx_error;
   logic [7:0]  ev_rx_drop;
   logic [7:0]  ev_rx_cut;
+  logic [7:0]  ev_tx_cut;
   logic [7:0]  ev_tx_frame;
   logic [7:0]  ev_tx_release;
   logic [7:0]  ev_tt_overlong;
@@ -299,6 +300,7 @@ module washboard_tts
   logic        ev_host_tx_frame;
   logic        ev_host_tx_release;
   logic        ev_enq_drop;
+  logic [8:0]  ev_queue_drop;
   logic [7:0]  cells_free;
 
   // port slices
@@ -431,7 +433,8 @@ module washboard_tts
       .launch_toggle  (tx_launch_toggle[p]),
       .ev_tx_frame    (ev_tx_frame[p]),
       .ev_release     (ev_tx_release[p]),
-      .ev_tt_overlong (ev_tt_overlong[p])
+      .ev_tt_overlong (ev_tt_overlong[p]),
+      .ev_cut         (ev_tx_cut[p])
     );
 
     cdc_fifo #(
@@ -520,7 +523,8 @@ module washboard_tts
     .ch_gnt        (ch_gnt[2*SOURCES]),
     .viol_valid    (viol_valid),
     .viol_port     (viol_port),
-    .ev_enq_drop   (ev_enq_drop)
+    .ev_enq_drop   (ev_enq_drop),
+    .ev_queue_drop (ev_queue_drop)
   );
 
   guardian u_guardian (
@@ -776,7 +780,7 @@ module washboard_tts
     .ev_rx_frame         (ev_rx_frame),
     .ev_rx_error         (ev_rx_error),
     .ev_rx_drop          (ev_rx_drop),
-    .ev_rx_cut           (ev_rx_cut),
+    .ev_rx_cut           (ev_rx_cut | ev_tx_cut),
     .ev_tx_frame         (ev_tx_frame),
     .ev_tx_release       (ev_tx_release),
     .ev_tt_overlong      (ev_tt_overlong),
@@ -787,6 +791,7 @@ module washboard_tts
     .ev_host_tx_frame    (ev_host_tx_frame),
     .ev_host_tx_release  (ev_host_tx_release),
     .ev_enq_drop         (ev_enq_drop),
+    .ev_queue_drop       (ev_queue_drop),
     .host_irq            (host_irq)
   );
 

@@ -28,7 +28,7 @@ package wtts_pkg;
   localparam int STAMP_LATENCY = 7;
   localparam int LAUNCH_DELAY = 40;
   localparam int WIRE_LATENCY = 8;
-  localparam int SFD_LATENCY = 56;
+  localparam int SFD_LATENCY = 52;
   localparam int GUARD = 12;
   localparam int PREFETCH_LEAD = 64;
   localparam int BYTE_CYCLES = 6;
