@@ -12,7 +12,7 @@ module guardian
   output logic [7:0] ev_block
 );
 
-  logic [3:0] count [PORTS];
+  logic [PORTS-1:0][3:0] count;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
 

@@ -179,12 +179,14 @@ module rmii_rx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_byte_valid) begin
-      if (word_due) begin
-        word[7:0] <= frame_byte;
-      end else begin
-        word[8*word_bytes[1:0] +: 8] <= frame_byte;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic lane_hit;
+
+    assign lane_hit = word_due ? (lane == 0) : (word_bytes[1:0] == 2'(lane));
+
+    always_ff @(posedge clk) begin
+      if (frame_byte_valid && lane_hit) begin
+        word[8*lane +: 8] <= frame_byte;
       end
     end
   end
