@@ -1,0 +1,108 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/flow
+NUM_CORES ?= 8
+override BUILD := $(abspath $(BUILD))
+
+RESULTS = $(BUILD)/results/sky130hd/washboard_tts/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(BUILD) BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
+OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
+
+# the sram liberty without its 0.04 ns limit on the address and mask pins,
+# which no driver meets; the sdc sets a reachable limit on those pins
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEW = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LIB = $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
+
+$(SRAM_LIB): $(SRAM_VIEW)
+	mkdir -p $(dir $@)
+	test $$(grep -c 'max_transition *: *0\.04 *;' $<) -eq 3
+	sed '/max_transition *: *0\.04 *;/d' $< > $@.tmp
+	! grep -q 'max_transition *: *0\.04' $@.tmp
+	mv $@.tmp $@
+
+# the fast corner reads the same view under its own library name
+$(SRAM_LIB:.lib=_fast.lib): $(SRAM_LIB)
+	sed '1s/^library *(\([^)]*\))/library (\1_fast)/' $< > $@.tmp
+	grep -q '^library ([^)]*_fast)' $@.tmp
+	mv $@.tmp $@
+
+# a stage is redone when the content of its inputs changes, whatever their
+# dates; the sdc reaches synthesis only through the clock period, so a change
+# of it redoes the floorplan and what follows
+RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SYNTH_INPUTS = $(RTL) flow/synth.tcl flow/config.mk
+FLOORPLAN_INPUTS = constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/geometry.tcl \
+  flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS = constraints/func.sdc flow/config.mk flow/connect.tcl
+
+.PHONY: views synth floorplan place ci-place place-timing
+views: $(SRAM_LIB) $(SRAM_LIB:.lib=_fast.lib)
+
+synth: views
+	flow/stamp.sh check $(RESULTS)/1_2_yosys.v $(SYNTH_INPUTS)
+	touch -d '2000-01-01 00:00:00' constraints/func.sdc
+	$(ORFS) synth
+	flow/stamp.sh record $(RESULTS)/1_2_yosys.v $(SYNTH_INPUTS)
+	cp -p $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	cmp -s constraints/func.sdc $(RESULTS)/1_synth.sdc || cp constraints/func.sdc $(RESULTS)/1_synth.sdc
+
+floorplan: synth
+	flow/stamp.sh check $(RESULTS)/2_1_floorplan.odb $(FLOORPLAN_INPUTS)
+	$(ORFS) floorplan
+	flow/stamp.sh record $(RESULTS)/2_1_floorplan.odb $(FLOORPLAN_INPUTS)
+
+place: floorplan
+	flow/stamp.sh check $(RESULTS)/3_5_place_dp.odb $(PLACE_INPUTS)
+	$(ORFS) place
+	flow/stamp.sh record $(RESULTS)/3_5_place_dp.odb $(PLACE_INPUTS)
+
+# checks of the placed database, all run before the verdict
+CHECK_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+CHECK_ENV = PLACED_ODB=$(RESULTS)/3_place.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG=$(CURDIR)/flow/config.mk CHECK_LIB_FILES="$(CHECK_LIB_FILES)"
+
+ci-place: place
+	mkdir -p $(BUILD)/checks/func $(BUILD)/checks/shift
+	status=0; \
+	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(CHECK_ENV) $(OPENROAD) flow/row_crossings.tcl || status=1; \
+	for mode in func shift; do \
+	  $(CHECK_ENV) MODE_SDC=constraints/$$mode.sdc CHECK_DIR=$(BUILD)/checks/$$mode \
+	    $(OPENROAD) flow/check_constraints.tcl || status=1; \
+	done; \
+	exit $$status
+
+# slack by clock at the slow corner and the worst core paths with their depth
+place-timing: place
+	mkdir -p $(BUILD)/checks
+	$(CHECK_ENV) MODE_SDC=constraints/func.sdc PATH_COUNT=40 FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) flow/report_timing.tcl > $(BUILD)/checks/place_timing.txt
+	sed -n '/^group/,/^$$/p' $(BUILD)/checks/place_timing.txt
+
+# the checks of every landing: the bench, its mutants and the lock, the flow
+# through placement with its own checks, the early sign-off on the placed
+# database, and the fifo depths
+SIGNOFF_CONFIG = signoff/washboard_tts.toml
+SIGNOFF_OUT = $(abspath build/signoff)
+
+.PHONY: bench function early fifo-depth ci
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
+
+fifo-depth:
+	scripts/fifo_depth.sh
+
+ci:
+	passed=0; failed=0; \
+	for target in function ci-place early fifo-depth; do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); echo "ci: $$target passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$target FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

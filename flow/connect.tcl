@@ -1,0 +1,2 @@
+# cells added by placement join the supply nets
+global_connect

@@ -1,0 +1,16 @@
+module sky130_fd_sc_hd__sdlclkp_1 (
+  output GCLK,
+  input  SCE,
+  input  GATE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable_latch = GATE | SCE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
