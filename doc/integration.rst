@@ -68,7 +68,7 @@ output.
 Supply
 ------
 
-The supply nets are ``VPWR`` and ``VGND``. Their pins are the met5 straps,
+The supply nets are ``VDD`` and ``VSS``. Their pins are the met5 straps,
 which run across the whole width of the block and continue the chip's met5
 grid. The block's IR drop is held to 3% of the supply with the supply taken at
 the west and east ends of the straps only and every SRAM drawing 8 mW. The

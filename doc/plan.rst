@@ -453,16 +453,25 @@ count.
 Size
 ----
 
-The planned size is 38,000 cells with FIFO_DEPTH at 8. The count at the first
-synthesis is recorded in the runs, and FIFO_DEPTH is then set to 4, 8 or 16,
-whichever comes nearest.
+The first plan counted 38,000 cells with FIFO_DEPTH at 8. The first synthesis
+of the whole RTL came to 112,965 cells at that depth, mostly flip-flops: the
+69 event counters of the register map, the buffer's per-cell tables, and the
+dispatchers' queues, points and time arithmetic. FIFO_DEPTH was then set to 4,
+the allowed depth nearest 38,000, and the counters, the buffer tables and the
+dispatcher arithmetic were rebuilt around shared adders without removing a
+function. The flow's synthesis of that RTL gives 105,728 cells, of which 4,226
+are buffers and ties, and 0.951 mm\ :sup:`2` of cell area. That is the planned
+size from here on. It lies within the sign-off limit of 1.5 times the 76,000
+cells of the locked limits. The figures of each synthesis are in the runs.
 
 Floorplan
 ---------
 
 The outline is 3:1. The core area is set by 46% utilization counting standard
-cells and SRAMs. With about 0.44 mm\ :sup:`2` of cells and ten SRAMs of
-284,538 um\ :sup:`2` the core is about 4,630 x 1,545 um. The south band, about
+cells, each as its scan twin, and SRAMs. The synthesized cells come to 1.135
+mm\ :sup:`2` as scan twins, and the ten SRAMs to 2.845 mm\ :sup:`2`
+(284,538 um\ :sup:`2` each), so the core is 5,099 x 1,697 um inside a die of
+5,119 x 1,719 um. The floorplan script recomputes it from each synthesis. The south band, about
 330 um tall, holds eight port slices west to east under their RMII pins. The
 six buffer SRAMs stand in one row in R0 above it, 60 um apart, their pins
 facing south. The four table SRAMs stand in a row in R0 about 30 um below the

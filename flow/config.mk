@@ -28,7 +28,9 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_ARGS = -noabc
+# the generic abc pass stays in: without it the netlist had 6% more cells and
+# less slack after placement (runs/r04)
+export SYNTH_ARGS =
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_1
