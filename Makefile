@@ -65,7 +65,8 @@ ci-place: place
 	mkdir -p $(BUILD)/checks/func $(BUILD)/checks/shift
 	status=0; \
 	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(CHECK_ENV) $(OPENROAD) flow/row_crossings.tcl || status=1; \
+	$(CHECK_ENV) $(OPENROAD) flow/row_crossings.tcl > $(BUILD)/checks/row_crossings.txt || status=1; \
+	cat $(BUILD)/checks/row_crossings.txt; \
 	for mode in func shift; do \
 	  $(CHECK_ENV) MODE_SDC=constraints/$$mode.sdc CHECK_DIR=$(BUILD)/checks/$$mode \
 	    $(OPENROAD) flow/check_constraints.tcl || status=1; \
@@ -106,3 +107,10 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the layout picture of the readme, from the placed database
+.PHONY: picture
+picture: place
+	PLACED_ODB=$(RESULTS)/3_place.odb PICTURE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl
+	test -s doc/layout.png

@@ -97,7 +97,7 @@ that covers the case. Its state is in the README.
        changing.
      - serious
      - FIFO_DEPTH is 4, 8 or 16, and any other value stops elaboration.
-     - elaboration at depth 6, bench at depths 4 and 16
+     - ``make fifo-depth``: elaboration at depth 6, bench at depths 4 and 16
    * - DR-11
      - A stock tree reaches the farthest slices 3.8 ns after the clock pin at
        ss.

@@ -28,3 +28,53 @@ something is in this folder.
      - none
      - 1.408
      - r01_first_synthesis.rst
+   * - r02
+     - 4b6138e (working tree)
+     - placement
+     - +1.123
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 1.6 (187,944 cells)
+     - r02_first_placement.rst
+   * - r03
+     - 8a0bebe, 7438780
+     - mutants
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - r03_first_mutants.rst
+   * - r04 A
+     - 7438780
+     - placement
+     - +0.225
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 0.979
+     - r04_synthesis_settings.rst
+   * - r04 C
+     - 7438780
+     - placement
+     - +0.871
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 0.951
+     - r04_synthesis_settings.rst
+   * - r05
+     - 93a8e30
+     - placement
+     - +0.414
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 0.951
+     - r05_placement.rst
