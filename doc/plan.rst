@@ -322,7 +322,8 @@ passes unused.
 Other classes. When no frame is being read, the dispatcher takes the head of
 the first queue, in the order PCF (once its permanence point has passed),
 RC high, RC low, BE, whose frame fits. The launch time is
-*T* = max(``now`` + LAUNCH_DELAY, ``wire_free``). The frame fits when
+*T* = max(``now`` + LAUNCH_DELAY, ``wire_free``), with LAUNCH_DELAY = 40
+cycles, enough to read the first words through the buffer's read arbiter. The frame fits when
 *T* + WIRE_LATENCY + duration + GUARD is not after the next point, or the
 horizon if it holds none. It then reads the first words into the transmit
 FIFO and toggles the launch at *T*.

@@ -78,3 +78,13 @@ something is in this folder.
      - not routed
      - 0.951
      - r05_placement.rst
+   * - r06
+     - this commit
+     - mutants
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - r06_mutants.rst

@@ -169,6 +169,7 @@ module washboard_tts_tb;
     wtts_frame frame;
     int position;
     int offset;
+    int first_data;
     drive_dibit[port] = 2'b00;
     drive_valid[port] = 1'b0;
     drive_error[port] = 1'b0;
@@ -181,7 +182,7 @@ module washboard_tts_tb;
           scoreboard.error($sformatf("bench: %s started %0d port cycles late", frame.name(),
                              port_cycle - frame.start_cycle));
         frame.make_wire();
-        send_dibits[port] = 32 + 4 * frame.wire_data.size() + (frame.odd_dibit ? 1 : 0);
+        send_dibits[port] = frame.preamble_dibits + 1 + 4 * frame.wire_data.size() + (frame.odd_dibit ? 1 : 0);
         send_position[port] = 0;
         frame.t_start = $realtime;
         sending[port] = frame;
@@ -192,9 +193,10 @@ module washboard_tts_tb;
       end
     end
     position = send_position[port];
+    first_data = frame.preamble_dibits + 1;
 
     // the switch samples the last delimiter dibit at this edge
-    if (position == 32) begin
+    if (position == first_data) begin
       frame.stamp = local_now;
       frame.t_sfd = $realtime;
     end
@@ -207,14 +209,14 @@ module washboard_tts_tb;
       return;
     end
     drive_valid[port] = 1'b1;
-    if (position < 31) begin
+    if (position < first_data - 1) begin
       drive_dibit[port] = 2'b01;
     end
-    else if (position == 31) begin
+    else if (position == first_data - 1) begin
       drive_dibit[port] = 2'b11;
     end
     else begin
-      offset = position - 32;
+      offset = position - first_data;
       if (offset / 4 < frame.wire_data.size())
         drive_dibit[port] = frame.wire_data[offset / 4][2 * (offset % 4) +: 2];
       else
@@ -277,7 +279,7 @@ module washboard_tts_tb;
         if (out_seen[port] && out_idle[port] < 48 && !scoreboard.cut_allowed(out_rise[port], out_rise[port]))
           scoreboard.error($sformatf("port %0d: gap of %0d port cycles before the frame at %0.1f ns", port,
                              out_idle[port], out_rise[port]));
-        scoreboard.tx_start(port, out_rise[port]);
+        scoreboard.tx_start(port, out_rise[port], out_seen[port] ? out_idle[port] : -1);
       end
       count = out_count[port];
       if (count < 31) begin
@@ -954,17 +956,22 @@ module washboard_tts_tb;
     for (int port = 0; port < 8; port++)
       set_register(REG_BE_MASK + 16'(4 * port), 32'(1 << ((port + 3) % 8)) | (port == 1 ? 32'h100 : 32'h0));
     set_flow('h131, flow_word('h0B31, CLASS_TT, 9'h040), tt_high(0, 1));
+    set_flow('h132, flow_word('h0B32, CLASS_TT, 9'h010), tt_high(1, 1));
     set_flow('h150, flow_word('h0C50, CLASS_RC_LOW, 9'h001), 32'd1000);
     set_window(0, 0, 300, 1100);
-    set_point(0, 0, 6, 'h131, 1900);
+    set_window(0, 1, 300, 900);
+    set_point(0, 0, 4, 'h132, 1375);
+    set_point(0, 1, 6, 'h131, 1900);
     set_register(REG_CYCLE_LEN, 32'd3000);
-    set_register(REG_DISPATCH_COUNT, 32'd1);
+    set_register(REG_DISPATCH_COUNT, 32'd2);
     enable_switch(1);
   endtask
 
   function automatic void tt_frames_for_resets(int first_cycle, int last_cycle);
-    for (int cycle = first_cycle; cycle <= last_cycle; cycle++)
+    for (int cycle = first_cycle; cycle <= last_cycle; cycle++) begin
       void'(send_at(4, CLASS_TT, 'h0B31, 60, cycle, 700));
+      void'(send_at(7, CLASS_TT, 'h0B32, 60, cycle, 500));
+    end
   endfunction
 
   // each reset alone in mid-traffic
@@ -977,6 +984,8 @@ module washboard_tts_tb;
     bit aborted;
     bit [7:0] sending_out;
     bit [7:0] receiving_in;
+    bit [7:0] cut_ports;
+    int sent_whole;
     longint release_count;
     realtime reset_start;
     wtts_frame frame;
@@ -993,7 +1002,8 @@ module washboard_tts_tb;
     frame = make_frame(HOST, CLASS_BE, 0, 200);
     host_send(frame, CLASS_BE, 8'h04);
 
-    // port reset in cycle 1 after its TT frame is committed, clear of the point at 1900
+    // port reset in cycle 1 after both TT frames are committed, clear of the point at 1900 and while port 4
+    // holds the frame for its point at 1375, read and waiting for its launch
     wait_until(cycle_start(1) + 1350);
     @(posedge clk_port);
     #(port_period / 2.0);
@@ -1016,17 +1026,24 @@ module washboard_tts_tb;
     frame = make_frame(7, CLASS_BE, 0, 60);
     send(7, frame, port_cycle + 2, 1, 0);
     wait_cycles(200);
+    cut_ports = sending_out | receiving_in | 8'h10;
     reg_read(REG_IRQ_STATUS, value);
     for (int port = 0; port < 8; port++)
-      if ((sending_out[port] || receiving_in[port]) && !value[8 + port])
+      if (cut_ports[port] && !value[8 + port])
         scoreboard.error($sformatf("IRQ_STATUS %08h does not record the frame cut on port %0d", value, port));
     for (int port = 0; port < 8; port++)
-      if (sending_out[port] || receiving_in[port]) begin
+      if (cut_ports[port]) begin
         read_counter(port, COUNT_CUT, value);
         if (value == 0)
           scoreboard.error($sformatf("no frame counted as cut on port %0d", port));
       end
     reg_expect(REG_LINK, 32'h1, "LINK after the port reset");
+
+    // the launch cut on port 4 is not a frame sent
+    sent_whole = scoreboard.frames_out[4];
+    read_counter(4, COUNT_SENT, value);
+    wait_cycles(20);
+    expect_range("frames sent on port 4 after its launch was cut", value, sent_whole, scoreboard.frames_started[4]);
     reg_write(REG_IRQ_STATUS, 32'h0000_FF00);
     reg_read(REG_IRQ_STATUS, value);
     if (value[15:8] != 0)
@@ -1075,6 +1092,25 @@ module washboard_tts_tb;
     if (!error && value != 32'h0002_0000)
       scoreboard.error($sformatf("IRQ_ENABLE reads %08h after a write of 00020000 without pslverr", value));
     reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    // a table access abandoned by an APB reset while it waits for the sweep, whose answer is dropped
+    fork
+      apb_transfer(1'b0, FLOW_CONFIG_BASE + 16'h0A80, '0, value, error, aborted);
+      begin
+        repeat (6)
+          @(posedge clk_apb);
+        #(apb_period / 3.0);
+        rst_apb_n = 1'b0;
+        repeat (3)
+          @(posedge clk_apb);
+        #(apb_period / 3.0);
+        rst_apb_n = 1'b1;
+      end
+    join
+    if (!aborted)
+      scoreboard.error("the table access cut by the APB reset was not seen aborted by the bench");
+    @(posedge clk_apb);
+    #(apb_period / 3.0);
 
     // a table access waits for the sweep
     release_count = local_now;
@@ -1193,6 +1229,10 @@ module washboard_tts_tb;
     frame = make_frame(1, CLASS_RC_LOW, 'h0400, 60);
     send(1, frame);
 
+    // host frames of both RC classes carry no flow and are not policed, whatever entry 0 holds
+    host_send(make_frame(HOST, CLASS_BE, 0, 80), CLASS_RC_LOW, 8'h04);
+    host_send(make_frame(HOST, CLASS_BE, 0, 64), CLASS_RC_HIGH, 8'h04);
+
     // an offset step between the second and third frames
     wait_until(2000 + gaps[0] + 600);
     wait_clear_of_boundary(150);
@@ -1231,11 +1271,22 @@ module washboard_tts_tb;
     set_point(0, 0, 1, entry, 760);
     set_point(0, 1, 1, entry, 2000);
     set_point(0, 2, 1, entry, 3400);
+
+    // six windows of 200 cycles from window 8 for entry 0x106, sent on port 5
+    set_flow('h106, flow_word('h0D06, CLASS_TT, 9'h020), tt_high(8, 6));
+    for (int window = 0; window < 6; window++)
+      set_window(0, 8 + window, 150 + 500 * window, 350 + 500 * window);
+    set_point(0, 3, 5, 'h106, 4100);
     set_register(REG_BE_MASK + 16'd12, 32'h002);
     set_register(REG_CYCLE_LEN, 32'd4500);
-    set_register(REG_DISPATCH_COUNT, 32'd3);
+    set_register(REG_DISPATCH_COUNT, 32'd4);
     enable_switch(1);
     background(3, 12, 400);
+
+    // searches of entry 0x106 from its next window, over window 4 and across the wrap to window 0
+    void'(send_at(4, CLASS_TT, 'h0D06, 60, 0, 750));
+    void'(send_at(4, CLASS_TT, 'h0D06, 60, 0, 2750));
+    void'(send_at(4, CLASS_TT, 'h0D06, 60, 1, 2250));
 
     // in cycle 0 the opening edge, between windows, the closing edge and before the boundary
     first = send_at(0, CLASS_TT, 'h0D05, 60, 0, 901);
@@ -1263,7 +1314,17 @@ module washboard_tts_tb;
     if (model.timeline.cycle_of(apb_start_count) != 0 || model.timeline.cycle_of(apb_end_count) != 0)
       scoreboard.error("bench: the step was not written in cycle 0");
     void'(send_at(0, CLASS_TT, 'h0D05, 60, 2, 1000));
+    void'(send_at(4, CLASS_TT, 'h0D06, 60, 2, 1750));
+
+    // a next window beyond the window count of entry 0x106, as a flow changed without clearing its state
+    // leaves it. The frame lies in window 3 alone, so a search over the flow's windows finds it from any start.
+    wait_until(cycle_start(2) + 300);
+    reg_write(FLOW_STATE_BASE + 16'(4 * 'h106), 32'd9);
+    model.tt_next['h106] = 9;
     wait_until(cycle_start(2) + 2300);
+    reg_read(FLOW_STATE_BASE + 16'(4 * 'h106), value);
+    if (!value[31] || value[30:23] != 8'h20 || value[3:0] != 4'd4)
+      scoreboard.error($sformatf("flow state of entry 262 reads %08h after a hit in window 3", value));
     finish_run(1);
   endtask
 
@@ -1278,20 +1339,24 @@ module washboard_tts_tb;
     set_flow(8, flow_word('h0E08, CLASS_TT, 9'h020), tt_high(2, 1));
     set_flow(9, flow_word('h0E09, CLASS_TT, 9'h080), tt_high(3, 1));
     set_flow(10, flow_word('h0E0A, CLASS_TT, 9'h080), tt_high(4, 1));
+    set_flow(11, flow_word('h0E0B, CLASS_TT, 9'h011), tt_high(5, 1));
     set_window(0, 0, 300, 800);
     set_window(0, 1, 900, 1300);
     set_window(0, 2, 200, 3200);
     set_window(0, 3, 100, 1000);
     set_window(0, 4, 1400, 2050);
-    set_point(0, 0, 2, 6, 1500);
-    set_point(0, 1, 6, 6, 1700);
-    set_point(0, 2, 7, 9, 2000);
-    set_point(0, 3, 3, 7, 2100);
-    set_point(0, 4, 7, 10, 2750);
-    set_point(0, 5, 5, 8, 3500);
+    set_window(0, 5, 200, 1000);
+    set_point(0, 0, 0, 11, 600);
+    set_point(0, 1, 2, 6, 1500);
+    set_point(0, 2, 6, 6, 1700);
+    set_point(0, 3, 7, 9, 2000);
+    set_point(0, 4, 3, 7, 2100);
+    set_point(0, 5, 7, 10, 2750);
+    set_point(0, 6, 4, 11, 3000);
+    set_point(0, 7, 5, 8, 3500);
     set_register(REG_BE_MASK + 16'd28, 32'h044);
     set_register(REG_CYCLE_LEN, 32'd4000);
-    set_register(REG_DISPATCH_COUNT, 32'd6);
+    set_register(REG_DISPATCH_COUNT, 32'd8);
     enable_switch(1);
     background(7, 14, 1200);
 
@@ -1317,6 +1382,13 @@ module washboard_tts_tb;
     void'(send_at(6, CLASS_TT, 'h0E09, 1514, 0, 200));
     for (int cycle = 0; cycle < 4; cycle++)
       void'(send_at(3, CLASS_TT, 'h0E0A, 60, cycle, 1600));
+
+    // a newer frame for ports 0 and 4 commits while port 0 still sends the older one, which keeps its cells
+    // for port 0 alone, and a host frame then takes the free cells
+    void'(send_at(2, CLASS_TT, 'h0E0B, 500, 0, 300));
+    void'(send_at(2, CLASS_TT, 'h0E0B, 60, 1, 700));
+    wait_until(cycle_start(1) + 1400);
+    host_send(make_frame(HOST, CLASS_BE, 0, 1000), CLASS_BE, 8'h02);
 
     wait_until(cycle_start(4) + 3600);
     finish_run(1);
@@ -1462,7 +1534,8 @@ module washboard_tts_tb;
   task automatic test_pcf();
     wtts_frame big;
     wtts_frame pcf;
-    wtts_frame idle[2];
+    wtts_frame idle[4];
+    wtts_frame frame;
     int big_index;
     int pcf_index;
     longint stamp;
@@ -1473,6 +1546,7 @@ module washboard_tts_tb;
     set_register(REG_PCF_DELAY, 32'd1500);
     set_flow('h111, flow_word('h0F11, CLASS_PCF, 9'h108), 32'd0);
     set_flow('h112, flow_word('h0F12, CLASS_PCF, 9'h140), 32'd0);
+    set_flow('h113, flow_word('h0F13, CLASS_PCF, 9'h1B7), 32'd0);
     set_register(REG_BE_MASK, 32'h008);
     set_register(REG_BE_MASK + 16'd8, 32'h008);
     enable_switch(0);
@@ -1485,6 +1559,12 @@ module washboard_tts_tb;
     send(5, idle[0]);
     idle[1] = make_frame(5, CLASS_PCF, 'h0F12, 64, 64'd65536 * 1000);
     send(5, idle[1], 0, 0, 400);
+
+    // to the other six idle ports, so that every dispatcher waits for a permanence point
+    idle[2] = make_frame(6, CLASS_PCF, 'h0F13, 64, 64'd65536 * 300);
+    send(6, idle[2]);
+    idle[3] = make_frame(6, CLASS_PCF, 'h0F13, 90, 0);
+    send(6, idle[3], 0, 0, 600);
 
     // BE frames queue behind the big one, and the PCF reaches its permanence point while it is sent
     while (!big.ingress_done)
@@ -1503,19 +1583,38 @@ module washboard_tts_tb;
       scoreboard.error($sformatf("port 3 sent the maximum BE frame as frame %0d and the PCF as frame %0d", big_index,
                          pcf_index));
 
+    // the BE frames waiting behind the PCF follow it back to back
+    for (int i = pcf_index + 1; i <= pcf_index + 4 && i < scoreboard.order_seen[3].size(); i++) begin
+      frame = scoreboard.frames[scoreboard.order_seen[3][i]];
+      if (frame.gap_before[3] > BACK_TO_BACK_GAP)
+        scoreboard.error($sformatf("port 3 sent %s after %0d idle port cycles, although it was waiting",
+                           frame.name(), frame.gap_before[3]));
+    end
+
     // on an idle port a PCF leaves soon after its permanence point
     foreach (idle[i]) begin
       stamp = idle[i].host_stamp_known ? idle[i].host_stamp : idle[i].stamp;
       permanence = model.permanence_point(stamp, idle[i].tc_in);
-      if (idle[i].seen[6] && idle[i].pcf_rise[6] > clock.time_of(permanence + 150))
-        scoreboard.error($sformatf("%s left at %0.1f ns, its permanence point was at %0.1f ns on an idle port",
-                           idle[i].name(), idle[i].pcf_rise[6], clock.time_of(permanence)));
+      for (int port = 0; port < 8; port++)
+        if (port != 3 && idle[i].seen[port] && idle[i].pcf_rise[port] > clock.time_of(permanence + 150))
+          scoreboard.error($sformatf("%s left idle port %0d at %0.1f ns, its permanence point was at %0.1f ns",
+                             idle[i].name(), port, idle[i].pcf_rise[port], clock.time_of(permanence)));
     end
   endtask
 
   // the inactive half rewritten during traffic and taken, then a dense schedule beside maximum frames
   task automatic test_schedule();
     wtts_frame frame;
+    int enable_at;
+    int lone_point;
+    int late_point;
+    longint late_count;
+    longint length;
+    longint start;
+    longint visit;
+    logic [31:0] stale;
+    logic [31:0] value;
+    int index;
 
     check_reset_values();
     check_alignment("after reset");
@@ -1548,29 +1647,89 @@ module washboard_tts_tb;
     wait_until(cycle_start(3) + 2700);
     wait_port_done(1);
 
-    // a point every 20 us on port 4 in a cycle of 1 ms
+    // a point every 20 us on port 4 in a cycle of 1 ms, and single points on ports 6 and 5, each the only one
+    // its dispatcher holds, the one of port 5 just after the local count passes 65,536
     set_register(REG_CONTROL, 32'h1);
     model.timeline.clear();
+    enable_at = 15000;
+    lone_point = 40250;
+    late_point = 65536 + 300 - enable_at;
     set_register(REG_CYCLE_LEN, 32'd75000);
     set_flow('h143, flow_word('h0D43, CLASS_TT, 9'h010), tt_high(2, 3));
+    set_flow('h144, flow_word('h0D44, CLASS_TT, 9'h020), tt_high(5, 1));
+    set_flow('h145, flow_word('h0D45, CLASS_TT, 9'h040), tt_high(6, 1));
+    set_flow('h146, flow_word('h0D46, CLASS_PCF, 9'h040), 32'd0);
+    set_flow('h147, flow_word('h0D47, CLASS_PCF, 9'h080), 32'd0);
+    for (int entry = 12; entry < 15; entry++)
+      set_flow(entry, flow_word('h0C00 + entry, CLASS_RC_LOW, 9'h080), 32'd1000);
     set_window(1, 2, 2700, 3250);
     set_window(1, 3, 4200, 4750);
     set_window(1, 4, 5700, 6250);
-    for (int i = 0; i < 50; i++)
-      set_point(1, i, 4, 'h143, 1000 + 1500 * i);
-    set_register(REG_DISPATCH_COUNT, 32'h3201);
+    set_window(1, 5, late_point - 1500, late_point - 700);
+    set_window(1, 6, lone_point - 1500, lone_point - 700);
+    index = 0;
+    for (int point = 1000; point < 75000; point += 1500) begin
+      if (point > lone_point && point - 1500 < lone_point) begin
+        set_point(1, index, 6, 'h145, lone_point);
+        index++;
+      end
+      if (point > late_point && point - 1500 < late_point) begin
+        set_point(1, index, 5, 'h144, late_point);
+        index++;
+      end
+      set_point(1, index, 4, 'h143, point);
+      index++;
+    end
+    set_register(REG_DISPATCH_COUNT, {16'd0, 8'(index), 8'd1});
     set_register(REG_BE_MASK + 16'd4, 32'h040);
     set_register(REG_BE_MASK + 16'd8, 32'h010);
     set_register(REG_BE_MASK + 16'd12, 32'h080);
+    set_register(REG_BE_MASK + 16'd16, 32'h020);
+    wait_until(enable_at);
     enable_switch(1);
+    late_count = cycle_start(0) + late_point;
+    if (late_count < 65536 + 100 || late_count > 65536 + 1000)
+      scoreboard.error($sformatf("bench: the point of port 5 lies at %0d, not just after 65536", late_count));
 
-    // ports 6 and 7 have no points, so maximum frames go
+    // port 7 has no points and the one of port 6 is 40,000 cycles out, so maximum frames go
     send(1, make_frame(1, CLASS_BE, 0, 1514));
     send(3, make_frame(3, CLASS_BE, 0, 1514));
     for (int i = 0; i < 6; i++)
       send(2, make_frame(2, CLASS_BE, 0, 60), 0, 0, 700);
     for (int window = 0; window < 3; window++)
       void'(send_at(0, CLASS_TT, 'h0D43, 60, 0, 2975 + 1500 * window));
+    void'(send_at(7, CLASS_TT, 'h0D45, 60, 0, lone_point - 1100));
+    void'(send_at(6, CLASS_TT, 'h0D44, 60, 0, late_point - 1100));
+
+    // a PCF long past its permanence point ends 82 cycles ahead of the point of port 6, so that the dispatcher
+    // still works out that point when the TT frame is ready, and the TT frame goes first
+    frame = make_frame(5, CLASS_PCF, 'h0D46, 64, 64'd65536 * 200000);
+    length = longint'(real'(4 * frame.wire_length()) * port_period / core_period);
+    send(5, frame, start_for(cycle_start(0) + lone_point - 82 - length), 1);
+
+    // stale stamps in entries 12 to 14, each cleared by the scan in the cycle in which the header of a PCF,
+    // 88 cycles after its delimiter, reads the configuration
+    for (int entry = 12; entry < 15; entry++) begin
+      stale = {1'b1, 31'(local_now - (longint'(1) << 25))};
+      reg_write(FLOW_STATE_BASE + 16'(4 * entry), stale);
+      visit = SWEEP_CYCLES + SCAN_INTERVAL * (entry + 1);
+      if (local_now > visit - 1000)
+        scoreboard.error($sformatf("bench: the stale stamp of entry %0d was written too late", entry));
+      send(3, make_frame(3, CLASS_PCF, 'h0D47, 64), start_for(visit - 87 - entry % 3), 1);
+    end
+
+    // two frames of 300 bytes for port 5 from 4,500 cycles before its point, the second too late to end before
+    // it, while the point lies across a multiple of 65,536 from the local count
+    start = start_for(late_count - 4500);
+    for (int i = 0; i < 2; i++)
+      send(4, make_frame(4, CLASS_BE, 0, 300), start);
+    for (int entry = 12; entry < 15; entry++) begin
+      wait_until(SWEEP_CYCLES + SCAN_INTERVAL * (entry + 1) + 200);
+      reg_read(FLOW_STATE_BASE + 16'(4 * entry), value);
+      if (value[31])
+        scoreboard.error($sformatf("flow state %0d reads %08h after the scan, the stale stamp was not cleared", entry,
+                           value));
+    end
     finish_run(1);
   endtask
 
@@ -1579,6 +1738,23 @@ module washboard_tts_tb;
     frame = make_frame(port, CLASS_BE, 0, length);
     frame.rx_error = 1;
     return frame;
+  endfunction
+
+  // one byte after a one-dibit preamble, a frame every 8 port cycles, so that a receive error counter sees
+  // several errors before each turn at the shared adder
+  function automatic void runts(int port, int count);
+    wtts_frame frame;
+    for (int i = 0; i < count; i++) begin
+      frame = new();
+      serial_next++;
+      frame.serial = serial_next;
+      frame.source = port;
+      frame.data.push_back(8'h55);
+      frame.runt = 1;
+      frame.preamble_dibits = 1;
+      frame.rx_error = 1;
+      send(port, frame, 0, 0, 2);
+    end
   endfunction
 
   task automatic police(int port, int flow_id);
@@ -1645,6 +1821,10 @@ module washboard_tts_tb;
     send(5, faulty(5, 59));
     send(5, faulty(5, 1515));
     send(5, make_frame(5, CLASS_BE, 0, 60));
+
+    // runts on every port, back to back
+    for (int port = 0; port < 8; port++)
+      runts(port, 40);
 
     // host frames with a wrong start code, a TT class, no mask, 59 and 1515 bytes, then a good one
     frame = make_frame(HOST, CLASS_BE, 0, 60);

@@ -64,6 +64,14 @@ package wtts_model_pkg;
   localparam int LOOKAHEAD = 32768;
   localparam real TT_LATENCY_LIMIT_NS = 193.33;
 
+  // flow state sweep and scan visits
+  localparam int SWEEP_CYCLES = 512;
+  localparam int SCAN_INTERVAL = 4096;
+
+  // idle port cycles before a frame that waited for the one ahead of it, 12 byte times and the spread of
+  // WIRE_LATENCY in the two launches, rounded up
+  localparam int BACK_TO_BACK_GAP = 55;
+
   // stamp error of 2 core cycles plus one port cycle, rounded up
   localparam int STAMP_ERROR = 4;
 
@@ -126,10 +134,12 @@ package wtts_model_pkg;
     int flow_id = 0;
     bit [7:0] data[$];
 
-    // faults injected on the wire
+    // faults injected on the wire, a runt going out without FCS after a short preamble
     bit bad_crc = 0;
     int rx_error_byte = 0;
     bit odd_dibit = 0;
+    bit runt = 0;
+    int preamble_dibits = 31;
 
     // host stream header
     bit [7:0] host_start = 0;
@@ -180,6 +190,9 @@ package wtts_model_pkg;
     longint tc_out[8] = '{default: 0};
     realtime pcf_rise[8] = '{default: 0.0};
     realtime pcf_sfd[8] = '{default: 0.0};
+
+    // idle port cycles on the wire ahead of the frame, -1 after a quiet start
+    int gap_before[8] = '{default: -1};
 
     function new();
       rx_error_byte = -1;
@@ -245,6 +258,8 @@ package wtts_model_pkg;
     function void make_wire();
       bit [31:0] fcs;
       wire_data = data;
+      if (runt)
+        return;
       fcs = crc32(data);
       if (bad_crc)
         fcs = fcs ^ 32'h0000_0100;
@@ -687,6 +702,7 @@ package wtts_model_pkg;
     // dispatch points already judged, per port
     longint judged[8] = '{default: 0};
     realtime last_rise[8] = '{default: 0.0};
+    int last_gap[8] = '{default: -1};
     bit rise_pending[8] = '{default: 0};
     longint open_point[8] = '{default: 0};
     int open_entry[8] = '{default: 0};
@@ -712,6 +728,7 @@ package wtts_model_pkg;
     int frames_in[9] = '{default: 0};
     int frames_out[9] = '{default: 0};
     int frames_cut[8] = '{default: 0};
+    int frames_started[8] = '{default: 0};
     int too_long[8] = '{default: 0};
     longint wire_cycles[8] = '{default: 0};
     realtime first_rise[8] = '{default: 0.0};
@@ -808,8 +825,10 @@ package wtts_model_pkg;
                  frame.end_count, frame.verdict, frame.must, frame.may);
     endfunction
 
-    function void tx_start(int port, realtime rise);
+    function void tx_start(int port, realtime rise, int gap);
       last_rise[port] = rise;
+      last_gap[port] = gap;
+      frames_started[port]++;
       rise_pending[port] = 1;
       if (first_rise[port] < 0.0)
         first_rise[port] = rise;
@@ -1021,6 +1040,7 @@ package wtts_model_pkg;
         return;
       end
       frame.seen[port] = 1;
+      frame.gap_before[port] = last_gap[port];
       compare(port, frame, bytes, frame.class_code == CLASS_PCF);
       if (frame.class_code == CLASS_PCF) begin
         frame.tc_out[port] = frame.transparent_clock(bytes);
