@@ -79,7 +79,7 @@ something is in this folder.
      - 0.951
      - r05_placement.rst
    * - r06
-     - this commit
+     - 7ba5dae
      - mutants
      - none
      - none

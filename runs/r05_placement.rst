@@ -52,3 +52,19 @@ The row as a whole uses a fifth of its tracks, so global routing can detour,
 and its overflow map at the channel mouths decides. Holding the slices under
 their pins needs fences that also reach the unnamed logic cells (r04), which
 is open.
+
+``signoff run --early`` on the placed database, both modes at every corner:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  exceptions   3 of 3 items passed, 221 s
+   PASS  constrained  19 of 19 items passed, 224 s
+   PASS  sdc          22 of 22 items passed, 225 s
+   PASS  placement    2 of 2 items passed, 650 s
+   figures: timed_endpoints=61457 exceptions=19 excepted_endpoints=1568
+   SIGNOFF PARTIAL washboard_tts (not signed off): 5 passed
+
+The 52,946 scan pins without a driver are allowed only in an early run, and
+the three raw resets are timed by their ``set_max_delay`` alone, with no port
+budget.
