@@ -220,3 +220,38 @@ that covers the case. Its state is in the README.
      - The gap check is repeated at commit, inside the atomic
        read-modify-write that stores the new stamp.
      - bench ``rc``
+
+Weaknesses found later
+----------------------
+
+These were found while the units were written and tested. They are open, and
+no run covers them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - No.
+     - Case
+     - State
+   * - W-1
+     - A position waiting at the end of the next cycle's list reports the end
+       of that cycle as its horizon. A negative OFFSET_STEP that is still
+       pending moves the true start of the cycle after next earlier, so a
+       frame can be admitted that runs into a dispatch point at a small offset
+       of that cycle.
+     - open; a step is at most 32,767 cycles and is written rarely
+   * - W-2
+     - A waiting position in a half with DISPATCH_COUNT 0 reports ``now`` plus
+       32,768 cycles, which can pass a point of the other half when CYCLE_LEN
+       is below 32,768.
+     - open; the interface asks for CYCLE_LEN of at least 16,384
+   * - W-3
+     - A port whose frame is cut on reception and on the wire in the same
+       cycle counts one cut frame, since the two events share one counter
+       input.
+     - open
+   * - W-4
+     - The SRAMs' unused second port has its clock tied low, so ten macro
+       clock pins carry no clock.
+     - open; the port is never selected

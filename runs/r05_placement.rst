@@ -68,3 +68,9 @@ is open.
 The 52,946 scan pins without a driver are allowed only in an early run, and
 the three raw resets are timed by their ``set_max_delay`` alone, with no port
 budget.
+
+The project's own checks were each seen to fail on a bad input before this
+run: the floorplan check on a copy with one SRAM moved 20 um (spacing, SRAM
+supply and overlap all reported) and on a missing database, the constraint
+check on an SDC without the toggle bound and with a pattern that matches
+nothing, and the FIFO depth check by its elaboration at depth 6.
