@@ -80,13 +80,13 @@ place-timing: place
 	  $(OPENROAD) flow/report_timing.tcl > $(BUILD)/checks/place_timing.txt
 	sed -n '/^group/,/^$$/p' $(BUILD)/checks/place_timing.txt
 
-# the checks of every landing: the bench, its mutants and the lock, the flow
-# through placement with its own checks, the early sign-off on the placed
-# database, and the fifo depths
+# the checks of every landing: the bench, its mutants and the lock, the unit
+# benches, the fifo depths, the flow through placement with its own checks,
+# and the early sign-off on the placed database
 SIGNOFF_CONFIG = signoff/washboard_tts.toml
 SIGNOFF_OUT = $(abspath build/signoff)
 
-.PHONY: bench function early fifo-depth ci
+.PHONY: bench function early fifo-depth unit ci
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
 
@@ -99,9 +99,12 @@ early: place
 fifo-depth:
 	scripts/fifo_depth.sh
 
+unit:
+	scripts/unit.sh
+
 ci:
 	passed=0; failed=0; \
-	for target in function ci-place early fifo-depth; do \
+	for target in function unit fifo-depth ci-place early; do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); echo "ci: $$target passed"; \
 	  else failed=$$((failed + 1)); echo "ci: $$target FAILED"; fi; \
 	done; \

@@ -9,12 +9,13 @@ module dispatcher_tb;
   localparam int RANDOM_FLOW = 300;
 
   // the pcf carries 2^32 (65,536 ns or 4,915 cycles) and is stamped at
-  // 36,000, and a 300-byte tt frame leaves at 40,000, so the pcf leaves at
-  // 40,000 + 8 + 324 x 6 = 41,952 and resides 41,952 + 52 - 36,000 = 6,004
+  // 36,000, and a 300-byte tt frame leaves at 40,000, so the pcf's launch
+  // time is 40,000 + 324 x 6 = 41,944; its toggle flips two cycles later and
+  // it resides 41,946 + 52 - 36,000 = 5,998 cycles
   localparam logic [31:0] PCF_STAMP = 32'd36000;
   localparam logic [63:0] PCF_CLOCK_IN = 64'h0000_0001_0000_0000;
-  localparam int          PCF_LAUNCH = 41952;
-  localparam logic [63:0] PCF_CLOCK_OUT = 64'h0000_0002_38B5_4D84;
+  localparam int          PCF_LAUNCH = 41944;
+  localparam logic [63:0] PCF_CLOCK_OUT = 64'h0000_0002_3865_4D86;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -653,8 +654,8 @@ module dispatcher_tb;
       check(sent_ids[order_start + 1] == 5 && sent_ids[order_start + 2] == 4
             && sent_ids[order_start + 3] == 3 && sent_ids[order_start + 4] == 2,
             "priority order");
-      check(sent_at[order_start + 1] - sent_at[order_start] == 8 + (1000 + 24) * BYTE_CYCLES,
-            "frames not back to back");
+      check(sent_at[order_start + 1] - sent_at[order_start] == (1000 + 24) * BYTE_CYCLES,
+            $sformatf("frames not back to back, %0d apart", sent_at[order_start + 1] - sent_at[order_start]));
       check_clock(5);
     end
 
@@ -662,7 +663,7 @@ module dispatcher_tb;
     check(launched(10) >= 13000 && launched(10) <= 13003, "tt launch not within 3 cycles of its point");
     check(launched(11) > 19000 - PREFETCH_LEAD, "long be frame not held for the tt points");
 
-    check(launched(21) >= PCF_LAUNCH && launched(21) <= PCF_LAUNCH + 3, "pcf launch time");
+    check(launched(21) >= PCF_LAUNCH && launched(21) <= PCF_LAUNCH + 3, $sformatf("pcf launch time %0d", launched(21)));
     check(sent_clock[sent_index(21)] == PCF_CLOCK_OUT,
           $sformatf("pcf transparent clock %h", sent_clock[sent_index(21)]));
 
