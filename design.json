@@ -49,7 +49,8 @@
       "+test=buffer +phase_ps=19100",
       "+test=pcf +phase_ps=23700",
       "+test=schedule +phase_ps=28300",
-      "+test=policing +phase_ps=34900"
+      "+test=policing +phase_ps=34900",
+      "+test=settings +phase_ps=13500"
     ]
   },
   "spec": "doc/plan.rst",

@@ -372,6 +372,7 @@ module washboard_tts_tb;
     if (host_word == 0) begin
       host_drive_data = {host_current.host_start, 5'd0, 3'(host_current.host_class), 8'd0, host_current.host_mask};
       host_drive_keep = 4'hF;
+      host_drive_last = host_words == 1;
       return;
     end
     for (int i = 0; i < 4; i++) begin
@@ -1177,6 +1178,7 @@ module washboard_tts_tb;
     longint step_written;
     int cycle;
     wtts_frame frame;
+    wtts_frame overlap[2];
     int gaps[5];
 
     check_reset_values();
@@ -1184,6 +1186,7 @@ module washboard_tts_tb;
     set_flow(1, flow_word('h0C01, CLASS_RC_HIGH, 9'h010), 32'd3000);
     set_flow(0, flow_word('h0400, CLASS_RC_LOW, 9'h020), 32'd75000);
     set_flow(3, flow_word('h0C03, CLASS_RC_LOW, 9'h040), 32'd75000);
+    set_flow(4, flow_word('h0C04, CLASS_RC_LOW, 9'h080), 32'd20000);
     set_register(REG_CYCLE_LEN, 32'd2000);
     enable_switch(1);
 
@@ -1202,6 +1205,13 @@ module washboard_tts_tb;
     send(2, frame, start_for(3500), 1);
     frame = make_frame(3, CLASS_RC_LOW, 'h0C03, 60);
     send(3, frame, start_for(3500 + 3750), 1);
+
+    // one flow on two ports 10 port cycles apart, so that both headers pass and the longer frame, which
+    // commits second, is rejected at its commit
+    overlap[0] = make_frame(4, CLASS_RC_LOW, 'h0C04, 60);
+    send(4, overlap[0], start_for(4000), 1);
+    overlap[1] = make_frame(5, CLASS_RC_LOW, 'h0C04, 300);
+    send(5, overlap[1], start_for(4000) + 10, 1);
 
     // gap 3000 against senders 200 ppm apart, the last one 52 cycles short of it
     gaps[0] = 3000 - 1 - 7;
@@ -1253,6 +1263,11 @@ module washboard_tts_tb;
     expect_range("length of the cycle that took the step", cycle_start(model.timeline.cycle_of(step_written) + 2) -
                  cycle_start(model.timeline.cycle_of(step_written) + 1), 2500, 2500);
     finish_run(1);
+    if (!overlap[0].seen[7] || overlap[1].seen[7])
+      scoreboard.error($sformatf("of two frames of flow 0C04 that overlapped, port 7 saw %09b and %09b",
+                         overlap[0].seen, overlap[1].seen));
+    read_counter(5, COUNT_VIOLATIONS, value);
+    expect_range("policing violations on port 5", value, 1, 1);
   endtask
 
   // three windows a cycle, both ends of a window, a window across the boundary, a step
@@ -1772,6 +1787,7 @@ module washboard_tts_tb;
     logic [31:0] old_word;
     bit error;
     bit aborted;
+    int host_taken;
     wtts_frame frame;
 
     check_reset_values();
@@ -1820,6 +1836,11 @@ module washboard_tts_tb;
     send(5, frame);
     send(5, faulty(5, 59));
     send(5, faulty(5, 1515));
+    send(5, faulty(5, 2000));
+    frame = faulty(5, 60);
+    frame.data = frame.data[0:9];
+    frame.runt = 1;
+    send(5, frame);
     send(5, make_frame(5, CLASS_BE, 0, 60));
 
     // runts on every port, back to back
@@ -1835,6 +1856,14 @@ module washboard_tts_tb;
     host_send(make_frame(HOST, CLASS_BE, 0, 59), CLASS_BE, 8'h02);
     host_send(make_frame(HOST, CLASS_BE, 0, 1515), CLASS_BE, 8'h02);
     host_send(make_frame(HOST, CLASS_BE, 0, 60), CLASS_BE, 8'h02);
+
+    // a header that is also the last word, and a frame longer than any stored one, each followed by a good frame
+    frame = make_frame(HOST, CLASS_BE, 0, 60);
+    frame.data.delete();
+    host_send(frame, CLASS_BE, 8'h02);
+    host_send(make_frame(HOST, CLASS_BE, 0, 60), CLASS_BE, 8'h02);
+    host_send(make_frame(HOST, CLASS_BE, 0, 2000), CLASS_BE, 8'h02);
+    host_send(make_frame(HOST, CLASS_BE, 0, 64), CLASS_BE, 8'h02);
 
     // a tag mismatch and three unknown flows reach the threshold of 4 on port 3
     police(3, 'h0421);
@@ -1874,8 +1903,238 @@ module washboard_tts_tb;
     wait_cycles(10);
     if (host_irq !== 1'b0)
       scoreboard.error("host_irq stays high after IRQ_STATUS was cleared");
+    host_taken = 0;
+    foreach (scoreboard.frames[serial])
+      if (scoreboard.frames[serial].source == HOST && scoreboard.frames[serial].verdict == "host frame")
+        host_taken++;
+    read_host_counter(HOST_COUNT_RECEIVED, value);
+    expect_range("host frames received", value, host_taken, host_taken);
+    read_host_counter(HOST_COUNT_DROPPED, value);
+    expect_range("host frames dropped", value, model.host_drops, model.host_drops);
 
     finish_run(1);
+  endtask
+
+  // a field written with a pattern reads back as expected, then takes the value given
+  task automatic field_check(input logic [15:0] address, input logic [31:0] pattern, input logic [31:0] expected,
+                             input logic [31:0] restore, input string what);
+    reg_write(address, pattern);
+    reg_expect(address, expected, what);
+    reg_write(address, restore);
+  endtask
+
+  // every RW field and both schedule halves read back, then the policing and buffer settings moved from reset
+  task automatic test_settings();
+    logic [31:0] value;
+    longint planned;
+    wtts_frame frame;
+    wtts_frame dropped[$];
+    wtts_frame cut[$];
+    longint start;
+    realtime reset_start;
+    int gaps[3];
+
+    check_reset_values();
+    check_alignment("after reset");
+
+    // fields not named read 0, RO fields ignore writes
+    field_check(REG_ID, 32'h0, 32'h57A5_0001, 32'h0, "ID after a write");
+    field_check(REG_CONTROL, 32'hFFFF_FFFC, 32'h0, 32'h0, "CONTROL");
+    field_check(REG_PORT_ENABLE, 32'hFFFF_FFFF, 32'h0000_00FF, 32'h0, "PORT_ENABLE");
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'h0007_FFFF, "IRQ_ENABLE");
+    if (host_irq !== 1'b0)
+      scoreboard.error("host_irq is high with every interrupt enabled and none pending");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    field_check(REG_BLOCKED, 32'hFFFF_FFFF, 32'h0, 32'h0, "BLOCKED");
+    field_check(REG_GUARD_THRESHOLD, 32'hFFFF_FFFF, 32'h0000_000F, 32'h4, "GUARD_THRESHOLD");
+    field_check(REG_CT_MARKER, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0300_0000, "CT_MARKER");
+    field_check(REG_CYCLE_LEN, 32'hFFFF_FFFF, 32'h000F_FFFF, 32'd75000, "CYCLE_LEN");
+    field_check(REG_SCHEDULE, 32'hFFFF_FEFF, 32'h0, 32'h0, "SCHEDULE");
+    field_check(REG_DISPATCH_COUNT, 32'hFFFF_8080, 32'h0000_8080, 32'h0, "DISPATCH_COUNT");
+    field_check(REG_RC_TOLERANCE, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'd32, "RC_TOLERANCE");
+    field_check(REG_WINDOW_WIDEN, 32'hFFFF_FFFF, 32'h0000_00FF, 32'd4, "WINDOW_WIDEN");
+    field_check(REG_BUFFER, 32'hFFFF_FFFF, 32'h00C0_FFFF, 32'h0000_A020, "BUFFER");
+    field_check(REG_HOST_STALL, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0, "HOST_STALL");
+    field_check(REG_PCF_DELAY, 32'hFFFF_FFFF, 32'h00FF_FFFF, 32'd7500, "PCF_DELAY");
+    for (int port = 0; port < 8; port++)
+      field_check(REG_BE_MASK + 16'(4 * port), 32'hFFFF_FFFF, 32'h0000_01FF, 32'h0, $sformatf("BE_MASK %0d", port));
+    check_reset_values();
+
+    // schedule words at both ends of both halves
+    set_schedule_word(0, 126, 32'h000F_FFFF);
+    set_schedule_word(0, 127, 32'h0005_A5A5);
+    set_schedule_word(0, 255, {3'd7, 9'h1FF, 20'hFFFFF});
+    set_schedule_word(1, 0, 32'h000A_5A5A);
+    set_schedule_word(1, 1, 32'h0001_2345);
+    set_schedule_word(1, 128, {3'd2, 9'h0AA, 20'h55555});
+    set_schedule_word(1, 255, {3'd5, 9'h155, 20'hAAAAA});
+    foreach (model.timeline.schedule[half, word])
+      if ((half == 0 && word inside {126, 127, 255}) || (half == 1 && word inside {0, 1, 128, 255}))
+        reg_expect(SCHEDULE_BASE + 16'(1024 * half + 4 * word), model.timeline.schedule[half][word],
+                   $sformatf("schedule half %0d word %0d", half, word));
+
+    set_flow('h021, flow_word('h0C21, CLASS_RC_LOW, 9'h020), 32'd0);
+    set_flow('h022, flow_word('h0C22, CLASS_RC_HIGH, 9'h020), 32'd2000);
+    set_flow('h1D0, 32'h0, 32'h0);
+    set_register(REG_BE_MASK, 32'h010);
+    set_register(REG_BE_MASK + 16'd4, 32'h004);
+    set_register(REG_BE_MASK + 16'd16, 32'h001);
+    set_register(REG_BE_MASK + 16'd28, 32'h002);
+    enable_switch(0);
+
+    // with CT_MARKER moved the old marker is an ordinary address
+    set_register(REG_CT_MARKER, 32'h0300_00FF);
+    frame = make_frame(0, CLASS_BE, 0, 60);
+    frame.build(60, {32'h0300_0000, 16'h0C21}, 'h88D7);
+    send(0, frame);
+    send(0, make_frame(0, CLASS_RC_LOW, 'h0C21, 60));
+
+    // RC_TOLERANCE of 400 against a gap of 2000, so 1700 passes and 1500 does not
+    set_register(REG_RC_TOLERANCE, 32'd400);
+    gaps = '{1700, 1500, 1750};
+    planned = local_now + 600;
+    send(1, make_frame(1, CLASS_RC_HIGH, 'h0C22, 60), start_for(planned), 1);
+    foreach (gaps[i]) begin
+      planned += gaps[i];
+      send(1, make_frame(1, CLASS_RC_HIGH, 'h0C22, 60), start_for(planned), 1);
+    end
+    drain(100000.0);
+
+    // GUARD_THRESHOLD at 0 never blocks, at 1 the next violation does
+    set_register(REG_GUARD_THRESHOLD, 32'd0);
+    for (int i = 0; i < 17; i++)
+      send(7, make_frame(7, CLASS_RC_LOW, 'h0DD0, 60));
+    wait_port_done(7);
+    wait_cycles(300);
+    reg_expect(REG_BLOCKED, 32'h0, "BLOCKED after 17 violations with GUARD_THRESHOLD at 0");
+    read_counter(7, COUNT_VIOLATIONS, value);
+    expect_range("policing violations on port 7", value, 17, 17);
+    set_register(REG_GUARD_THRESHOLD, 32'd1);
+    police(7, 'h0DD0);
+    reg_expect(REG_BLOCKED, 32'h80, "BLOCKED after one violation with GUARD_THRESHOLD at 1");
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[7])
+      scoreboard.error($sformatf("IRQ_STATUS %08h does not record port 7 blocked", value));
+    frame = make_frame(7, CLASS_BE, 0, 60);
+    send(7, frame);
+    while (!frame.ingress_done)
+      wait_cycles(10);
+    wait_cycles(300);
+    reg_write(REG_BLOCKED, 32'h80);
+    model.blocked[7] = 0;
+    model.violations[7] = 0;
+    reg_write(REG_IRQ_STATUS, 32'h80);
+    set_register(REG_GUARD_THRESHOLD, 32'd4);
+    send(7, make_frame(7, CLASS_BE, 0, 60));
+
+    // a quota of 8 cells stops a BE frame of 11 cells but no critical one
+    set_register(REG_BUFFER, 32'h0000_0820);
+    frame = make_frame(4, CLASS_BE, 0, 700);
+    frame.may_drop = 1;
+    dropped.push_back(frame);
+    send(4, frame);
+    send(4, make_frame(4, CLASS_BE, 0, 400));
+    send(4, make_frame(4, CLASS_RC_LOW, 'h0C21, 700));
+    drain(100000.0);
+
+    // a reserve of 190 cells leaves BE two of them
+    set_register(REG_BUFFER, 32'h0000_A0BE);
+    reg_expect(REG_BUFFER, 32'h00C0_A0BE, "BUFFER with every cell free");
+    send(4, make_frame(4, CLASS_BE, 0, 60));
+    frame = make_frame(4, CLASS_BE, 0, 300);
+    frame.may_drop = 1;
+    dropped.push_back(frame);
+    send(4, frame);
+    send(4, make_frame(4, CLASS_RC_LOW, 'h0C21, 300));
+    drain(100000.0);
+
+    // a quota of 0 leaves BE and host-bound frames no cell, from a port or from the host
+    set_register(REG_BUFFER, 32'h0000_0020);
+    frame = make_frame(4, CLASS_BE, 0, 60);
+    frame.may_drop = 1;
+    dropped.push_back(frame);
+    send(4, frame);
+    frame = make_frame(3, CLASS_RC_LOW, 'h0C21, 60);
+    send(3, frame);
+    frame = make_frame(HOST, CLASS_BE, 0, 60);
+    frame.may_drop = 1;
+    dropped.push_back(frame);
+    host_send(frame, CLASS_BE, 8'h01);
+    host_send(make_frame(HOST, CLASS_BE, 0, 60), CLASS_RC_LOW, 8'h01);
+    drain(100000.0);
+    set_register(REG_BUFFER, 32'h0000_A020);
+    foreach (dropped[i])
+      if (dropped[i].seen != 0)
+        scoreboard.error($sformatf("%s reached %09b past the BUFFER limits", dropped[i].name(), dropped[i].seen));
+    read_host_counter(HOST_COUNT_DROPPED, value);
+    expect_range("host frames dropped for want of a cell", value, 1, 1);
+
+    // a port reset while the ports are from 12 to 75 port cycles past their delimiters, port 0 draining a frame
+    // with no destination, held until every frame has ended on the wire
+    for (int port = 0; port < 8; port++)
+      set_register(REG_BE_MASK + 16'(4 * port), port == 0 ? 32'h0 : 32'(1 << ((port + 1) % 8)));
+    start = port_cycle + 40;
+    for (int port = 0; port < 8; port++) begin
+      frame = make_frame(port, CLASS_BE, 0, 60);
+      cut.push_back(frame);
+      send(port, frame, start + 9 * port, 1);
+    end
+    while (port_cycle < start + 32 + 75)
+      @(posedge clk_port);
+    #(port_period / 2.0);
+    reset_start = $realtime;
+    rst_port_n = 1'b0;
+    scoreboard.reset_window(reset_start, reset_start);
+    scoreboard.reset_hit(0, 9'h0FF);
+    #(6000.0);
+    rst_port_n = 1'b1;
+    scoreboard.extend_reset_window($realtime);
+    foreach (cut[i])
+      if (!cut[i].ingress_done || cut[i].t_end > $realtime)
+        scoreboard.error($sformatf("bench: %s had not ended when the port reset did", cut[i].name()));
+      else
+        scoreboard.frames_in[cut[i].source]--;
+    wait_cycles(300);
+    reg_expect(REG_LINK, 32'h1, "LINK after the port reset");
+    reg_expect(REG_BUFFER, 32'h00C0_A020, "BUFFER after the port reset cut eight frames");
+
+    // ports 0 and 1 were more than 64 port cycles into their frames
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[9:8] != 2'b11)
+      scoreboard.error($sformatf("IRQ_STATUS %08h does not record the frames cut on ports 0 and 1", value));
+    for (int port = 0; port < 2; port++) begin
+      read_counter(port, COUNT_CUT, value);
+      expect_range($sformatf("frames cut on port %0d", port), value, 1, 1);
+    end
+    reg_write(REG_IRQ_STATUS, 32'h0000_FF00);
+    for (int port = 1; port < 8; port++)
+      send(port, make_frame(port, CLASS_BE, 0, 60));
+    drain(100000.0);
+
+    // windows widened by 100 cycles, one across the boundary, on a cycle of 5000
+    set_flow('h1C1, flow_word('h0DC1, CLASS_TT, 9'h040), tt_high(0, 2));
+    set_window(0, 0, 1000, 1500);
+    set_window(0, 1, 4800, 200);
+    set_point(0, 0, 6, 'h1C1, 2500);
+    set_register(REG_WINDOW_WIDEN, 32'd100);
+    set_register(REG_CYCLE_LEN, 32'd5000);
+    set_register(REG_DISPATCH_COUNT, 32'd1);
+    enable_switch(1);
+
+    // inside the widened open of window 0, in window 1 just ahead of the boundary, inside the widened close of
+    // window 0, inside the widened close of window 1, then outside both widened edges of window 0
+    void'(send_at(0, CLASS_TT, 'h0DC1, 60, 0, 930));
+    void'(send_at(0, CLASS_TT, 'h0DC1, 60, 0, 4970));
+    void'(send_at(0, CLASS_TT, 'h0DC1, 60, 2, 1580));
+    void'(send_at(0, CLASS_TT, 'h0DC1, 60, 3, 250));
+    void'(send_at(0, CLASS_TT, 'h0DC1, 60, 3, 880));
+    void'(send_at(0, CLASS_TT, 'h0DC1, 60, 3, 1650));
+    wait_until(cycle_start(3) + 3000);
+    finish_run(1);
+    if (scoreboard.tt_frames_sent != 4)
+      scoreboard.error($sformatf("%0d TT frames sent on widened windows, expected 4", scoreboard.tt_frames_sent));
   endtask
 
   initial begin
@@ -1917,7 +2176,7 @@ module washboard_tts_tb;
     join_none
     start_up();
     if (!(test_name inside {"workload", "resets", "rc", "tt_windows", "tt_multicast", "buffer", "pcf", "schedule",
-                            "policing"})) begin
+                            "policing", "settings"})) begin
       scoreboard.error($sformatf("no test named %s", test_name));
       report();
     end
@@ -1993,6 +2252,14 @@ module washboard_tts_tb;
     wait (started);
     if (test_name == "policing") begin
       test_policing();
+      report();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "settings") begin
+      test_settings();
       report();
     end
   end
