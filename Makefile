@@ -21,6 +21,17 @@ $(SRAM_LIB): $(SRAM_VIEW)
 	! grep -q 'max_transition *: *0\.04' $@.tmp
 	mv $@.tmp $@
 
+# the sram lef has no antenna values, the copy gives each input a gate area
+# so that routing repairs the nets into it and sign-off judges them
+SRAM_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_ANTENNA_LEF = $(BUILD)/views/$(SRAM)_antenna.lef
+
+$(SRAM_ANTENNA_LEF): $(SRAM_LEF)
+	mkdir -p $(dir $@)
+	sed '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@.tmp
+	test $$(grep -c 'ANTENNAGATEAREA 0.06 ;' $@.tmp) -eq $$(grep -c 'DIRECTION INPUT *;' $<)
+	mv $@.tmp $@
+
 # the fast corner reads the same view under its own library name
 $(SRAM_LIB:.lib=_fast.lib): $(SRAM_LIB)
 	sed '1s/^library *(\([^)]*\))/library (\1_fast)/' $< > $@.tmp
@@ -37,7 +48,7 @@ FLOORPLAN_INPUTS = constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/g
 PLACE_INPUTS = constraints/func.sdc flow/config.mk flow/connect.tcl
 
 .PHONY: views synth floorplan place ci-place place-timing
-views: $(SRAM_LIB) $(SRAM_LIB:.lib=_fast.lib)
+views: $(SRAM_LIB) $(SRAM_LIB:.lib=_fast.lib) $(SRAM_ANTENNA_LEF)
 
 synth: views
 	flow/stamp.sh check $(RESULTS)/1_2_yosys.v $(SYNTH_INPUTS)
@@ -56,6 +67,42 @@ place: floorplan
 	flow/stamp.sh check $(RESULTS)/3_5_place_dp.odb $(PLACE_INPUTS)
 	$(ORFS) place
 	flow/stamp.sh record $(RESULTS)/3_5_place_dp.odb $(PLACE_INPUTS)
+
+CTS_INPUTS = constraints/func.sdc constraints/func_scan.sdc flow/route.mk flow/cts_pre.tcl \
+  flow/cts_post.tcl flow/scan_stitch.tcl flow/clock_trunk.tcl flow/geometry.tcl
+# the shift step follows the tree through the tree's own stamp, whose date
+# may be moved back, unlike the database's
+SHIFT_HOLD_INPUTS = $(RESULTS)/4_1_cts.odb.inputs constraints/shift.sdc flow/route.mk flow/shift_hold.tcl
+GRT_INPUTS = flow/route.mk flow/grt_pre.tcl $(SRAM_ANTENNA_LEF)
+ROUTE_INPUTS = flow/route.mk
+FINAL_INPUTS = flow/route.mk
+
+.PHONY: cts grt route final
+cts: place
+	flow/stamp.sh check $(RESULTS)/4_1_cts.odb $(CTS_INPUTS)
+	$(ORFS) cts
+	flow/stamp.sh record $(RESULTS)/4_1_cts.odb $(CTS_INPUTS)
+	flow/stamp.sh check $(RESULTS)/4_2_shift_hold.odb $(SHIFT_HOLD_INPUTS)
+	test -e $(RESULTS)/4_2_shift_hold.odb || \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	test -e $(RESULTS)/4_2_shift_hold.odb
+	flow/stamp.sh record $(RESULTS)/4_2_shift_hold.odb $(SHIFT_HOLD_INPUTS)
+	cmp -s $(RESULTS)/4_2_shift_hold.odb $(RESULTS)/4_cts.odb || cp $(RESULTS)/4_2_shift_hold.odb $(RESULTS)/4_cts.odb
+
+grt: cts
+	flow/stamp.sh check $(RESULTS)/5_1_grt.odb $(GRT_INPUTS)
+	$(ORFS) grt
+	flow/stamp.sh record $(RESULTS)/5_1_grt.odb $(GRT_INPUTS)
+
+route: grt
+	flow/stamp.sh check $(RESULTS)/5_2_route.odb $(ROUTE_INPUTS)
+	$(ORFS) route
+	flow/stamp.sh record $(RESULTS)/5_2_route.odb $(ROUTE_INPUTS)
+
+final: route
+	flow/stamp.sh check $(RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
+	$(ORFS) finish
+	flow/stamp.sh record $(RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
 
 # checks of the placed database, all run before the verdict
 CHECK_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
@@ -91,7 +138,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early

@@ -501,11 +501,35 @@ Clock trees
 -----------
 
 ``clk_core`` reaches sinks up to 3.9 mm from its pin, beyond what a stock tree
-reaches within 3.5 ns at ss_100C_1v60. It gets a trunk of ``clkbuf_16`` about
-1 mm apart on met4 with a non-default rule, from the pin down the middle gaps
-of the table row and the buffer row, then west and east along the top of the
-south band with a tap for each slice. The tree builder completes the branches
-from the taps. The insertion budget is 3.0 ns at ss, 1.9 ns at tt and 1.4 ns
-at ff, with skew within 0.6 ns. ``clk_port`` enters in the middle of the south
-edge and spans the south band. ``clk_apb`` stays in the north-east corner. The
-SRAM clock pins are balanced with the flops beside them.
+reaches within 3.5 ns at ss_100C_1v60. It gets a trunk of ``clkbuf_16`` cells
+in three levels, so that every sink is the same number of trunk buffers from
+the pin. The root stands under the pin and reaches the band between the SRAM
+rows through the table row's middle gap. It drives four branch buffers in
+that band, one for each pair of columns. The sinks are split
+into eight columns of equal count west to east and each column at its median
+height, which gives sixteen taps of about 288 sinks (registers, clock gates
+and SRAM clock pins). Each tap stands at the centre of its sinks, and the tree
+builder completes the tap nets and the gated clock nets of more than 16
+registers below them. Every clock gate is an ``sdlclkp_4``, which drives up
+to 16 registers without buffers. The trunk
+nets are routed on met3 and met4 at twice the width and spacing. The insertion
+budget is 3.0 ns at ss, 1.9 ns at tt and 1.4 ns at ff, with skew within 0.6
+ns. ``clk_port`` enters in the middle of the south edge and spans the south
+band. ``clk_apb`` stays in the north-east corner. The SRAM clock pins hang on
+the taps with the registers beside them.
+
+Scan
+----
+
+Every register is replaced by its scan twin at the floorplan, and the chains
+are stitched after placement. The eight chains have equal length, within one
+register. Each chain takes one eighth of the ``clk_port`` registers west to
+east, then one eighth of the ``clk_core`` registers, taken in strips west to
+east. The chain above the APB corner also takes the 92 ``clk_apb`` registers
+and is given fewer core registers. Inside each part the order runs along the
+placement rows, alternately west and east. A ``dlxtn`` lockup latch, clocked
+by the launching register's clock and open while it is low, stands wherever
+a chain passes from one clock tree to another. No chain ends on the first
+stage of a synchronizer. The scan enable reaches the registers and clock gates
+through a two-level buffer tree grouped by place. Shift hold is repaired
+with the shift constraints loaded, after the functional repair.

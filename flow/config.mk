@@ -67,3 +67,7 @@ export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+
+# clock tree, routing and finishing, kept apart so that a change there redoes
+# no earlier stage
+include $(FLOW_DIR)/route.mk

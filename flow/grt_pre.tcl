@@ -1,0 +1,36 @@
+# ties apart from their neighbours, npc.2 fails where conb_1 abuts some cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# the sram view has no antenna values, so its input pins take the gate area
+# of the run-time lef copy and the repair sees the nets into them
+set master [[ord::get_db] findMaster $::env(SRAM_NAME)]
+set lef [open $::env(SRAM_ANTENNA_LEF)]
+set pin ""
+set count 0
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*PIN\s+(\S+)} $line - name]} {
+    set pin $name
+  } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)\s*;} $line - area]} {
+    set mterm [$master findMTerm $pin]
+    if {$mterm eq "NULL"} {
+      error "sram pin $pin of the lef copy is not in the database"
+    }
+    set model [$mterm getDefaultAntennaModel]
+    if {$model eq "NULL"} {
+      set model [$mterm createDefaultAntennaModel]
+    }
+    $model addGateAreaEntry $area
+    incr count
+  }
+}
+close $lef
+if {$count == 0} {
+  error "no antenna gate area in $::env(SRAM_ANTENNA_LEF)"
+}
+puts "sram antenna gate area on $count pins"
+
+# less capacity on the lower layers, where pin access and the rails take tracks
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1

@@ -1,0 +1,354 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 8
+set row_height [expr {round(2.72 * $dbu)}]
+set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
+set port_buffer_master [$db findMaster sky130_fd_sc_hd__buf_4]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the clock port behind a clock pin, through clock gates and buffers
+proc clock_root {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *sdlclkp* $master] || [string match *dlclkp* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match *clkbuf* $master] || [string match *__buf_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "clock net [$net getName] is driven by $master"
+    }
+  }
+  error "clock net [$net getName] is too deep"
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  return [$bterm getNet]
+}
+
+# the net that a port feeds after its input buffer, if it has one
+proc input_net {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match *buf_* [$master getName]] && [$iterm isInputSignal]} {
+      set out [[$iterm getInst] findITerm X]
+      if {[$out getNet] ne "NULL"} {
+        return [$out getNet]
+      }
+    }
+  }
+  return $net
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# rows of the placement, alternate rows run west and east
+proc serpentine {insts row_height descending} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [location $inst] x y
+    set row [expr {$y / $row_height}]
+    if {$descending} {
+      set row [expr {-$row}]
+    }
+    set along [expr {($row % 2 == 0) ? $x : -$x}]
+    lappend keyed [list $row $along $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+proc distance {a b} {
+  lassign [location $a] ax ay
+  lassign [location $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# scan flops by clock tree
+set flops [dict create clk_port {} clk_apb {} clk_core {}]
+set plain {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sky130_fd_sc_hd__sdf* $master]} {
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {![dict exists $flops $root]} {
+      error "flop [$inst getName] is clocked from $root"
+    }
+    dict lappend flops $root $inst
+  } elseif {[string match sky130_fd_sc_hd__df* $master] || [string match sky130_fd_sc_hd__edf* $master]} {
+    lappend plain [$inst getName]
+  }
+}
+if {[llength $plain] > 0} {
+  error "flops without a scan twin: [lrange $plain 0 9]"
+}
+set total 0
+dict for {root list} $flops {
+  puts "scan: $root [llength $list] flops"
+  incr total [llength $list]
+}
+
+# port flops split west to east, the apb corner joins the chain above it,
+# and core strips west to east make each chain up to the same length
+proc by_x {insts} {
+  set keyed [lmap inst $insts {list [lindex [location $inst] 0] $inst}]
+  return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+}
+set port_sorted [by_x [dict get $flops clk_port]]
+set core_sorted [by_x [dict get $flops clk_core]]
+set apb [dict get $flops clk_apb]
+set apb_x 0
+foreach inst $apb {
+  incr apb_x [lindex [location $inst] 0]
+}
+lassign [ord::get_die_area] - - die_x1 -
+set apb_chain [expr {min($chain_count - 1, int(($apb_x / max(1, [llength $apb])) / ($die_x1 * $dbu) * $chain_count))}]
+
+set port_count [llength $port_sorted]
+set core_start 0
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+  set port_first [expr {$port_count * $chain / $chain_count}]
+  set port_last [expr {$port_count * ($chain + 1) / $chain_count - 1}]
+  set segments [list [list clk_port [lrange $port_sorted $port_first $port_last]]]
+  set used [expr {$port_last - $port_first + 1}]
+  if {$chain == $apb_chain} {
+    lappend segments [list clk_apb $apb]
+    incr used [llength $apb]
+  }
+  set core_length [expr {$length - $used}]
+  if {$core_length < 1} {
+    error "chain $chain has no room for core flops"
+  }
+  lappend segments [list clk_core [lrange $core_sorted $core_start [expr {$core_start + $core_length - 1}]]]
+  incr core_start $core_length
+  lappend chains $segments
+}
+if {$core_start != [llength $core_sorted]} {
+  error "core flops left over: $core_start of [llength $core_sorted] placed in chains"
+}
+
+# scan enable after its input buffer
+set enable_net [input_net [port_net $block scan_en]]
+
+set lockups 0
+set report {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order {}
+  set clocks {}
+  set previous ""
+  foreach segment [lindex $chains $chain] {
+    lassign $segment root insts
+    set rising [serpentine $insts $row_height 0]
+    set falling [serpentine $insts $row_height 1]
+    if {$previous ne "" && [distance $previous [lindex $falling 0]] < [distance $previous [lindex $rising 0]]} {
+      set rising $falling
+    }
+    foreach inst $rising {
+      lappend order $inst
+      lappend clocks $root
+    }
+    set previous [lindex $order end]
+  }
+
+  # no chain ends on the first stage of a synchronizer
+  set last [expr {[llength $order] - 1}]
+  set swap $last
+  while {[string match *stage1_reg* [[lindex $order $swap] getName]]} {
+    incr swap -1
+  }
+  if {$swap != $last} {
+    set moved [lindex $order $swap]
+    set order [lreplace $order $swap $swap]
+    lappend order $moved
+  }
+
+  # scan input, after a buffer at the port
+  set in_net [port_net $block "scan_in\[$chain\]"]
+  set source_net [input_net $in_net]
+  if {$source_net eq $in_net} {
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+    set source_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm X] connect $source_net
+    set first [lindex $order 0]
+    lassign [location $first] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+
+  set previous_root ""
+  set previous_inst ""
+  set index 0
+  foreach inst $order root $clocks {
+    if {$previous_root ne "" && $root ne $previous_root} {
+      # lockup latch on the launching flop's clock, open while it is low
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
+      set latch_net [odb::dbNet_create $block "scan_lockup_net_${chain}_$lockups"]
+      [$latch findITerm D] connect $source_net
+      [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm Q] connect $latch_net
+      lassign [location $previous_inst] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      set source_net $latch_net
+      incr lockups
+    }
+    set scan_data [$inst findITerm SCD]
+    if {[$scan_data getNet] ne "NULL"} {
+      $scan_data disconnect
+    }
+    $scan_data connect $source_net
+    set scan_enable [$inst findITerm SCE]
+    if {[$scan_enable getNet] ne "NULL"} {
+      $scan_enable disconnect
+    }
+    $scan_enable connect $enable_net
+
+    set q [$inst findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+      $q connect [odb::dbNet_create $block "scan_chain_${chain}_$index"]
+    }
+    set source_net [$q getNet]
+    set previous_root $root
+    set previous_inst $inst
+    incr index
+  }
+
+  # scan output, through a buffer that replaces its tie
+  set out_net [port_net $block "scan_out\[$chain\]"]
+  set driver [net_driver $out_net]
+  if {$driver ne "" && [string match *buf_* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+    [$buffer findITerm A] disconnect
+  } else {
+    if {$driver ne ""} {
+      $driver disconnect
+    }
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm X] connect $out_net
+  }
+  [$buffer findITerm A] connect $source_net
+  lassign [location $previous_inst] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  lappend report [list $chain [llength $order] [[lindex $order end] getName]]
+}
+
+# ties left without loads
+foreach inst [$block getInsts] {
+  if {[string match *conb* [[$inst getMaster] getName]]} {
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      puts "scan: removing unused tie [$inst getName]"
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# scan enable tree, grouped by place in two levels, since repair_design
+# stalls on a net with one load for every flop
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [location [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc grid_groups {iterms pitch limit} {
+  set groups [dict create]
+  foreach iterm $iterms {
+    lassign [location [$iterm getInst]] x y
+    dict lappend groups "[expr {$x / $pitch}] [expr {$y / $pitch}]" $iterm
+  }
+  set result {}
+  dict for {key members} $groups {
+    for {set first 0} {$first < [llength $members]} {incr first $limit} {
+      lappend result [lrange $members $first [expr {$first + $limit - 1}]]
+    }
+  }
+  return $result
+}
+
+proc drive_group {block master name input members} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  lassign [centre $members] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [$buffer findITerm A]
+}
+
+set enable_sinks {}
+foreach iterm [$enable_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend enable_sinks $iterm
+  }
+}
+set enable_bterm [$block findBTerm scan_en]
+set enable_root [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_16] scan_en_buffer]
+set enable_trunk [odb::dbNet_create $block scan_en_trunk]
+[$enable_root findITerm A] connect $enable_net
+[$enable_root findITerm X] connect $enable_trunk
+set pin_box [$enable_bterm getBBox]
+$enable_root setLocation [$pin_box xMin] [$pin_box yMin]
+$enable_root setPlacementStatus PLACED
+
+set leaf_inputs {}
+set index 0
+foreach members [grid_groups $enable_sinks [expr {80 * $dbu}] 40] {
+  lappend leaf_inputs [drive_group $block $port_buffer_master scan_en_leaf_$index $enable_trunk $members]
+  incr index
+}
+set middle 0
+foreach members [grid_groups $leaf_inputs [expr {640 * $dbu}] 40] {
+  drive_group $block [$db findMaster sky130_fd_sc_hd__buf_8] scan_en_middle_$middle $enable_trunk $members
+  incr middle
+}
+puts "scan: scan enable to [llength $enable_sinks] pins through $middle middle and $index leaf buffers"
+
+foreach line $report {
+  lassign $line chain length last
+  puts "scan: chain $chain length $length ends at $last"
+}
+puts "scan: $total flops in $chain_count chains, $lockups lockup latches"
