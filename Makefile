@@ -118,6 +118,11 @@ ci-place: place
 	  $(CHECK_ENV) MODE_SDC=constraints/$$mode.sdc CHECK_DIR=$(BUILD)/checks/$$mode \
 	    $(OPENROAD) flow/check_constraints.tcl || status=1; \
 	done; \
+	rm -f $(BUILD)/checks/stitched.odb; \
+	PLACED_ODB=$(RESULTS)/3_place.odb STITCHED_ODB=$(BUILD)/checks/stitched.odb \
+	  $(OPENROAD) scripts/stitch_placed.tcl > $(BUILD)/checks/stitch.log 2>&1 || status=1; \
+	grep '^scan:' $(BUILD)/checks/stitch.log | grep -v 'removing unused'; \
+	CHECK_ODB=$(BUILD)/checks/stitched.odb $(OPENROAD) scripts/check_chains.tcl || status=1; \
 	exit $$status
 
 # slack by clock at the slow corner and the worst core paths with their depth
@@ -157,6 +162,17 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the whole sign-off of the final layout and the project's own checks
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	scripts/physical_checks.sh --odb $(RESULTS)/6_final.odb \
+	  --spef-dir $(SIGNOFF_OUT)/full/parasitics --out $(BUILD)/checks/physical || status=1; \
+	scripts/scan_shift.sh $(RESULTS)/6_final.v || status=1; \
+	scripts/reset_xcheck.sh $(RESULTS)/6_final.v || status=1; \
+	exit $$status
 
 # the layout picture of the readme, from the placed database
 .PHONY: picture

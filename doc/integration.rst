@@ -112,3 +112,31 @@ the APB handshake when both ``rst_core_n`` and ``rst_apb_n`` are high. After
 which the ports and table accesses wait. The host then writes the flow
 configuration, the schedule and the registers, and sets CONTROL and
 PORT_ENABLE. In functional use ``test_mode`` and ``scan_en`` are held low.
+
+Scan test
+---------
+
+Every register is a scan flop, in eight chains from ``scan_in[c]`` to
+``scan_out[c]``. Each chain holds 3,309 or 3,310 registers and one or two
+lockup latches, which add no shift cycle of their own because they are open
+while the launching clock is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Value in shift
+   * - ``test_mode``
+     - 1, which bypasses the reset synchronizers
+   * - ``scan_en``
+     - 1, which selects the scan data of every register and opens every
+       clock gate
+   * - ``rst_core_n``, ``rst_port_n``, ``rst_apb_n``
+     - 1
+   * - ``clk_core``, ``clk_port``, ``clk_apb``
+     - one 25 MHz test clock on all three pins
+
+A pattern is shifted in for 3,310 cycles and out while the next one goes in.
+The ten SRAMs are not in the chains, and their outputs are captured only
+through the registers beside them.

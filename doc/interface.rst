@@ -533,8 +533,11 @@ Resets
        its cells released. A frame being sent is cut on the wire. Frames
        queued for the ports are released and counted, and each TT frame is
        released at its dispatch point while the port side is in reset.
-       IRQ_STATUS records each cut frame. Nothing restarts until both ends
-       have left reset. The core, the host streams and APB go on.
+       IRQ_STATUS records each cut frame. A frame being received counts as
+       cut once its first word has reached the core side of the receive
+       FIFO, about 48 port cycles after its delimiter. A frame reset before
+       that is lost in the port and counted nowhere. Nothing restarts until
+       both ends have left reset. The core, the host streams and APB go on.
    * - ``rst_apb_n``
      - The APB slave and its handshake into the core are reset at both ends.
        A staged flow-entry low word is lost. A core access started before the

@@ -526,8 +526,9 @@ are stitched after placement. The eight chains have equal length, within one
 register. Each chain takes one eighth of the ``clk_port`` registers west to
 east, then one eighth of the ``clk_core`` registers, taken in strips west to
 east. The chain above the APB corner also takes the 92 ``clk_apb`` registers
-and is given fewer core registers. Inside each part the order runs along the
-placement rows, alternately west and east. A ``dlxtn`` lockup latch, clocked
+and is given fewer core registers. Inside each part the order follows a
+Hilbert curve over the part's registers, which keeps a link to about 18 um
+on average. A ``dlxtn`` lockup latch, clocked
 by the launching register's clock and open while it is low, stands wherever
 a chain passes from one clock tree to another. No chain ends on the first
 stage of a synchronizer. The scan enable reaches the registers and clock gates

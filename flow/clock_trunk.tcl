@@ -73,7 +73,7 @@ for {set branch 0} {$branch < $columns / 2} {incr branch} {
     }
   }
   set net [trunk_net clk_core_branch_$branch]
-  trunk_buffer clk_core_branch_$branch $branch_x $middle_y $trunk $net
+  trunk_buffer clk_core_branch_buffer_$branch $branch_x $middle_y $trunk $net
   lappend branches $net
 }
 
@@ -83,7 +83,7 @@ dict for {key members} $groups {
   lassign $key column side
   lassign [dict get $tap_places $key] x y
   set net [trunk_net clk_core_tap_${column}_$side]
-  trunk_buffer clk_core_tap_${column}_$side $x $y [lindex $branches [expr {$column / 2}]] $net
+  trunk_buffer clk_core_tap_buffer_${column}_$side $x $y [lindex $branches [expr {$column / 2}]] $net
   foreach member $members {
     set iterm [lindex $member 2]
     $iterm disconnect

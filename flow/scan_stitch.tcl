@@ -2,7 +2,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
-set row_height [expr {round(2.72 * $dbu)}]
 set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 set port_buffer_master [$db findMaster sky130_fd_sc_hd__buf_4]
 
@@ -66,19 +65,43 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# rows of the placement, alternate rows run west and east
-proc serpentine {insts row_height descending} {
-  set keyed {}
-  foreach inst $insts {
-    lassign [location $inst] x y
-    set row [expr {$y / $row_height}]
-    if {$descending} {
-      set row [expr {-$row}]
+# order along a hilbert curve over the flops' bounding box, which keeps each
+# link short; rows taken in turn gave links of about 100 um
+proc hilbert_index {x y order} {
+  set index 0
+  set cells [expr {1 << $order}]
+  for {set side [expr {$cells >> 1}]} {$side > 0} {set side [expr {$side >> 1}]} {
+    set rx [expr {($x & $side) > 0}]
+    set ry [expr {($y & $side) > 0}]
+    incr index [expr {$side * $side * ((3 * $rx) ^ $ry)}]
+    if {!$ry} {
+      if {$rx} {
+        set x [expr {$cells - 1 - $x}]
+        set y [expr {$cells - 1 - $y}]
+      }
+      lassign [list $y $x] x y
     }
-    set along [expr {($row % 2 == 0) ? $x : -$x}]
-    lappend keyed [list $row $along $inst]
   }
-  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  return $index
+}
+
+proc curve_order {insts} {
+  set order 10
+  set cells [expr {1 << $order}]
+  set points [lmap inst $insts {concat [location $inst] $inst}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x0, [tcl::mathfunc::max {*}$ys] - $y0)}]
+  set keyed {}
+  foreach point $points {
+    lassign $point x y inst
+    set gx [expr {min($cells - 1, ($x - $x0) * $cells / $span)}]
+    set gy [expr {min($cells - 1, ($y - $y0) * $cells / $span)}]
+    lappend keyed [list [hilbert_index $gx $gy $order] $inst]
+  }
+  return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
 }
 
 proc distance {a b} {
@@ -163,12 +186,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous ""
   foreach segment [lindex $chains $chain] {
     lassign $segment root insts
-    set rising [serpentine $insts $row_height 0]
-    set falling [serpentine $insts $row_height 1]
-    if {$previous ne "" && [distance $previous [lindex $falling 0]] < [distance $previous [lindex $rising 0]]} {
-      set rising $falling
+    set forward [curve_order $insts]
+    set backward [lreverse $forward]
+    if {$previous ne "" && [distance $previous [lindex $backward 0]] < [distance $previous [lindex $forward 0]]} {
+      set forward $backward
     }
-    foreach inst $rising {
+    foreach inst $forward {
       lappend order $inst
       lappend clocks $root
     }
@@ -183,8 +206,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   if {$swap != $last} {
     set moved [lindex $order $swap]
+    set moved_clock [lindex $clocks $swap]
     set order [lreplace $order $swap $swap]
+    set clocks [lreplace $clocks $swap $swap]
     lappend order $moved
+    lappend clocks $moved_clock
   }
 
   # scan input, after a buffer at the port
@@ -257,7 +283,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
-  lappend report [list $chain [llength $order] [[lindex $order end] getName]]
+  set span 0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    incr span [distance [lindex $order [expr {$index - 1}]] [lindex $order $index]]
+  }
+  lappend report [list $chain [llength $order] [[lindex $order end] getName] [expr {$span / double($dbu)}]]
 }
 
 # ties left without loads
@@ -348,7 +378,7 @@ foreach members [grid_groups $leaf_inputs [expr {640 * $dbu}] 40] {
 puts "scan: scan enable to [llength $enable_sinks] pins through $middle middle and $index leaf buffers"
 
 foreach line $report {
-  lassign $line chain length last
-  puts "scan: chain $chain length $length ends at $last"
+  lassign $line chain length last span
+  puts "scan: chain $chain length $length, links [format %.0f $span] um, ends at $last"
 }
 puts "scan: $total flops in $chain_count chains, $lockups lockup latches"
