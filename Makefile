@@ -174,9 +174,9 @@ signoff: final
 	scripts/reset_xcheck.sh $(RESULTS)/6_final.v || status=1; \
 	exit $$status
 
-# the layout picture of the readme, from the placed database
+# the layout picture of the readme, from the final database
 .PHONY: picture
-picture: place
-	PLACED_ODB=$(RESULTS)/3_place.odb PICTURE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
+picture: final
+	LAYOUT_ODB=$(RESULTS)/6_final.odb PICTURE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
 	test -s doc/layout.png

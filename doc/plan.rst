@@ -478,7 +478,10 @@ six buffer SRAMs stand in one row in R0 above it, 60 um apart, their pins
 facing south. The four table SRAMs stand in a row in R0 about 30 um below the
 north core edge, centred, with a 60 um gap in the middle above the buffer
 row's middle channel. The policer, guardian, time base, walker, registers,
-host port and the core side of the APB bridge lie between the rows. Host pins
+host port and the core side of the APB bridge lie between the rows. The
+placer spreads the logic at a target density of 0.30, over the south band,
+the band between the rows and both ends of the die. At 0.50 it gathered the
+logic in the middle of the die, where global routing overflowed. Host pins
 are on the north edge west of the table row, APB pins east of it, and
 ``clk_core`` in the middle. Test ports are on the west edge. ``clk_port`` and
 ``rst_port_n`` enter in the middle of the south edge.

@@ -88,3 +88,43 @@ something is in this folder.
      - none
      - none
      - r06_mutants.rst
+   * - r07
+     - 426575a
+     - clock trees (four attempts)
+     - -0.091 (placement parasitics)
+     - not read
+     - +0.049 (1,429 + 3,516 hold buffers)
+     - not routed
+     - not routed
+     - not read
+     - r07_clock_tree.rst
+   * - r08, r09
+     - 426575a
+     - global routing, stopped
+     - not read
+     - not read
+     - not read
+     - 64,418 at iteration 10
+     - not routed
+     - not read
+     - r08_global_route.rst
+   * - r10
+     - 3130a5c
+     - global routing
+     - -0.031 after the tree
+     - not read
+     - +0.049 (1,220 + 3,729 hold buffers)
+     - 40,074 at iteration 5
+     - not routed
+     - not read
+     - r10_spread_placement.rst
+   * - r11
+     - 3130a5c
+     - own checks after the tree; global routing with overflow allowed
+     - -0.031 (r10)
+     - not read
+     - -0.122 at ff, estimate (own check)
+     - 40,074 at iteration 5 (r10)
+     - not routed
+     - not read
+     - r11_first_pass_checks.rst
