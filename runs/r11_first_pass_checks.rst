@@ -47,8 +47,11 @@ The project's own checks ran on the r10 clock-tree database (4_cts.odb, commit
      - 0.421 ns
 
 Hold cells take 3.92% of the standard-cell area (5,872 cells, limit under 8%),
-but the check counts 923 more hold cells than the flow logs report and fails
-on that, which is not yet explained. The hold misses at tt and ff are not seen
+but the check counted 923 more hold cells than the flow logs report and failed
+on that. The clock-tree database alone holds 2,143 cells named hold<N>,
+numbered 58,484 to 60,635, where its log reads ``Inserted 1220 hold
+buffers``, so repair_timing's message undercounts. The check now takes the
+logs as a lower bound only. The hold misses at tt and ff are not seen
 by the flow, which repairs with the slow and fast corners loaded together.
 
 On the spread placement the clk_core tree is slower than on r07's. Scratch
@@ -66,6 +69,11 @@ parasitics:
      - 5.84 to 8.39 ns
    * - the project's trunk, the same clusters
      - 3.54 to 8.54 ns
+   * - a four-level trunk of repeaters 640 um apart from a root in the
+       middle band, normal width, no other change
+     - 4.46 to 9.43 ns
+   * - the same, sink clusters of 12 within 40 um
+     - 4.26 to 9.43 ns
 
 The latest sinks arrive at about 8.4 ns whatever the top of the tree, so the
 depth below the taps and the clock gates sets the insertion. At every corner
@@ -73,6 +81,27 @@ the latest sink is one of the host port's frame_stamp registers, and on r07
 only 139 of 22,739 clk_core sinks arrived after 6.5 ns at ss, so a few late
 gated branches set the insertion and much of the skew. That is the next work
 on the tree.
+
+The path to that register at ss_100C_1v60 shows where the time goes:
+
+.. code-block:: text
+
+    Fanout   Cap    Slew   Delay    Time
+         4  0.893  1.325   1.033  14.413 ^ clk_core_root/X (clkbuf_16)
+         4  0.617  0.917   1.209  15.704 ^ clk_core_branch_buffer_0/X (clkbuf_16)
+         2  0.206  0.329   0.704  16.441 ^ clk_core_tap_buffer_1_south/X (clkbuf_16)
+         ...                              three levels of the tap's tree
+         4  0.565  0.848   0.929  18.432 ^ clkbuf_leaf_9_clk_core_tap_1_south/X
+         1  0.011  0.103   0.539  19.023 ^ _139824_/GCLK (sdlclkp_4)
+         ...                              four levels under the gate
+        19  0.293  0.443   0.450  20.619 ^ clkbuf_2_3__f__060863_/X
+
+The root and branch buffers drive 0.9 and 0.6 pF of trunk wire at twice the
+width, with slews over 0.9 ns, and take 2.2 ns between them. A leaf buffer of
+the tap's tree drives 0.57 pF, because the spread placement puts its clock
+gates far apart, and the gate's own net gets four levels for 19 registers.
+The next tree needs trunk repeaters at about 0.2 pF each, trunk wires at the
+normal width, and leaf clusters bounded in span.
 
 Global routing of r10 ran with ``-allow_congestion`` and ten extra iterations
 a round, so that detailed routing could judge the layout. Its repair and

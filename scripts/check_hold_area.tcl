@@ -172,8 +172,10 @@ if {[info exists ::env(HOLD_LOGS)] && $::env(HOLD_LOGS) ne ""} {
   if {$inserted > 0 && $hold_cells == 0} {
     fail "the flow inserted $inserted hold buffers but none is named hold<N>"
   }
-  if {$hold_cells > $inserted} {
-    fail "$hold_cells cells named hold<N>, more than the $inserted that the flow logs report"
+  # repair_timing reports fewer hold buffers than it creates (1,220 against
+  # 2,143 in run r10), so the logs give only a lower bound
+  if {$hold_cells < $inserted} {
+    fail "$hold_cells cells named hold<N>, fewer than the $inserted that the flow logs report"
   }
 } else {
   puts "flow logs not given, the hold<N> count is not compared with them"
