@@ -60,7 +60,8 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
-# placement
+# placement; at 0.50 the logic gathered in the middle of the die and global
+# routing overflowed there (runs/r08)
 export PLACE_DENSITY = 0.30
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
@@ -68,6 +69,8 @@ export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
 
-# clock tree, routing and finishing, kept apart so that a change there redoes
-# no earlier stage
-include $(FLOW_DIR)/route.mk
+# settings of the later stages, one file a stage, so that a change there
+# redoes only that stage and the ones after it
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/grt.mk
+include $(FLOW_DIR)/drt.mk

@@ -1,0 +1,6 @@
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(ROOT)/constraints/func.sdc $(ROOT)/constraints/func_scan.sdc
+export SHIFT_SDC = $(ROOT)/constraints/shift.sdc
