@@ -104,5 +104,11 @@ The next tree needs trunk repeaters at about 0.2 pF each, trunk wires at the
 normal width, and leaf clusters bounded in span.
 
 Global routing of r10 ran with ``-allow_congestion`` and ten extra iterations
-a round, so that detailed routing could judge the layout. Its repair and
-incremental rounds were still running at the time of this record.
+a round, so that detailed routing could judge the layout. After pin access
+(349 s) the first routing and each incremental routing of the repairs that
+follow it ran their extra iterations in full. After 110 minutes the log held
+138 extra iterations, in 14 rounds, and the stage was still running, so
+detailed routing, the GDS and the sign-off of the layout were not reached
+in this pass. Scratch global routes of the clock-tree database with the clock
+nets on met3 and met4, and on met1 to met4, were equally slow and did not
+finish either.
