@@ -93,12 +93,10 @@ dict for {key members} $groups {
   puts "clock: tap ${column}_$side with [llength $members] sinks at [format {%.0f %.0f} $x $y]"
 }
 
-# the trunk's wires at twice the width and spacing
-create_ndr -name clock_trunk -spacing *2 -width *2
-foreach net [concat [list $trunk] $branches] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
-
+# no clock net gets a non-default rule: with any such net left while overflow
+# stands, the global router repeats its extra iterations once for each net
+# whose rule it drops (GRT-0273), which kept the r10 global route going for
+# two hours; the tree builder's own rule on its root nets is turned off too
 # the tree builder is given the tap nets, the other clocks' roots and the
 # larger gated nets, since with a list it builds trees only for the nets
 # named; a gate of the strongest size drives up to 16 registers directly,
@@ -125,4 +123,4 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $direct gated nets driven by their gate alone"
 puts "clock: [llength $taps] clk_core taps, [llength $roots] nets for the tree builder"
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $roots " "]]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -clk_nets [join $roots " "]]
