@@ -32,10 +32,10 @@ $(SRAM_ANTENNA_LEF): $(SRAM_LEF)
 	test $$(grep -c 'ANTENNAGATEAREA 0.06 ;' $@.tmp) -eq $$(grep -c 'DIRECTION INPUT *;' $<)
 	mv $@.tmp $@
 
-# the fast corner reads the same view under its own library name
-$(SRAM_LIB:.lib=_fast.lib): $(SRAM_LIB)
-	sed '1s/^library *(\([^)]*\))/library (\1_fast)/' $< > $@.tmp
-	grep -q '^library ([^)]*_fast)' $@.tmp
+# the fast and typical corners read the same view under names of their own
+$(SRAM_LIB:.lib=_fast.lib) $(SRAM_LIB:.lib=_typ.lib): $(SRAM_LIB:.lib=_%.lib): $(SRAM_LIB)
+	sed '1s/^library *(\([^)]*\))/library (\1_$*)/' $< > $@.tmp
+	grep -q '^library ([^)]*_$*)' $@.tmp
 	mv $@.tmp $@
 
 # a stage is redone when the content of its inputs changes, whatever their
@@ -48,7 +48,7 @@ FLOORPLAN_INPUTS = constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/g
 PLACE_INPUTS = constraints/func.sdc flow/config.mk flow/connect.tcl
 
 .PHONY: views synth floorplan place ci-place place-timing
-views: $(SRAM_LIB) $(SRAM_LIB:.lib=_fast.lib) $(SRAM_ANTENNA_LEF)
+views: $(SRAM_LIB) $(SRAM_LIB:.lib=_fast.lib) $(SRAM_LIB:.lib=_typ.lib) $(SRAM_ANTENNA_LEF)
 
 synth: views
 	flow/stamp.sh check $(RESULTS)/1_2_yosys.v $(SYNTH_INPUTS)

@@ -20,8 +20,11 @@ export ADDITIONAL_LIBS = $(SRAM_LIB)
 
 # corners
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-export CORNERS = slow fast
+# hold is repaired at the typical corner too, where the skew between the
+# tree's branches differs from both the slow and the fast corner
+export CORNERS = slow typ fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+export TYP_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB:.lib=_typ.lib)
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB:.lib=_fast.lib)
 
 # synthesis
@@ -39,7 +42,7 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export DONT_USE_CELLS = sky130_fd_sc_hd__edfx* sky130_fd_sc_hd__sedfx*
 
 # floorplan
-export FLOORPLAN_UTILIZATION = 46
+export FLOORPLAN_UTILIZATION = 40
 export FLOORPLAN_ASPECT = 3
 export FLOORPLAN_MARGIN = 10
 export SOUTH_BAND = 330
