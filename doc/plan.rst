@@ -468,11 +468,14 @@ cells of the locked limits. The figures of each synthesis are in the runs.
 Floorplan
 ---------
 
-The outline is 3:1. The core area is set by 46% utilization counting standard
+The outline is 3:1. The core area is set by 40% utilization counting standard
 cells, each as its scan twin, and SRAMs. The synthesized cells come to 1.135
 mm\ :sup:`2` as scan twins, and the ten SRAMs to 2.845 mm\ :sup:`2`
-(284,538 um\ :sup:`2` each), so the core is 5,099 x 1,697 um inside a die of
-5,119 x 1,719 um. The floorplan script recomputes it from each synthesis. The south band, about
+(284,538 um\ :sup:`2` each), so the core is 5,461 x 1,822 um inside a die of
+5,481 x 1,844 um. The floorplan script recomputes it from each synthesis.
+The starting 46% gave a core of 5,099 um, where the buffer row left 1,000 um
+of free width for every wire between the south band and the rest, and global
+routing overflowed across the row. At 40% the free width is 1,363 um. The south band, about
 330 um tall, holds eight port slices west to east under their RMII pins. The
 six buffer SRAMs stand in one row in R0 above it, 60 um apart, their pins
 facing south. The four table SRAMs stand in a row in R0 about 30 um below the
@@ -503,23 +506,25 @@ give *N w* = 48 um.
 Clock trees
 -----------
 
-``clk_core`` reaches sinks up to 3.9 mm from its pin, beyond what a stock tree
-reaches within 3.5 ns at ss_100C_1v60. It gets a trunk of ``clkbuf_16`` cells
-in three levels, so that every sink is the same number of trunk buffers from
-the pin. The root stands under the pin and reaches the band between the SRAM
-rows through the table row's middle gap. It drives four branch buffers in
-that band, one for each pair of columns. The sinks are split
-into eight columns of equal count west to east and each column at its median
-height, which gives sixteen taps of about 288 sinks (registers, clock gates
-and SRAM clock pins). Each tap stands at the centre of its sinks, and the tree
-builder completes the tap nets and the gated clock nets of more than 16
-registers below them. Every clock gate is an ``sdlclkp_4``, which drives up
-to 16 registers without buffers. The trunk
-nets are routed on met3 and met4 at twice the width and spacing. The insertion
-budget is 3.0 ns at ss, 1.9 ns at tt and 1.4 ns at ff, with skew within 0.6
-ns. ``clk_port`` enters in the middle of the south edge and spans the south
-band. ``clk_apb`` stays in the north-east corner. The SRAM clock pins hang on
-the taps with the registers beside them.
+``clk_core`` reaches sinks up to 3.9 mm from its pin, and at ss_100C_1v60
+each cell stage costs 0.4 to 0.9 ns whatever its load, so the tree is built
+by the flow's own script with few stages and the same number for every sink.
+Every clock gate is an ``sdlclkp_4`` and is cloned for each group of up to 12
+of its registers within 150 um, the clones sharing its enable and scan
+enable. Free registers get a ``clkbuf_4`` for each such group, so every
+register is one cell under a leaf, gated or not. Leaves form clusters of up
+to ten within 300 um, each under a ``clkbuf_16``, clusters form regions of up
+to six within 400 um, and a slice tap drives up to four regions. Two roots
+stand under the pin, one for each half of the die, and each drives two half
+buffers in the band between the SRAM rows, which drive pairs of slice taps
+at equal span. A lone sink, mostly an SRAM clock pin, gets two ``clkbuf_1``
+in series, which brings the SRAMs level with the registers beside them. No
+clock net has a non-default rule, since the global router repeats its
+extra iterations for each such rule while overflow stands, and clock nets are
+routed on met3 and met4. The insertion budget is 3.0 ns at ss, 1.9 ns at tt
+and 1.4 ns at ff, with skew within 0.6 ns. ``clk_port`` enters in the middle
+of the south edge and spans the south band, and ``clk_apb`` stays in the
+north-east corner; the tree builder builds both.
 
 Scan
 ----

@@ -1,126 +1,303 @@
 source [file join [file dirname [info script]] geometry.tcl]
 set geometry [floorplan_geometry]
 lassign [dict get $geometry core] x0 y0 x1 y1
-lassign [dict get $geometry buffer_row] - buffer_y - buffer_top
-lassign [dict get $geometry table_row] - table_y - -
+set slice [dict get $geometry slice]
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set columns 8
-set middle_y [expr {($buffer_top + $table_y) / 2}]
 
-proc trunk_buffer {name x y input output} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  set inst [odb::dbInst_create $block $master $name]
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
+# clock cells are kept off the srams, legalisation would move them far
+set ::clock_keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::clock_keepouts [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+}
+
+proc free_spot {x y} {
+  foreach box $::clock_keepouts {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set moves [list [list [expr {$left - 4}] $y [expr {$x - $left}]] \
+        [list [expr {$right + 4}] $y [expr {$right - $x}]] \
+        [list $x [expr {$bottom - 4}] [expr {$y - $bottom}]] \
+        [list $x [expr {$top + 4}] [expr {$top - $y}]]]
+      lassign [lindex [lsort -real -index 2 $moves] 0] x y
+    }
+  }
+  return [list $x $y]
+}
+
+proc place_cell {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [free_spot $x $y] x y
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
+}
+
+proc clock_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  place_cell $inst $x $y
   return $inst
 }
 
-proc trunk_net {name} {
+proc clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
   return $net
 }
 
-# clk_core sinks in eight columns of equal count west to east, each split at
-# its median height, so that every tap drives a subtree of the same depth
-set port_net [[$block findBTerm clk_core] getNet]
-set sinks {}
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set box [[$iterm getInst] getBBox]
-    lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-  }
-}
-set sinks [lsort -integer -index 0 $sinks]
-set groups [dict create]
-for {set column 0} {$column < $columns} {incr column} {
-  set first [expr {[llength $sinks] * $column / $columns}]
-  set last [expr {[llength $sinks] * ($column + 1) / $columns - 1}]
-  set members [lsort -integer -index 1 [lrange $sinks $first $last]]
-  set half [expr {[llength $members] / 2}]
-  dict set groups "$column south" [lrange $members 0 [expr {$half - 1}]]
-  dict set groups "$column north" [lrange $members $half end]
+proc clock_stage {name x y input {master sky130_fd_sc_hd__clkbuf_16}} {
+  set buffer [clock_cell $master ${name}_buffer $x $y]
+  set net [clock_net $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  return $net
 }
 
-# root under the pin, one branch in the middle band for each pair of
-# columns, all at the same depth so that every tap sees three trunk buffers
-set trunk [trunk_net clk_core_trunk]
-set pin_box [[$block findBTerm clk_core] getBBox]
-trunk_buffer clk_core_root [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) - 20}] \
-  $port_net $trunk
-set tap_places [dict create]
-dict for {key members} $groups {
-  set sum_x 0
-  set sum_y 0
-  foreach member $members {
-    incr sum_x [lindex $member 0]
-    incr sum_y [lindex $member 1]
+proc pin_spot {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set count [llength $members]
-  dict set tap_places $key [list [expr {$sum_x / double($count) / $dbu}] [expr {$sum_y / double($count) / $dbu}]]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
 }
-set branches {}
-for {set branch 0} {$branch < $columns / 2} {incr branch} {
-  set branch_x 0.0
-  foreach column [list [expr {2 * $branch}] [expr {2 * $branch + 1}]] {
-    foreach side {south north} {
-      set branch_x [expr {$branch_x + [lindex [dict get $tap_places "$column $side"] 0] / 4}]
+
+proc group_centre {members} {
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    set x [expr {$x + [lindex $member 0]}]
+    set y [expr {$y + [lindex $member 1]}]
+  }
+  return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+
+# a group wider than the span is cut at its widest gap, a group above the
+# limit at the median of its longer side
+proc bisect {members limit span} {
+  if {[llength $members] < 2} {
+    return [list $members]
+  }
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] <= $limit && max($width, $height) <= $span} {
+    return [list $members]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set members [lsort -real -index $axis $members]
+  set cut [expr {[llength $members] / 2}]
+  if {max($width, $height) > $span} {
+    set gap 0
+    for {set index 1} {$index < [llength $members]} {incr index} {
+      set step [expr {[lindex $members $index $axis] - [lindex $members [expr {$index - 1}] $axis]}]
+      if {$step > $gap} {
+        set gap $step
+        set cut $index
+      }
+    }
+    if {$gap < 20} {
+      set cut [expr {[llength $members] / 2}]
     }
   }
-  set net [trunk_net clk_core_branch_$branch]
-  trunk_buffer clk_core_branch_buffer_$branch $branch_x $middle_y $trunk $net
-  lappend branches $net
+  return [concat [bisect [lrange $members 0 [expr {$cut - 1}]] $limit $span] \
+    [bisect [lrange $members $cut end] $limit $span]]
 }
 
-# a tap at the centre of its sinks, the tree builder completes each tap's net
-set taps {}
-dict for {key members} $groups {
-  lassign $key column side
-  lassign [dict get $tap_places $key] x y
-  set net [trunk_net clk_core_tap_${column}_$side]
-  trunk_buffer clk_core_tap_buffer_${column}_$side $x $y [lindex $branches [expr {$column / 2}]] $net
+proc move_pins {members net} {
   foreach member $members {
     set iterm [lindex $member 2]
     $iterm disconnect
     $iterm connect $net
   }
-  lappend taps [$net getName]
-  puts "clock: tap ${column}_$side with [llength $members] sinks at [format {%.0f %.0f} $x $y]"
 }
+
+# clk_core sinks
+set port_net [[$block findBTerm clk_core] getNet]
+set gates {}
+set free {}
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
+  } else {
+    lappend free [pin_spot $iterm]
+  }
+}
+
+# every register sits one cell under a leaf: a gate, cloned for each group of
+# up to 12 registers within 150 um, or a buffer for such a group of free
+# registers; gated and free registers then see the same number of stages
+set strong_gate [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+set leaves {}
+set clones 0
+foreach gate $gates {
+  $gate swapMaster $strong_gate
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  if {$gated ne "NULL"} {
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [pin_spot $iterm]
+      }
+    }
+  }
+  if {[llength $sinks] == 0} {
+    lappend leaves [pin_spot [$gate findITerm CLK]]
+    continue
+  }
+  set groups [bisect $sinks 12 150]
+  place_cell $gate {*}[group_centre [lindex $groups 0]]
+  lappend leaves [pin_spot [$gate findITerm CLK]]
+  foreach group [lrange $groups 1 end] {
+    set clone [clock_cell sky130_fd_sc_hd__sdlclkp_4 clk_core_gate_$clones {*}[group_centre $group]]
+    foreach pin {GATE SCE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$clone findITerm $pin] connect $net
+      }
+    }
+    set net [clock_net clk_core_gated_$clones]
+    [$clone findITerm GCLK] connect $net
+    move_pins $group $net
+    lappend leaves [pin_spot [$clone findITerm CLK]]
+    incr clones
+  }
+}
+
+# a lone sink, mostly an sram clock pin, gets two small buffers in series,
+# since with one it comes well before the gated registers
+set count 0
+foreach group [bisect $free 12 150] {
+  set net [clock_net clk_core_leaf_$count]
+  set master sky130_fd_sc_hd__clkbuf_4
+  if {[llength $group] == 1} {
+    set master sky130_fd_sc_hd__clkbuf_1
+  }
+  set buffer [clock_cell $master clk_core_leaf_buffer_$count {*}[group_centre $group]]
+  [$buffer findITerm X] connect $net
+  move_pins $group $net
+  if {[llength $group] == 1} {
+    set pad_net [clock_net clk_core_leaf_pad_$count]
+    [$buffer findITerm A] connect $pad_net
+    set buffer [clock_cell sky130_fd_sc_hd__clkbuf_1 clk_core_leaf_pad_buffer_$count {*}[group_centre $group]]
+    [$buffer findITerm X] connect $pad_net
+  }
+  lappend leaves [pin_spot [$buffer findITerm A]]
+  incr count
+}
+puts "clock: $clones gate clones, $count free leaf buffers, [llength $leaves] leaves"
+
+# a stage costs more at ss than a heavier load does, so the trunk is short:
+# a root under the pin for each half, two half buffers each driving a
+# balanced pair of slices, and slice taps in the middle of each slice
+set pin_box [[$block findBTerm clk_core] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set middle_y [expr {($y0 + $y1) / 2}]
+set slice_nets {}
+foreach side {west east} half_x [list [expr {$x0 + 2 * $slice}] [expr {$x0 + 6 * $slice}]] {
+  set root_net [clock_stage clk_core_${side}_root $pin_x [expr {$y1 - 20}] $port_net]
+  foreach pair {{-1.5 0.5} {-0.5 1.5}} name {a b} {
+    set half_net [clock_stage clk_core_${side}_$name $half_x $middle_y $root_net]
+    foreach offset $pair {
+      set slice_x [expr {$half_x + $offset * $slice}]
+      dict set slice_nets [expr {int(($slice_x - $x0) / $slice)}] [list $slice_x $half_net]
+    }
+  }
+}
+
+# leaves by slice
+set columns [dict create]
+foreach leaf $leaves {
+  set column [expr {min(7, max(0, int(([lindex $leaf 0] - $x0) / $slice)))}]
+  dict lappend columns $column $leaf
+}
+
+# clusters of up to ten leaves, regions of up to six clusters, a slice tap
+# for every four regions
+set clusters 0
+set regions 0
+dict for {column members} $columns {
+  set groups {}
+  set lone {}
+  foreach group [bisect $members 10 300] {
+    if {[llength $group] < 3} {
+      lappend lone {*}$group
+    } else {
+      lappend groups [concat [group_centre $group] [list $group]]
+    }
+  }
+
+  # a leaf far from the others joins the nearest cluster, since on a lightly
+  # loaded cluster and region of its own it would come early
+  foreach leaf $lone {
+    lassign $leaf x y
+    set best -1
+    set best_distance 1e9
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y
+      set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      lappend groups [list $x $y [list $leaf]]
+    } else {
+      lset groups $best 2 [concat [lindex $groups $best 2] [list $leaf]]
+    }
+  }
+
+  lassign [dict get $slice_nets $column] slice_x half_net
+  set slice_regions {}
+  foreach region [bisect $groups 6 400] {
+    lappend slice_regions [concat [group_centre $region] [list $region]]
+  }
+  set tap 0
+  foreach part [bisect $slice_regions 4 100000] {
+    set tap_net [clock_stage clk_core_slice_${column}_$tap $slice_x $middle_y $half_net]
+    incr tap
+    foreach entry $part {
+      set region [lindex $entry 2]
+      set region_net [clock_stage clk_core_region_$regions {*}[group_centre $region] $tap_net]
+      foreach cluster $region {
+        lassign $cluster x y group
+        move_pins $group [clock_stage clk_core_cluster_$clusters $x $y $region_net]
+        incr clusters
+      }
+      incr regions
+    }
+  }
+}
+puts "clock: $regions region taps, $clusters cluster buffers"
 
 # no clock net gets a non-default rule: with any such net left while overflow
 # stands, the global router repeats its extra iterations once for each net
-# whose rule it drops (GRT-0273), which kept the r10 global route going for
-# two hours; the tree builder's own rule on its root nets is turned off too
-# the tree builder is given the tap nets, the other clocks' roots and the
-# larger gated nets, since with a list it builds trees only for the nets
-# named; a gate of the strongest size drives up to 16 registers directly,
-# where the builder put three levels of buffers under every gate
-set roots $taps
+# whose rule it drops (GRT-0273); the tree builder's own rule is turned off too
+# clk_core is complete here, the tree builder is given the other clocks' roots
+# and their gated nets above 17 loads, since with a list it builds only the
+# nets named
+set roots {}
 foreach port {clk_port clk_apb} {
   lappend roots [[[$block findBTerm $port] getNet] getName]
 }
-set strong_gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set direct 0
 foreach inst [$block getInsts] {
   if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
     $inst swapMaster $strong_gate
     set gated [[$inst findITerm GCLK] getNet]
-    if {$gated eq "NULL"} {
-      continue
-    }
-    if {[llength [$gated getITerms]] > 17} {
+    if {$gated ne "NULL" && [llength [$gated getITerms]] > 17} {
       lappend roots [$gated getName]
-    } else {
-      incr direct
     }
   }
 }
-puts "clock: $direct gated nets driven by their gate alone"
-puts "clock: [llength $taps] clk_core taps, [llength $roots] nets for the tree builder"
+puts "clock: [llength $roots] nets for the tree builder"
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -clk_nets [join $roots " "]]

@@ -128,3 +128,33 @@ something is in this folder.
      - not routed
      - not read
      - r11_first_pass_checks.rst
+   * - r12
+     - 3130a5c (r10 database), 0d13e00
+     - global routing in scratch sessions
+     - -0.031 (r10)
+     - not read
+     - not read
+     - 9,133 at iteration 5, no clock rules
+     - not routed
+     - not read
+     - r12_clock_rules.rst
+   * - r13
+     - 72b5b35
+     - clock trees, global routing in scratch sessions
+     - +0.005 after the tree (40%)
+     - not read
+     - +0.050 after repair
+     - 9,271 (46%), 3,546 (40%), 3,915 (36%) at iteration 5
+     - not routed
+     - not read
+     - r13_core_size.rst
+   * - r14
+     - 72b5b35 with the new flow/clock_trunk.tcl
+     - clock trees, own checks
+     - +0.031 after the tree
+     - not read
+     - +0.162 at ss, no misses at tt and ff, estimate
+     - 217 after 30 iterations
+     - not routed
+     - not read
+     - r14_clock_tree.rst

@@ -36,8 +36,10 @@ set floorplan_block [[$floorplan_db getChip] getBlock]
 set floorplan_utilization [utilization $floorplan_block]
 puts [format "utilization %.2f%% at the floorplan, %.2f%% placed, core %.1f x %.1f um" \
   $floorplan_utilization [utilization $block] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
-if {abs($floorplan_utilization - 46) > 1} {
-  fail "utilization at the floorplan is not 46% +/- 1"
+# the starting 46% left too little width beside the buffer row for the wires
+# across it, the floorplan is held to 40% since (runs/r13)
+if {abs($floorplan_utilization - 40) > 1} {
+  fail "utilization at the floorplan is not 40% +/- 1"
 }
 if {[[$floorplan_block getCoreArea] dx] != [$core dx] || [[$floorplan_block getCoreArea] dy] != [$core dy]} {
   fail "the placed core differs from the floorplan's"
