@@ -149,7 +149,7 @@ something is in this folder.
      - not read
      - r13_core_size.rst
    * - r14
-     - 72b5b35 with the new flow/clock_trunk.tcl
+     - bdf33d8
      - clock trees, own checks
      - +0.031 after the tree
      - not read

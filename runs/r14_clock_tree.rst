@@ -74,7 +74,7 @@ the earliest to the latest sink, with the skew in brackets, in ns:
 Downsizing the early clusters by their measured arrival raised slews and
 moved the latest sinks later (1.45 ns of skew at ss), and was dropped.
 
-In the flow (commit of this record, r13 floorplan) the tree has 1,794 gate
+In the flow (commit bdf33d8, r13 floorplan) the tree has 1,794 gate
 clones, 479 free leaf buffers, 443 cluster buffers and 105 region buffers.
 Setup WNS after the tree is +0.031 ns, and shift hold repair needed 1,120
 buffers against 3,729 with the r10 tree. The own checks on the clock-tree
