@@ -9,7 +9,8 @@ action=$1
 result=$2
 shift 2
 stamp="$result.inputs"
-digest=$(sha1sum "$@" | sha1sum | cut -d' ' -f1)
+# content only, so that a build folder reached by another path keeps its stamps
+digest=$(sha1sum "$@" | cut -d' ' -f1 | sha1sum | cut -d' ' -f1)
 
 case "$action" in
   check)
