@@ -163,9 +163,17 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# the sign-off's supply feed points follow the met5 straps of the floorplan
+.PHONY: power-sources
+power-sources: floorplan
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb SOURCES_TOML=$(BUILD)/power_sources.toml \
+	  $(OPENROAD) scripts/power_sources.tcl
+	cmp $(BUILD)/power_sources.toml signoff/power_sources.toml || \
+	  { echo "signoff/power_sources.toml differs from the floorplan, copy $(BUILD)/power_sources.toml"; exit 1; }
+
 # the whole sign-off of the final layout and the project's own checks
 .PHONY: signoff
-signoff: final
+signoff: final power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
 	scripts/physical_checks.sh --odb $(RESULTS)/6_final.odb \

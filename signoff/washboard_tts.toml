@@ -1,4 +1,4 @@
-include = "signoff/washboard_tts.limits.toml"
+include = ["signoff/washboard_tts.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
