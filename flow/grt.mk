@@ -5,3 +5,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 # the first pass lets global routing end with overflow, so that detailed
 # routing and the sign-off judge the whole layout; the overflow is recorded
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# the repairs after global routing are left to the routed database: repair
+# of the slew and capacitance limits ran at about 1,500 nets a minute there,
+# over an hour for this block (runs/r15)
+export SKIP_INCREMENTAL_REPAIR = 1
