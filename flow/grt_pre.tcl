@@ -34,3 +34,13 @@ set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
+
+# the flow's incremental routes after repair and power recovery stop on any
+# overflow (GRT-0116), so they are given the same allowance as the first route
+rename global_route flow_global_route
+proc global_route {args} {
+  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
+  flow_global_route {*}$args
+}
