@@ -182,6 +182,33 @@ signoff: final power-sources
 	scripts/reset_xcheck.sh $(RESULTS)/6_final.v || status=1; \
 	exit $$status
 
+# hand-off views: GDS, netlist, abstract, a timing model and the parasitics
+# of each corner, and the constraints of both modes; the parasitics are the
+# sign-off's, so the whole sign-off runs first
+HANDOFF = $(BUILD)/handoff
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  test -s $(SIGNOFF_OUT)/full/parasitics/$$corner.spef || exit 1; \
+	  lef=""; test $$corner = tt_025C_1v80 && lef=$(HANDOFF)/washboard_tts.lef; \
+	  FINAL_ODB=$(RESULTS)/6_final.odb HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_LEF=$$lef \
+	    HANDOFF_LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	    HANDOFF_SDC="constraints/func.sdc constraints/func_scan.sdc" \
+	    HANDOFF_SPEF=$(SIGNOFF_OUT)/full/parasitics/$$corner.spef \
+	    $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
+	  test -s $(HANDOFF)/washboard_tts_$$corner.lib || exit 1; \
+	  cp $(SIGNOFF_OUT)/full/parasitics/$$corner.spef $(HANDOFF)/washboard_tts_$$corner.spef; \
+	done
+	test -s $(HANDOFF)/washboard_tts.lef
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/washboard_tts.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/washboard_tts.v
+	cp constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
 # the layout picture of the readme, from the final database
 .PHONY: picture
 picture: final

@@ -9,3 +9,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # of the slew and capacitance limits ran at about 1,500 nets a minute there,
 # over an hour for this block (runs/r15)
 export SKIP_INCREMENTAL_REPAIR = 1
+# antenna repair at global routing re-routed its 5,864 diodes' nets on one
+# thread for over 20 minutes without finishing its first round (runs/r15);
+# antennas are left to the routed database
+export SKIP_ANTENNA_REPAIR = 1

@@ -1,0 +1,30 @@
+r15: the first whole layout
+============================
+
+The r14 clock-tree database went through global routing, detailed routing,
+fill and the GDS, and the whole sign-off ran on the result.
+
+Global routing
+--------------
+
+With the r14 tree, global routing after 30 extra iterations left 217 units
+of overflow (178 on met3), against 431 with the r10-style tree on the same
+floorplan (r13, stopped after global routing). The overflow left lies at the
+top edge of the buffer row, around the channel mouths.
+
+The flow then repairs slew, capacitance and timing with global-routing
+parasitics, and routes the changed nets again. Two faults stopped that:
+
+- The repair of slew and capacitance limits ran at about 1,500 nets a
+  minute (58,000 of 133,000 nets in 40 minutes, 655 nets repaired with 589
+  buffers) and would have taken well over an hour. Global routing now skips
+  these repairs (``SKIP_INCREMENTAL_REPAIR``), and the misses they would
+  have fixed are left to a repair on the routed database.
+- The incremental route that follows, even with no repair, stops on any
+  overflow, since the flow gives only its first route the allowance::
+
+      [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+      Error: global_route.tcl, 121 GRT-0116
+
+  ``flow/grt_pre.tcl`` now gives the incremental routes the same
+  allowance.
