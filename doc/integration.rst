@@ -140,3 +140,32 @@ while the launching clock is low.
 A pattern is shifted in for 3,310 cycles and out while the next one goes in.
 The ten SRAMs are not in the chains, and their outputs are captured only
 through the registers beside them.
+
+Views
+-----
+
+``make handoff`` writes the views of the final layout to ``build/flow/handoff``
+after the whole sign-off has run, since the parasitics are the sign-off's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Content
+   * - ``washboard_tts.gds``
+     - the layout, with the SRAMs' GDS merged in
+   * - ``washboard_tts.v``
+     - the final netlist, with scan, clock trees, hold and antenna cells
+   * - ``washboard_tts.lef``
+     - the abstract, with obstructions on the layers used inside
+   * - ``washboard_tts_CORNER.lib``
+     - a timing model for each of ss_100C_1v60, tt_025C_1v80 and
+       ff_n40C_1v95, each written in a session with that corner alone
+   * - ``washboard_tts_CORNER.spef``
+     - the extracted parasitics of each corner
+   * - ``func.sdc``, ``func_scan.sdc``, ``shift.sdc``
+     - the constraints of the functional and the shift mode
+
+The timing models include the block's clock insertion delay in their arcs,
+and carry no source latency.

@@ -28,3 +28,8 @@ parasitics, and routes the changed nets again. Two faults stopped that:
 
   ``flow/grt_pre.tcl`` now gives the incremental routes the same
   allowance.
+
+- Antenna repair at global routing inserted 5,864 diodes and then re-routed
+  their nets on one thread; its first round had not ended after 20 minutes.
+  Global routing now skips antenna repair (``SKIP_ANTENNA_REPAIR``), and
+  antennas are left to the routed database with the other repairs.
