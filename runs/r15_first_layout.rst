@@ -33,3 +33,30 @@ parasitics, and routes the changed nets again. Two faults stopped that:
   their nets on one thread; its first round had not ended after 20 minutes.
   Global routing now skips antenna repair (``SKIP_ANTENNA_REPAIR``), and
   antennas are left to the routed database with the other repairs.
+
+Global routing then took 14 minutes on 14 threads (pin access 5, routing
+10), with the same 217 units of overflow, 178 of them on met3.
+
+Detailed routing
+----------------
+
+Detailed routing took 34 minutes on 14 threads and stopped at its limit of
+eight iterations with 36 violations:
+
+.. code-block:: text
+
+    iteration    0       1       2      3     4    5    6    7    8
+    violations   118631  53518   48235  7885  785  99   39   36   36
+
+    Viol/Layer        met1   met2   met3   met4
+    Metal Spacing       18      0      2      1
+    Short               13      2      0      0
+
+Most of the early violations were met1 shorts (31,540 after the second
+iteration): met1 carries 3.86 m of the 9.96 m of signal wire, met4 only
+0.32 m. The last 36 lie at the channel mouths of the buffer row and in the
+band between the rows, where the overflow of global routing was. The
+following pass lets detailed routing run to its default limit.
+
+Fill, the final report with extraction, and the GDS merge took 9 minutes.
+The GDS is 259 MB with the SRAMs merged in.
