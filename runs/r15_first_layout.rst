@@ -54,9 +54,10 @@ eight iterations with 36 violations:
 
 Most of the early violations were met1 shorts (31,540 after the second
 iteration): met1 carries 3.86 m of the 9.96 m of signal wire, met4 only
-0.32 m. The last 36 lie at the channel mouths of the buffer row and in the
-band between the rows, where the overflow of global routing was. The
-following pass lets detailed routing run to its default limit.
+0.32 m. Of the last 36, 24 lie within 35 um of one spot in the south band
+(x = 1,728 um, y = 148 um) on met1 between a handful of nets, and the rest
+are single markers in the band between the rows, three of them against VSS
+straps. The following pass lets detailed routing run to its default limit.
 
 Fill, the final report with extraction, and the GDS merge took 9 minutes.
 The GDS is 259 MB with the SRAMs merged in.
