@@ -158,3 +158,13 @@ something is in this folder.
      - not routed
      - not read
      - r14_clock_tree.rst
+   * - r15
+     - b4a1301
+     - GDS, whole sign-off
+     - -9.520 (func, ss)
+     - -1,536 (func, ss)
+     - -1.626 (shift, ss)
+     - 217 after 30 iterations
+     - 36 router violations, 6 LVS shorts
+     - 1.405 (standard cells)
+     - r15_first_layout.rst
