@@ -162,3 +162,12 @@ defines (``apb_paddr[1:0]``, bit 0 of ``keep``), and the design's 2,520
 crossings, which had no ``[[crossing]]`` entries. With the entries now in
 ``signoff/washboard_tts.toml``, a run of those two checks on the same layout
 passed (structure 7 of 7, crossings 9 of 9).
+
+Hand-off views
+--------------
+
+``make handoff`` then wrote the abstract (45 kB), a timing model for each
+corner (246 pins each, written in a session with that corner alone and the
+sign-off's parasitics of that corner), the parasitics, the netlist, the GDS
+and the constraints of both modes. The models have not been read back at a
+top level.
