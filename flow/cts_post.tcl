@@ -7,10 +7,6 @@ foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc
 }
 estimate_parasitics -placement
-
-# the clones share their gate's enable and scan enable, so those nets get
-# their buffers only now
-repair_design
 repair_timing_helper
 detailed_placement
 check_placement -verbose
