@@ -119,9 +119,9 @@ Worst slack by mode and corner (sign-off's reports, extracted parasitics):
 Diagnosis. The setup misses and the 28,672 slew misses at ss come from one
 fault of the new tree: every clock gate's clones share its enable net, which
 then reaches dozens of gates across the die, and no repair ran after the
-cloning. The worst enable pins see slews of 16.8 ns at ss. The clock-tree
-stage now repairs slew and capacitance after the tree (``flow/cts_post.tcl``),
-which has not run yet. The hold misses lie on clk_port, whose tree the tree
+cloning. The worst enable pins see slews of 16.8 ns at ss. The next pass
+repairs slew and capacitance in the clock-tree stage after the tree
+(``repair_design`` ahead of timing repair in ``flow/cts_post.tcl``). The hold misses lie on clk_port, whose tree the tree
 builder still builds: routed, its registers spread 4.0 ns at ss, and it
 reaches the RMII registers 3 to 4 ns after the mean arrival of the test
 clock, against which shift mode times the RMII inputs. clk_port needs a tree
