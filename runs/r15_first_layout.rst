@@ -67,9 +67,20 @@ Sign-off
 
 ``signoff run signoff/washboard_tts.toml -j 14`` ran on the r15 layout
 (commit b4a1301), every group, in func and shift at the three corners. It
-took about 70 minutes. The checks that pass: lock, design, size, bench,
-coverage, mutants, gatesim on the final netlist, equiv, placement, macros,
-grid, power, corners and parasitics, and IR drop. Static IR drop with the
+took 98 minutes and ended SIGNOFF FAIL::
+
+    SIGNOFF FAIL washboard_tts (not signed off): 10 passed; failed: gatesim, equiv, macros, grid, power, ir, corners, parasitics, constrained; open: rtl, structure, crossings, routing, antenna, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Of the failed checks, all but constrained failed only because their rows in
+``signoff/pending`` from the first pass no longer matched a miss; those rows
+are gone. The checks that pass: lock, design, size, bench, coverage,
+mutants, goals, sdc, exceptions, gatesim on the final netlist, equiv,
+placement, macros, grid, power, corners, parasitics and IR drop. DRC found
+12 markers (m1.2 10, m3.2 1, m4.2 1) at the router violations, and density
+was not checked. The rtl check, the final netlist against the RTL, found
+host_tx_keep[0] and the next states of 2,992 of 24,510 registers different,
+with 1,767 RTL registers without a partner, while equiv, the final netlist
+against the synthesized one, passed; this was not diagnosed in this pass. Static IR drop with the
 supply fed at the 36 ends of each net's met5 straps is 25.8 mV on VDD and
 25.4 mV on VSS (1.4%, limit 3%). Worst VDD drop in mV by region of 685 x
 461 um, highest at the middle SRAMs of each row:
