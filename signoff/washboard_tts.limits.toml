@@ -95,3 +95,16 @@ max = 0
 [[goal]]
 figure = "bench_max_tt_dispatch_latency_ns"
 max = 193.33
+
+# outline at the frozen RTL: ten SRAMs (2,845,380 um2) and 1,135,000 um2 of
+# standard cells as scan twins at 46% starting utilization give a core of
+# 8.653 mm2, 5,095 x 1,698 um at 3:1, and a die of about 5,115 x 1,718 um
+[[goal]]
+figure = "die_area_um2"
+max = 8800000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.9
+max = 3.1
