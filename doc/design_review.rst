@@ -221,6 +221,116 @@ that covers the case. Its state is in the README.
        read-modify-write that stores the new stamp.
      - bench ``rc``
 
+Floorplan review
+----------------
+
+The outline was fixed at RTL freeze, and the floorplan was then rebuilt with
+every SRAM against the north edge. The first set of cases (F-1 to F-4) was
+worked through the plan at freeze, and the second (F-5 to F-11) through the
+revised Floorplan, Power and Clock trees sections before their first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - At FIFO_DEPTH 8 the sixteen FIFOs add about 2,240 scan flops, and the
+       die at 46% comes to about 8.92 mm\ :sup:`2`, over the 8.80 allowed.
+     - serious
+     - FIFO_DEPTH is 4 throughout. From freeze on the floorplan takes the
+       outline as fixed dimensions (5,115.20 x 1,719.04 um), so a netlist
+       change moves the utilization and never the die.
+     - sign-off goals ``die_area_um2`` and ``die_aspect``; the floorplan
+       check in CI
+   * - F-2
+     - One supply pin of every SRAM was taken to be out of reach. The case
+       was wrong: the supplies are rings, with met4 sides over the full
+       height, so every met5 strap across a macro in R0 lands on both nets.
+     - none
+     - None needed.
+     - sign-off ``grid`` and ``power`` on every layout
+   * - F-3
+     - Port registers within 0.4 ns of their mean can lie 0.8 ns apart,
+       against 0.6 ns a domain, and the plan counted 64 port registers where
+       there are 56.
+     - moderate
+     - Every ``clk_port`` sink lies within a 0.6 ns window at each corner,
+       designed for about 0.5 ns, the 56 port registers within about 0.2 ns
+       of their mean, with equal wire from the pin to each slice tap.
+     - own skew check at each corner; sign-off ``clocks``
+   * - F-4
+     - The block's drop is analysed with ideal supply at the strap ends,
+       while the chip grid that feeds them adds its own.
+     - moderate
+     - The integration notes give the block's drop, the current at each end
+       of its straps and the voltage assumed there, so that the chip grid's
+       share can be set against the block's.
+     - sign-off ``ir``; the integration notes
+   * - F-5
+     - One row: turned a quarter, each SRAM's met4 ring sides run parallel to
+       the met5 straps, 1.74 um wide, and a strap at an even 100 um pitch
+       lands on one with a chance of about 5%. Aligned, all ten SRAMs' VDD
+       current (44 mA) on one strap drops about 280 mV.
+     - serious
+     - The one-row arrangement needs a macro grid with met5 straps on each
+       turned ring side, or it is dropped.
+     - the one-row candidate run
+   * - F-6
+     - The clk_core trunk of the plan's stage table does not reach the
+       farthest register (3,750 um of wire against 4,244 um), its drop and
+       trunk nets run 1,900 to 2,600 um against its own 800 um rule, and a
+       clkbuf_16 driving 800 um takes 0.39 to 0.50 ns at ss, not 0.35.
+     - serious
+     - The trunk is derived from the library's tables and the real net
+       lengths, as equal stages of at most about 800 um on met4, with one
+       local level removed.
+     - the clock tree runs, own insertion and skew check
+   * - F-7
+     - Two rows: the SRAM current sits on the about four straps a net that
+       cross each macro, not on all straps evenly, and the buffer row's
+       straps alone drop about 43 mV, before the logic's current and with
+       nothing left to the chip grid.
+     - moderate
+     - The drop is measured with the SRAM current where it is drawn. The
+       block keeps to 2% of the supply, and the rest is left to the chip
+       grid. Straps are added over the rows if the measured drop needs them.
+     - sign-off ``ir``; the integration notes
+   * - F-8
+     - The read register beside the macro conflicts with the channel
+       blockages, and ``dout0`` allows only 27.56 fF, reached by about
+       120 um of met3.
+     - moderate
+     - No blockage stands where read registers sit. After global placement
+       each read register is moved next to its ``dout0`` pin.
+     - sign-off ``electrical``; the floorplan runs
+   * - F-9
+     - One row: turned, ``csb1`` and ``addr1[6:2]`` face the north edge, and
+       ``addr1[8:7]``, ``addr0[1:0]`` and ``wmask0`` lie on the data edge.
+     - moderate
+     - A strip of cell rows stays between the north core edge and the
+       SRAMs for tie cells, and the pin sides are taken from the LEF.
+     - the one-row candidate run
+   * - F-10
+     - Ten port-0 pins of every SRAM (``addr0[8:2]``, ``csb0``, ``web0``,
+       ``clk0``) are on its west edge, so the pin edges do not all face
+       south.
+     - minor
+     - Every macro keeps a west gap, and the crossing count includes those
+       pins.
+     - ``flow/row_crossings.tcl``
+   * - F-11
+     - The 50 mW of logic power in the supply estimate is below the power of
+       the clock nets alone (about 38 mW at full activity).
+     - minor
+     - The supply estimate takes at least 100 mW of logic, and the sign-off's
+       power figure replaces it.
+     - sign-off ``power`` and ``ir``
+
 Weaknesses found later
 ----------------------
 
