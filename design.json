@@ -50,7 +50,8 @@
       "+test=pcf +phase_ps=23700",
       "+test=schedule +phase_ps=28300",
       "+test=policing +phase_ps=34900",
-      "+test=settings +phase_ps=13500"
+      "+test=settings +phase_ps=13500",
+      "+test=horizon +phase_ps=5300"
     ]
   },
   "spec": "doc/plan.rst",

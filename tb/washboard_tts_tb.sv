@@ -991,6 +991,7 @@ module washboard_tts_tb;
     realtime reset_start;
     wtts_frame frame;
     wtts_frame cut_host;
+    logic [31:0] cut_before[8];
 
     check_reset_values();
     check_alignment("after reset");
@@ -1166,6 +1167,34 @@ module washboard_tts_tb;
     #(apb_period / 3.0);
     reg_expect(REG_ID, 32'h57A5_0001, "ID after an access cut by the APB reset");
     check_alignment("after the APB reset");
+
+    // a port reset while port 2 both receives and sends a frame cuts two frames there. The frames are kept short
+    // to fit within any horizon of a 3,000-cycle cluster cycle.
+    wait_senders();
+    wait_cycles(1000);
+    for (int port = 0; port < 8; port++)
+      read_counter(port, COUNT_CUT, cut_before[port]);
+    send(7, make_frame(7, CLASS_BE, 0, 400));
+    wait_port_done(7);
+    send(2, make_frame(2, CLASS_BE, 0, 400));
+    while (sending[2] == null || send_position[2] < 32 + 300 || rmii_tx_en[2] !== 1'b1 || out_count[2] < 300)
+      @(posedge clk_port);
+    #(port_period / 2.0);
+    reset_start = $realtime;
+    rst_port_n = 1'b0;
+    scoreboard.reset_window(reset_start, reset_start);
+    scoreboard.reset_hit(0, 9'h0FF);
+    #(1000.0);
+    rst_port_n = 1'b1;
+    scoreboard.extend_reset_window($realtime);
+    wait_cycles(200);
+    for (int port = 0; port < 8; port++) begin
+      read_counter(port, COUNT_CUT, value);
+      if (value - cut_before[port] != (port == 2 ? 2 : 0))
+        scoreboard.error($sformatf("frames cut on port %0d went from %0d to %0d over a port reset that cut %0d, %s",
+                                   port, cut_before[port], value, port == 2 ? 2 : 0,
+                                   "but a frame cut on reception and one cut on the wire are two events"));
+    end
     finish_run(0);
   endtask
 
@@ -1748,6 +1777,77 @@ module washboard_tts_tb;
     finish_run(1);
   endtask
 
+  // port quiet for the gap and guard band ahead of a point
+  task automatic expect_quiet_before(int port, longint point, string cause);
+    wait_until(point - 60);
+    while (local_now < point) begin
+      @(posedge clk_port);
+      if (rmii_tx_en[port] === 1'b1) begin
+        scoreboard.error($sformatf("port %0d sends at count %0d, within the gap and guard band of point %0d (%s), %s",
+                                   port, local_now, point, cause,
+                                   "but a frame other than TT must end with both before the next point"));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_cycle_start(int cycle);
+    logic [31:0] value;
+    wait_until(cycle_start(cycle) + 100);
+    reg_read(REG_CYCLE_START, value);
+    if (longint'(value) != cycle_start(cycle))
+      scoreboard.error($sformatf("CYCLE_START reads %0d in cycle %0d, expected %0d", value, cycle,
+                         cycle_start(cycle)));
+  endtask
+
+  // a pending negative step shortens the next cycle under a port whose horizon is the end of that cycle
+  task automatic test_horizon();
+    int step;
+    longint point;
+
+    check_reset_values();
+    check_alignment("after reset");
+    step = -14000;
+    set_flow('h161, flow_word('h0D61, CLASS_TT, 9'h004), tt_high(0, 1));
+    set_flow('h162, flow_word('h0D62, CLASS_TT, 9'h002), tt_high(1, 1));
+    set_window(0, 0, 900, 1500);
+    set_window(1, 0, 900, 1500);
+    set_point(0, 0, 1, 'h162, 1800);
+    set_point(1, 0, 2, 'h161, 300);
+    set_register(REG_BE_MASK, 32'h004);
+    set_register(REG_CYCLE_LEN, 32'd16400);
+    set_register(REG_DISPATCH_COUNT, 32'h0101);
+    enable_switch(1);
+
+    // cycle 1 is 2,400 cycles long and in half 0, which holds no point of port 2, so in cycle 0 port 2 waits at
+    // the end of the list. Its next point is at 300 in cycle 2, and a 600-byte frame that is ready 700 cycles
+    // before cycle 1 ends would run past it.
+    wait_until(cycle_start(0) + 500);
+    set_register(REG_OFFSET_STEP, 32'(step) & 32'hFFFF);
+    set_register(REG_SCHEDULE, 32'h100);
+    send(0, make_frame(0, CLASS_BE, 0, 600), start_for(cycle_start(1) - 4474), 1);
+    void'(send_at(3, CLASS_TT, 'h0D61, 60, 1, 1000));
+    expect_cycle_start(2);
+    point = cycle_start(2) + 300;
+    expect_quiet_before(2, point, $sformatf("offset 300 of a cycle moved by a pending step of %0d", step));
+
+    // the same with half 0 emptied, so that in cycle 3 port 2 waits in a half with DISPATCH_COUNT 0
+    wait_until(cycle_start(2) + 1000);
+    set_register(REG_DISPATCH_COUNT, 32'h0100);
+    set_register(REG_SCHEDULE, 32'h000);
+    wait_until(cycle_start(3) + 1000);
+    set_register(REG_OFFSET_STEP, 32'(step) & 32'hFFFF);
+    set_register(REG_SCHEDULE, 32'h100);
+    send(0, make_frame(0, CLASS_BE, 0, 600), start_for(cycle_start(4) - 4474), 1);
+    void'(send_at(3, CLASS_TT, 'h0D61, 60, 4, 1000));
+    expect_cycle_start(5);
+    point = cycle_start(5) + 300;
+    expect_quiet_before(2, point, $sformatf("offset 300 after a cycle of %0d in a half with DISPATCH_COUNT 0",
+                                            cycle_start(5) - cycle_start(4)));
+    wait_until(point + 5000);
+    finish_run(1);
+  endtask
+
   function automatic wtts_frame faulty(int port, int length);
     wtts_frame frame;
     frame = make_frame(port, CLASS_BE, 0, length);
@@ -2176,7 +2276,7 @@ module washboard_tts_tb;
     join_none
     start_up();
     if (!(test_name inside {"workload", "resets", "rc", "tt_windows", "tt_multicast", "buffer", "pcf", "schedule",
-                            "policing", "settings"})) begin
+                            "policing", "settings", "horizon"})) begin
       scoreboard.error($sformatf("no test named %s", test_name));
       report();
     end
@@ -2260,6 +2360,14 @@ module washboard_tts_tb;
     wait (started);
     if (test_name == "settings") begin
       test_settings();
+      report();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "horizon") begin
+      test_horizon();
       report();
     end
   end
