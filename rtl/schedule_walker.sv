@@ -7,6 +7,7 @@ module schedule_walker
   input  logic [31:0] now,
   input  logic [31:0] cycle_start,
   input  logic [31:0] next_start,
+  input  logic [31:0] after_start,
   input  logic [19:0] cycle_len,
   input  logic        cycle_wrap,
   input  logic        active_half,
@@ -63,6 +64,8 @@ module schedule_walker
   logic        run_request;
   logic        start;
   logic [31:0] idle_horizon;
+  logic        schedule_empty;
+  logic [31:0] empty_horizon;
   logic        work [PORTS];
   logic        pick_found;
   logic [2:0]  pick;
@@ -72,6 +75,10 @@ module schedule_walker
   assign start = run_request & ~running;
   // one ahead, since the horizon is seen a cycle later
   assign idle_horizon = now + 32'(LOOKAHEAD + 1);
+  assign schedule_empty = (dispatch_count[0] == '0) & (dispatch_count[1] == '0);
+  // an empty half looks no further than the end of its cycle while the other
+  // half holds entries, since the cycle after it may use that half
+  assign empty_horizon = (!schedule_empty && $signed(after_start - idle_horizon) < 0) ? after_start : idle_horizon;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_work
     assign work[p] = running & ((position_state[p] == POSITION_FETCH) | (position_state[p] == POSITION_HOLD));
@@ -155,7 +162,7 @@ module schedule_walker
           write_horizon = next_start;
         end else begin
           write_state = POSITION_WAIT;
-          write_horizon = (look_count == '0) ? idle_horizon : next_start + 32'(cycle_len);
+          write_horizon = (look_count == '0) ? empty_horizon : after_start;
           write_follow = look_count == '0;
         end
       end
@@ -319,8 +326,9 @@ module schedule_walker
           end
         end
 
-        if (follow_now[p]) begin
-          horizon[p] <= idle_horizon;
+        // a waiting position follows a step or length written after it stopped
+        if (position_state[p] == POSITION_WAIT) begin
+          horizon[p] <= follow_now[p] ? empty_horizon : after_start;
         end
       end
     end

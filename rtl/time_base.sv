@@ -9,6 +9,7 @@ module time_base (
   output logic [31:0] now,
   output logic [31:0] cycle_start,
   output logic [31:0] next_start,
+  output logic [31:0] after_start,
   output logic [31:0] prev_start,
   output logic        cycle_wrap,
   output logic        active_half,
@@ -60,6 +61,7 @@ module time_base (
       cycle_wrap <= 1'b0;
       cycle_start <= '0;
       next_start <= '0;
+      after_start <= '0;
       prev_start <= '0;
       active_half <= 1'b0;
       next_half <= 1'b0;
@@ -88,6 +90,9 @@ module time_base (
         next_half <= half_request;
         step_scheduled <= step_pending;
       end
+
+      // start of the cycle after next with any pending step, a cycle behind its inputs
+      after_start <= next_start + length + pending_wide;
 
       // a write in the last cycle before a boundary waits for the following one
       if (offset_step_valid) begin

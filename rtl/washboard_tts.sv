@@ -115,6 +115,7 @@ module washboard_tts
   logic [31:0] now;
   logic [31:0] cycle_start;
   logic [31:0] next_start;
+  logic [31:0] after_start;
   logic [31:0] prev_start;
   logic        cycle_wrap;
   logic        active_half;
@@ -152,6 +153,7 @@ module washboard_tts
     .now               (now),
     .cycle_start       (cycle_start),
     .next_start        (next_start),
+    .after_start       (after_start),
     .prev_start        (prev_start),
     .cycle_wrap        (cycle_wrap),
     .active_half       (active_half),
@@ -624,6 +626,7 @@ module washboard_tts
     .now             (now),
     .cycle_start     (cycle_start),
     .next_start      (next_start),
+    .after_start     (after_start),
     .cycle_len       (cfg_cycle_len),
     .cycle_wrap      (cycle_wrap),
     .active_half     (active_half),
@@ -780,7 +783,8 @@ module washboard_tts
     .ev_rx_frame         (ev_rx_frame),
     .ev_rx_error         (ev_rx_error),
     .ev_rx_drop          (ev_rx_drop),
-    .ev_rx_cut           (ev_rx_cut | ev_tx_cut),
+    .ev_rx_cut           (ev_rx_cut),
+    .ev_tx_cut           (ev_tx_cut),
     .ev_tx_frame         (ev_tx_frame),
     .ev_tx_release       (ev_tx_release),
     .ev_tt_overlong      (ev_tt_overlong),

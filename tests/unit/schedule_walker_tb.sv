@@ -16,6 +16,7 @@ module schedule_walker_tb;
   logic [31:0] now;
   logic [31:0] cycle_start;
   logic [31:0] next_start;
+  logic [31:0] after_start;
   logic [31:0] prev_start;
   logic        cycle_wrap;
   logic        active_half;
@@ -46,6 +47,7 @@ module schedule_walker_tb;
     .now               (now),
     .cycle_start       (cycle_start),
     .next_start        (next_start),
+    .after_start       (after_start),
     .prev_start        (prev_start),
     .cycle_wrap        (cycle_wrap),
     .active_half       (active_half),
@@ -60,6 +62,7 @@ module schedule_walker_tb;
     .now            (now),
     .cycle_start    (cycle_start),
     .next_start     (next_start),
+    .after_start    (after_start),
     .cycle_len      (cycle_len),
     .cycle_wrap     (cycle_wrap),
     .active_half    (active_half),
