@@ -60,6 +60,7 @@ module registers
   input  logic [7:0]  ev_rx_error,
   input  logic [7:0]  ev_rx_drop,
   input  logic [7:0]  ev_rx_cut,
+  input  logic [7:0]  ev_tx_cut,
   input  logic [7:0]  ev_tx_frame,
   input  logic [7:0]  ev_tx_release,
   input  logic [7:0]  ev_tt_overlong,
@@ -142,7 +143,7 @@ module registers
   logic [IRQ_BITS-1:0] irq_clear;
 
   logic [PENDING_BITS-1:0] pending [COUNTERS];
-  logic [COUNTERS-1:0] counter_event;
+  logic [1:0]  counter_event [COUNTERS];
   logic [6:0]  counter_index;
   logic        counter_turn;
   logic        counter_clear;
@@ -393,7 +394,7 @@ module registers
   end
 
   // interrupt
-  assign irq_event = {ev_enq_drop, ev_host_tx_release, ev_host_rx_drop | ev_queue_drop[HOST], ev_rx_cut, ev_block};
+  assign irq_event = {ev_enq_drop, ev_host_tx_release, ev_host_rx_drop | ev_queue_drop[HOST], ev_rx_cut | ev_tx_cut, ev_block};
   assign irq_clear = (write_enable & (index == REG_IRQ_STATUS)) ? access_wdata[IRQ_BITS-1:0] : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -408,21 +409,24 @@ module registers
 
   // counter events
   for (genvar p = 0; p < PORTS; p++) begin : g_port_event
-    assign counter_event[8*p+0] = ev_rx_frame[p];
-    assign counter_event[8*p+1] = ev_rx_error[p];
-    assign counter_event[8*p+2] = ev_rx_drop[p] | ev_queue_drop[p];
-    assign counter_event[8*p+3] = ev_rx_cut[p];
-    assign counter_event[8*p+4] = ev_tx_frame[p];
-    assign counter_event[8*p+5] = ev_tx_release[p];
-    assign counter_event[8*p+6] = ev_tt_overlong[p];
-    assign counter_event[8*p+7] = ev_violation[p];
+    assign counter_event[8*p+0] = 2'(ev_rx_frame[p]);
+    assign counter_event[8*p+1] = 2'(ev_rx_error[p]);
+    assign counter_event[8*p+2] = 2'(ev_rx_drop[p] | ev_queue_drop[p]);
+    // a frame cut on reception and one cut on the wire in the same cycle count
+    // two. Each source pulses at most every other cycle, so the pending count
+    // fits its seven bits between visits.
+    assign counter_event[8*p+3] = 2'(ev_rx_cut[p]) + 2'(ev_tx_cut[p]);
+    assign counter_event[8*p+4] = 2'(ev_tx_frame[p]);
+    assign counter_event[8*p+5] = 2'(ev_tx_release[p]);
+    assign counter_event[8*p+6] = 2'(ev_tt_overlong[p]);
+    assign counter_event[8*p+7] = 2'(ev_violation[p]);
   end
 
-  assign counter_event[8*PORTS+0] = ev_host_rx_frame;
-  assign counter_event[8*PORTS+1] = ev_host_rx_drop | ev_queue_drop[HOST];
-  assign counter_event[8*PORTS+2] = ev_host_tx_frame;
-  assign counter_event[8*PORTS+3] = ev_host_tx_release;
-  assign counter_event[8*PORTS+4] = ev_enq_drop;
+  assign counter_event[8*PORTS+0] = 2'(ev_host_rx_frame);
+  assign counter_event[8*PORTS+1] = 2'(ev_host_rx_drop | ev_queue_drop[HOST]);
+  assign counter_event[8*PORTS+2] = 2'(ev_host_tx_frame);
+  assign counter_event[8*PORTS+3] = 2'(ev_host_tx_release);
+  assign counter_event[8*PORTS+4] = 2'(ev_enq_drop);
 
   // turns
   assign turn = head_index[6:3];
