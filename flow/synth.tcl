@@ -2,12 +2,18 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# memories become registers word by word, without widening, and state
+# machines keep their encoding, so that every flop keeps the name and the
+# meaning of its rtl register and the comparison with the rtl can pair them
+yosys proc
+memory -nowiden
+
 # coarse synthesis with every unit kept apart, so that equal registers of the
 # eight port slices are never merged into one flop that serves the whole die
-synth -run :fine
+synth -nofsm -run coarse:fine
 keep_hierarchy
-synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
-synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS) \
+synth -nofsm -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
+synth -nofsm -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
