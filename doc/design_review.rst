@@ -334,8 +334,8 @@ revised Floorplan, Power and Clock trees sections before their first run.
 Weaknesses found later
 ----------------------
 
-These were found while the units were written and tested. They are open, and
-no run covers them yet.
+These were found while the units were written and tested, or later by the
+checks. The state column names the run that covers each fixed case.
 
 .. list-table::
    :header-rows: 1
@@ -350,17 +350,21 @@ no run covers them yet.
        pending moves the true start of the cycle after next earlier, so a
        frame can be admitted that runs into a dispatch point at a small offset
        of that cycle.
-     - open; a step is at most 32,767 cycles and is written rarely
+     - fixed; a waiting position's horizon is the start of the cycle after
+       next with any pending step, followed until the boundary (bench
+       ``horizon``)
    * - W-2
      - A waiting position in a half with DISPATCH_COUNT 0 reports ``now`` plus
        32,768 cycles, which can pass a point of the other half when CYCLE_LEN
        is below 32,768.
-     - open; the interface asks for CYCLE_LEN of at least 16,384
+     - fixed; while the other half holds entries, a waiting position in an
+       empty half looks no further than the start of the cycle after next
+       (bench ``horizon``, unit bench ``schedule_walker_tb``)
    * - W-3
      - A port whose frame is cut on reception and on the wire in the same
        cycle counts one cut frame, since the two events share one counter
        input.
-     - open
+     - fixed; the frames-cut counter adds both events (bench ``resets``)
    * - W-4
      - The SRAMs' unused second port has its clock tied low, so ten macro
        clock pins carry no clock.

@@ -294,8 +294,13 @@ stops when its dispatcher holds four points or when the entry lies more than
 LOOKAHEAD = 32,768 cycles (437 us) ahead of ``now``. At the end of the list a
 position of the current cycle wraps to the first entry of ``next_half``, with
 ``next_start`` as its base. A position already in the next cycle waits at the
-end of the list until the boundary, and its horizon is then the end of the
-next cycle. ``horizon[p]`` is the time of the entry at which
+end of the list until the boundary. Its horizon is then the start of the
+cycle after next, which the time base gives with any pending OFFSET_STEP and
+the current CYCLE_LEN, and the position follows it until the boundary, so a
+step written after it stopped is seen within a few cycles. A position in a
+half whose DISPATCH_COUNT is 0 looks no further than that start while the
+other half holds entries, since the cycle after it may use the other half.
+``horizon[p]`` is the time of the entry at which
 position *p* stands, so a port with few or no points always has a horizon at
 least LOOKAHEAD ahead, longer than the 9,228 cycles of a maximum frame with its
 gap. A full dispatcher stops only its own position. With the schedule disabled,
