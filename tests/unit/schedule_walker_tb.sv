@@ -118,6 +118,8 @@ module schedule_walker_tb;
   int          follows = 0;
   int          stale = 0;
   int          dropped = 0;
+  int          waits_bounded = 0;
+  bit          bound_check = 1'b0;
   bit          stalled [PORTS];
   bit          lenient [PORTS];
   bit          monitor_running = 1'b0;
@@ -220,6 +222,15 @@ module schedule_walker_tb;
               skipped++;
             end
             void'(expected[p].pop_front());
+          end
+
+          // with no step pending the cycle after next starts one length after the next one
+          if (bound_check && u_dut.position_state[p] == 2'd3) begin
+            if ($signed(horizon[p] - (next_start + {12'd0, cycle_len})) > 0) begin
+              fail($sformatf("port %0d waiting horizon %h past the cycle after next at %h", p, horizon[p],
+                             next_start + {12'd0, cycle_len}));
+            end
+            waits_bounded++;
           end
 
           while (held[p].size() > 0 && $signed(held[p][0] - now) <= 0) begin
@@ -366,6 +377,25 @@ module schedule_walker_tb;
     run(400000, 1'b1, 1'b1, -1);
     stop();
 
+    // one empty half on cycles shorter than the lookahead, the halves switching
+    for (int round = 0; round < 2; round++) begin
+      fill_half(round, 0, 16384, 900);
+      fill_half(1 - round, 30, round == 0 ? 16384 : 26000, 900);
+      cycle_len = round == 0 ? 20'd16384 : 20'd26000;
+      half_request = 1'b0;
+      // a step left pending by the runs before would move the bound, so it is written away
+      @(negedge clk);
+      offset_step = 16'd0;
+      offset_step_valid = 1'b1;
+      @(negedge clk);
+      offset_step_valid = 1'b0;
+      schedule_enable = 1'b1;
+      bound_check = 1'b1;
+      run(120000, 1'b0, 1'b1, -1);
+      bound_check = 1'b0;
+      stop();
+    end
+
     // no entries at all
     fill_half(0, 0, 90000, 3000);
     fill_half(1, 0, 90000, 3000);
@@ -382,12 +412,15 @@ module schedule_walker_tb;
       fail($sformatf("too little exercised: %0d delivered, %0d idle checks, %0d full", delivered, checks_idle,
                      held_far));
     end
+    if (waits_bounded < 10000) begin
+      fail($sformatf("%0d waiting horizons checked against the cycle after next", waits_bounded));
+    end
     if (restarts == 0 || holds == 0 || follows == 0) begin
       fail($sformatf("cases not reached: %0d restarts, %0d holds, %0d follows", restarts, holds, follows));
     end
     if (failures == 0 && skipped < 20) begin
-      $display("PASS schedule_walker: %0d points, %0d skipped after a start, %0d restarts, %0d holds, %0d stale",
-               delivered, skipped, restarts, holds, stale);
+      $display("PASS schedule_walker: %0d points, %0d skipped after a start, %0d restarts, %0d holds, %0d stale, %s",
+               delivered, skipped, restarts, holds, stale, $sformatf("%0d bounded waits", waits_bounded));
     end else begin
       $display("FAIL schedule_walker: %0d failures, %0d points, %0d skipped", failures, delivered, skipped);
     end
