@@ -369,3 +369,60 @@ checks. The state column names the run that covers each fixed case.
      - The SRAMs' unused second port has its clock tied low, so ten macro
        clock pins carry no clock.
      - open; the port is never selected
+   * - W-5
+     - Two drops in one cycle (``ev_rx_drop`` with ``ev_queue_drop``, and the
+       host's receive drop with its queue drop) share one counter input and
+       count once.
+     - open
+   * - W-6
+     - An OFFSET_STEP written and left pending stays pending through a
+       disable and re-enable of the schedule, and is taken at the first
+       boundary after the restart. The interface does not say what a restart
+       does to a pending step.
+     - open
+
+Mutants that survive
+--------------------
+
+The mutants check passes its bars (29 of 30 over all modules, 17 of 20 in
+control logic). Each survivor below is either shown equivalent by reading
+the RTL or kept as a listed miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Mutant
+     - Change
+     - State
+   * - 13
+     - ``u_guardian.ev_block`` is never reset.
+     - listed miss. In functional mode the reset synchronizer holds
+       ``core_rst_n`` low over at least one edge, at which ``ev_block`` loads
+       0 since ``viol_valid`` is in reset, so no output can differ. With
+       ``test_mode`` high the synchronizer is bypassed, and a reset pulse
+       shorter than a cycle in the cycle of a block event would leave
+       IRQ_STATUS set. No bench run drives the core with ``test_mode`` high.
+   * - 21
+     - ``rx_port.frame_mask`` is never reset.
+     - the check's time-limited equivalence proof decided it equivalent in
+       one run and not in the next
+   * - 100
+     - Bit 2 of the pending count of counter 56 (port 7's frames received) is
+       stuck at 0.
+     - unreachable from the ports. Counter 56 is visited every 72 cycles, and
+       two counted frames of one port are at least about 144 cycles apart,
+       since a frame of 60 bytes or more takes 384 cycles on the wire and the
+       receive path holds only 10 words, so the pending count never exceeds
+       1.
+   * - 104
+     - ``dispatcher.sv`` line 919, ``read_state == READ_WRITE`` inverted.
+     - equivalent by reading. The fields of the transmit word are then loaded
+       in every other cycle instead of at the write, and their inputs cannot
+       change on the edge into the write state, so the FIFO samples the same
+       value.
+   * - 107
+     - ``dispatcher.sv`` line 543, the sweep start condition.
+     - equivalent by reading, and proved equivalent by the check in its last
+       run. The sweep can start only in a cycle where the permanence branch
+       is taken anyway, and the values it loads are reloaded before use.
