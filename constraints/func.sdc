@@ -58,13 +58,19 @@ set_output_delay {*}$outside -max 12.0 $apb_out
 set_output_delay {*}$outside -min 0.3 $apb_out
 
 # test ports, held by case analysis or not yet in a chain
-set test_in [get_ports {test_mode scan_en scan_in[*]}]
+set test_in [get_ports {test_mode scan_en}]
 set test_out [get_ports {scan_out[*]}]
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 0.3 $test_in
 set_input_delay {*}$outside -min 0.3 $test_in
 set_output_delay {*}$outside -max 0.3 $test_out
 set_output_delay {*}$outside -min 0.3 $test_out
+
+# every chain starts among the clk_port registers
+set scan_in [get_ports {scan_in[*]}]
+set outside [at_mean_arrival clk_port]
+set_input_delay {*}$outside -max 0.3 $scan_in
+set_input_delay {*}$outside -min 0.3 $scan_in
 
 # crossings, each bounded from its source register to its first destination
 # register with the clock latencies left out, and without a hold check
