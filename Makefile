@@ -3,9 +3,20 @@ BUILD ?= build/flow
 NUM_CORES ?= 8
 override BUILD := $(abspath $(BUILD))
 
-RESULTS = $(BUILD)/results/sky130hd/washboard_tts/base
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(BUILD) BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
+# a variant has its own results, and flow/VARIANT.mk and its hooks
+# flow/VARIANT_*.tcl, where they exist, change the settings of flow/config.mk
+VARIANT ?= base
+VARIANT_FILES = $(wildcard flow/$(VARIANT).mk flow/$(VARIANT)_*.tcl)
+SETTINGS = $(firstword $(filter %.mk,$(VARIANT_FILES)) flow/config.mk)
+STAGE_SETTINGS = flow/config.mk $(VARIANT_FILES)
+
+RESULTS = $(BUILD)/results/sky130hd/washboard_tts/$(VARIANT)
+CHECKS = $(BUILD)/checks
+ifneq ($(VARIANT),base)
+CHECKS = $(BUILD)/checks/$(VARIANT)
+endif
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SETTINGS)) \
+  FLOW_VARIANT=$(VARIANT) WORK_HOME=$(BUILD) BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
 # the sram liberty without its 0.04 ns limit on the address and mask pins,
@@ -42,10 +53,10 @@ $(SRAM_LIB:.lib=_fast.lib) $(SRAM_LIB:.lib=_typ.lib): $(SRAM_LIB:.lib=_%.lib): $
 # dates; the sdc reaches synthesis only through the clock period, so a change
 # of it redoes the floorplan and what follows
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_INPUTS = $(RTL) flow/synth.tcl flow/config.mk
-FLOORPLAN_INPUTS = constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/geometry.tcl \
+SYNTH_INPUTS = $(RTL) flow/synth.tcl $(STAGE_SETTINGS)
+FLOORPLAN_INPUTS = constraints/func.sdc $(STAGE_SETTINGS) flow/floorplan.tcl flow/geometry.tcl \
   flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = constraints/func.sdc flow/config.mk flow/connect.tcl
+PLACE_INPUTS = constraints/func.sdc $(STAGE_SETTINGS) flow/connect.tcl
 
 .PHONY: views synth floorplan place ci-place place-timing
 views: $(SRAM_LIB) $(SRAM_LIB:.lib=_fast.lib) $(SRAM_LIB:.lib=_typ.lib) $(SRAM_ANTENNA_LEF)
@@ -107,36 +118,52 @@ final: route
 # checks of the placed database, all run before the verdict
 CHECK_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
 CHECK_ENV = PLACED_ODB=$(RESULTS)/3_place.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG=$(CURDIR)/flow/config.mk CHECK_LIB_FILES="$(CHECK_LIB_FILES)"
+STITCHED = $(CHECKS)/stitched.odb
 
+.PHONY: place-checks
 ci-place: place
-	mkdir -p $(BUILD)/checks/func $(BUILD)/checks/shift
+	$(MAKE) --no-print-directory place-checks
+
+place-checks: $(STITCHED)
+	mkdir -p $(CHECKS)/func $(CHECKS)/shift
 	status=0; \
 	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(CHECK_ENV) $(OPENROAD) flow/row_crossings.tcl > $(BUILD)/checks/row_crossings.txt || status=1; \
-	cat $(BUILD)/checks/row_crossings.txt; \
+	$(CHECK_ENV) $(OPENROAD) flow/row_crossings.tcl > $(CHECKS)/row_crossings.txt || status=1; \
+	cat $(CHECKS)/row_crossings.txt; \
 	for mode in func shift; do \
-	  $(CHECK_ENV) MODE_SDC=constraints/$$mode.sdc CHECK_DIR=$(BUILD)/checks/$$mode \
+	  $(CHECK_ENV) MODE_SDC=constraints/$$mode.sdc CHECK_DIR=$(CHECKS)/$$mode \
 	    $(OPENROAD) flow/check_constraints.tcl || status=1; \
 	done; \
-	rm -f $(BUILD)/checks/stitched.odb; \
-	PLACED_ODB=$(RESULTS)/3_place.odb STITCHED_ODB=$(BUILD)/checks/stitched.odb \
-	  $(OPENROAD) scripts/stitch_placed.tcl > $(BUILD)/checks/stitch.log 2>&1 || status=1; \
-	grep '^scan:' $(BUILD)/checks/stitch.log | grep -v 'removing unused'; \
-	CHECK_ODB=$(BUILD)/checks/stitched.odb $(OPENROAD) scripts/check_chains.tcl || status=1; \
+	grep '^scan:' $(CHECKS)/stitch.log | grep -v 'removing unused'; \
+	CHECK_ODB=$(STITCHED) $(OPENROAD) scripts/check_chains.tcl || status=1; \
 	exit $$status
+
+# the chains that the clock-tree stage will stitch, on a copy of the placed
+# database; the chain check and the early sign-off read it
+$(STITCHED): $(RESULTS)/3_place.odb flow/scan_stitch.tcl scripts/stitch_placed.tcl
+	mkdir -p $(CHECKS)
+	rm -f $@
+	PLACED_ODB=$< STITCHED_ODB=$@ $(OPENROAD) scripts/stitch_placed.tcl > $(CHECKS)/stitch.log 2>&1 || \
+	  { tail -20 $(CHECKS)/stitch.log; exit 1; }
+	test -s $@
 
 # slack by clock at the slow corner and the worst core paths with their depth
 place-timing: place
-	mkdir -p $(BUILD)/checks
+	mkdir -p $(CHECKS)
 	$(CHECK_ENV) MODE_SDC=constraints/func.sdc PATH_COUNT=40 FLOW_HOME=$(FLOW_HOME) \
-	  $(OPENROAD) flow/report_timing.tcl > $(BUILD)/checks/place_timing.txt
-	sed -n '/^group/,/^$$/p' $(BUILD)/checks/place_timing.txt
+	  $(OPENROAD) flow/report_timing.tcl > $(CHECKS)/place_timing.txt
+	sed -n '/^group/,/^$$/p' $(CHECKS)/place_timing.txt
 
-# the checks of every landing: the bench, its mutants and the lock, the unit
-# benches, the fifo depths, the flow through placement with its own checks,
-# and the early sign-off on the placed database
+# the checks of every landing, in two lanes that share the cores: the flow
+# through placement with its own checks and the early sign-off, and the
+# bench with its coverage and mutants, the unit benches and the fifo depths.
+# The flow lane places in the ci variant (flow/ci.mk). Each target's output
+# is kept in build/ci and printed once both lanes are done.
 SIGNOFF_CONFIG = signoff/washboard_tts.toml
 SIGNOFF_OUT = $(abspath build/signoff)
+CI_OUT = $(abspath build/ci)
+FLOW_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+BENCH_CORES = $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
 
 .PHONY: bench function early fifo-depth unit ci
 bench:
@@ -145,8 +172,10 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
+# the sdc names the lockup latches, so the early sign-off reads the
+# database with its chains stitched
+early: place $(STITCHED)
+	signoff run $(SIGNOFF_CONFIG) --early $(STITCHED) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
 
 fifo-depth:
 	scripts/fifo_depth.sh
@@ -154,14 +183,28 @@ fifo-depth:
 unit:
 	scripts/unit.sh
 
+CI_TARGETS = function unit fifo-depth ci-place early
 ci:
-	passed=0; failed=0; \
-	for target in function unit fifo-depth ci-place early; do \
-	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); echo "ci: $$target passed"; \
-	  else failed=$$((failed + 1)); echo "ci: $$target FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	rm -rf $(CI_OUT)
+	mkdir -p $(CI_OUT)
+	lane() { \
+	  arguments=$$1; shift; \
+	  for target in "$$@"; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$arguments $$target > $(CI_OUT)/$$target.log 2>&1; \
+	    then result=passed; else result=FAILED; fi; \
+	    echo "ci: $$target $$result in $$(( $$(date +%s) - start )) s" > $(CI_OUT)/$$target.result; \
+	    cat $(CI_OUT)/$$target.result; \
+	  done; \
+	}; \
+	lane "NUM_CORES=$(FLOW_CORES) VARIANT=ci" ci-place early & \
+	lane "NUM_CORES=$(BENCH_CORES)" function unit fifo-depth & \
+	wait; \
+	for target in $(CI_TARGETS); do echo "== $$target"; cat $(CI_OUT)/$$target.log; done; \
+	cat $(CI_OUT)/*.result; \
+	passed=$$(cat $(CI_OUT)/*.result | grep -c ' passed '); \
+	echo "$$passed passed, $$(( $(words $(CI_TARGETS)) - passed )) failed"; \
+	test $$passed -eq $(words $(CI_TARGETS))
 
 # the sign-off's supply feed points follow the met5 straps of the floorplan
 .PHONY: power-sources
