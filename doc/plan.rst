@@ -509,22 +509,73 @@ Clock trees
 ``clk_core`` reaches sinks up to 3.9 mm from its pin, and at ss_100C_1v60
 each cell stage costs 0.4 to 0.9 ns whatever its load, so the tree is built
 by the flow's own script with few stages and the same number for every sink.
-Every clock gate is an ``sdlclkp_4`` and is cloned for each group of up to 12
-of its registers within 150 um, the clones sharing its enable and scan
-enable. Free registers get a ``clkbuf_4`` for each such group, so every
-register is one cell under a leaf, gated or not. Leaves form clusters of up
-to ten within 300 um, each under a ``clkbuf_16``, clusters form regions of up
-to six within 400 um, and a slice tap drives up to four regions. Two roots
-stand under the pin, one for each half of the die, and each drives two half
-buffers in the band between the SRAM rows, which drive pairs of slice taps
-at equal span. A lone sink, mostly an SRAM clock pin, gets two ``clkbuf_1``
-in series, which brings the SRAMs level with the registers beside them. No
-clock net has a non-default rule, since the global router repeats its
+Every clock gate is an ``sdlclkp_4`` and is cloned for each group of up to six
+of its registers within 60 um. Free registers get a ``clkbuf_4`` for each such
+group, so every register is one cell under a leaf, gated or not. At
+tt_025C_1v80 an ``sdlclkp_4`` or ``clkbuf_4`` reaches the clock-pin slew limit
+of 150 ps at about 45 fF, and the groups are sized to keep the placement
+estimate near 37 fF, since routed leaf nets carry about a quarter more. Leaves
+form clusters of up to ten within 300 um, each under a ``clkbuf_16``, clusters
+form regions of up to six within 400 um, and a slice tap drives up to four
+regions. Two roots stand under the pin, one for each half of the die, and each
+drives two half buffers in the band between the SRAM rows, which drive pairs
+of slice taps at equal span. A lone sink, mostly an SRAM clock pin, gets two
+``clkbuf_1`` in series, which brings the SRAMs level with the registers beside
+them. No clock net has a non-default rule, since the global router repeats its
 extra iterations for each such rule while overflow stands, and clock nets are
 routed on met3 and met4. The insertion budget is 3.0 ns at ss, 1.9 ns at tt
-and 1.4 ns at ff, with skew within 0.6 ns. ``clk_port`` enters in the middle
-of the south edge and spans the south band, and ``clk_apb`` stays in the
-north-east corner; the tree builder builds both.
+and 1.4 ns at ff, with skew within 0.6 ns.
+
+The enable of a cloned gate reaches its copies through ``buf_4`` buffers
+placed among them, one for each group of up to eight copies within 200 um, and
+one over the groups where there are several. The enables are driven by small
+gates (mostly ``nor2_1`` and ``nand2_1``), and shared unbuffered by up to 19
+copies an enable net was too slow for the gate's setup check. Every copy takes
+its scan enable from the nearest leaf of the scan-enable tree. The tree step
+then runs ``repair_design`` before timing repair.
+
+``clk_port`` enters in the middle of the south edge and serves the eight port
+slices of the south band. Its gates are cloned and its free registers grouped
+exactly as for ``clk_core``. Two roots stand at the pin, one for each half of
+the band, and each drives a half buffer in the middle of its four slices. The
+half buffer drives a tap in the middle of each slice, 0.5 and 1.5 slices to
+either side, so the two halves see the same wire. A tap drives up to eight
+clusters of up to 12 leaves within 300 um (a crowded slice gets a second tap),
+and every register is five cells from the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Budget at ss (ns)
+   * - port and root
+     - ``clkbuf_16``
+     - 0.6
+   * - half buffer
+     - ``clkbuf_16``
+     - 0.7
+   * - slice tap
+     - ``clkbuf_16``
+     - 0.7
+   * - cluster
+     - ``clkbuf_16``
+     - 0.6
+   * - leaf
+     - ``sdlclkp_4`` or ``clkbuf_4``
+     - 0.4
+   * - total, placement estimate
+     -
+     - 3.0
+   * - routed wire
+     -
+     - 0.5
+
+Routed met3 and met4 wire made the ``clk_core`` tree 0.5 ns later than its
+placement estimate, which the last row allows for against the insertion limit
+of 3.5 ns at ss. Every ``clk_port`` sink must arrive within a window of 0.6 ns
+at each corner, and the 56 RMII registers within 0.2 ns of their mean.
+``clk_apb`` stays in the north-east corner and is built by the tree builder.
 
 Scan
 ----

@@ -118,29 +118,63 @@ proc move_pins {members net} {
   }
 }
 
-# clk_core sinks
-set port_net [[$block findBTerm clk_core] getNet]
-set gates {}
-set free {}
-foreach iterm [$port_net getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
-    lappend gates [$iterm getInst]
-  } else {
-    lappend free [pin_spot $iterm]
+# scan enable leaves, nearest first for each clone
+set ::scan_enable_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_leaf_* [$inst getName]]} {
+    set output [$inst findITerm X]
+    lappend ::scan_enable_leaves [concat [lrange [pin_spot $output] 0 1] [list [$output getNet]]]
   }
 }
 
-# every register sits one cell under a leaf: a gate, cloned for each group of
-# up to 12 registers within 150 um, or a buffer for such a group of free
-# registers; gated and free registers then see the same number of stages
-set strong_gate [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
-set leaves {}
-set clones 0
-foreach gate $gates {
-  $gate swapMaster $strong_gate
+proc nearest_scan_enable {x y fallback} {
+  set best $fallback
+  set best_distance 1e9
+  foreach leaf $::scan_enable_leaves {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc enable_stage {name spot input} {
+  set buffer [clock_cell sky130_fd_sc_hd__buf_4 ${name}_buffer {*}$spot]
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  return $net
+}
+
+# the enable reaches a gate's clones through a buffer for each group of up to
+# eight within 200 um, and one over the groups; shared unbuffered, one enable
+# net spanned dozens of clones and had 16.8 ns of slew at ss
+proc buffer_enable {gates name} {
+  set net [[[lindex $gates 0] findITerm GATE] getNet]
+  if {[llength $gates] < 2 || $net eq "NULL"} {
+    return
+  }
+  set pins [lmap gate $gates {pin_spot [$gate findITerm GATE]}]
+  set groups [bisect $pins 8 200]
+  set input $net
+  if {[llength $groups] > 1} {
+    set input [enable_stage ${name}_enable [group_centre $pins] $net]
+  }
+  set index 0
+  foreach group $groups {
+    move_pins $group [enable_stage ${name}_enable_$index [group_centre $group] $input]
+    incr index
+  }
+}
+
+# a gate is cloned for each group of its registers, and every copy takes its
+# scan enable from the nearest leaf of the scan enable tree
+proc clone_gate {gate prefix} {
+  set block [ord::get_db_block]
+  $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
   set gated [[$gate findITerm GCLK] getNet]
   set sinks {}
   if {$gated ne "NULL"} {
@@ -151,50 +185,91 @@ foreach gate $gates {
     }
   }
   if {[llength $sinks] == 0} {
-    lappend leaves [pin_spot [$gate findITerm CLK]]
-    continue
+    return [list [pin_spot [$gate findITerm CLK]]]
   }
-  set groups [bisect $sinks 12 150]
+  set groups [bisect $sinks $::leaf_limit $::leaf_span]
   place_cell $gate {*}[group_centre [lindex $groups 0]]
-  lappend leaves [pin_spot [$gate findITerm CLK]]
+  set copies [list $gate]
   foreach group [lrange $groups 1 end] {
-    set clone [clock_cell sky130_fd_sc_hd__sdlclkp_4 clk_core_gate_$clones {*}[group_centre $group]]
-    foreach pin {GATE SCE} {
-      set net [[$gate findITerm $pin] getNet]
-      if {$net ne "NULL"} {
-        [$clone findITerm $pin] connect $net
-      }
+    set index [incr ::clone_count($prefix)]
+    set clone [clock_cell sky130_fd_sc_hd__sdlclkp_4 ${prefix}_gate_$index {*}[group_centre $group]]
+    set enable [[$gate findITerm GATE] getNet]
+    if {$enable ne "NULL"} {
+      [$clone findITerm GATE] connect $enable
     }
-    set net [clock_net clk_core_gated_$clones]
+    set net [clock_net ${prefix}_gated_$index]
     [$clone findITerm GCLK] connect $net
     move_pins $group $net
-    lappend leaves [pin_spot [$clone findITerm CLK]]
-    incr clones
+    lappend copies $clone
   }
+  set scan_enable [[$gate findITerm SCE] getNet]
+  if {$scan_enable ne "NULL"} {
+    foreach copy $copies {
+      set pin [$copy findITerm SCE]
+      set net [nearest_scan_enable {*}[lrange [pin_spot $pin] 0 1] $scan_enable]
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+  buffer_enable $copies ${prefix}_[$gate getName]
+  return [lmap copy $copies {pin_spot [$copy findITerm CLK]}]
 }
 
 # a lone sink, mostly an sram clock pin, gets two small buffers in series,
 # since with one it comes well before the gated registers
-set count 0
-foreach group [bisect $free 12 150] {
-  set net [clock_net clk_core_leaf_$count]
-  set master sky130_fd_sc_hd__clkbuf_4
-  if {[llength $group] == 1} {
-    set master sky130_fd_sc_hd__clkbuf_1
+proc leaf_buffers {free prefix} {
+  set leaves {}
+  foreach group [bisect $free $::leaf_limit $::leaf_span] {
+    set index [incr ::leaf_count($prefix)]
+    set net [clock_net ${prefix}_leaf_$index]
+    set master sky130_fd_sc_hd__clkbuf_4
+    if {[llength $group] == 1} {
+      set master sky130_fd_sc_hd__clkbuf_1
+    }
+    set buffer [clock_cell $master ${prefix}_leaf_buffer_$index {*}[group_centre $group]]
+    [$buffer findITerm X] connect $net
+    move_pins $group $net
+    if {[llength $group] == 1} {
+      set pad_net [clock_net ${prefix}_leaf_pad_$index]
+      [$buffer findITerm A] connect $pad_net
+      set buffer [clock_cell sky130_fd_sc_hd__clkbuf_1 ${prefix}_leaf_pad_buffer_$index {*}[group_centre $group]]
+      [$buffer findITerm X] connect $pad_net
+    }
+    lappend leaves [pin_spot [$buffer findITerm A]]
   }
-  set buffer [clock_cell $master clk_core_leaf_buffer_$count {*}[group_centre $group]]
-  [$buffer findITerm X] connect $net
-  move_pins $group $net
-  if {[llength $group] == 1} {
-    set pad_net [clock_net clk_core_leaf_pad_$count]
-    [$buffer findITerm A] connect $pad_net
-    set buffer [clock_cell sky130_fd_sc_hd__clkbuf_1 clk_core_leaf_pad_buffer_$count {*}[group_centre $group]]
-    [$buffer findITerm X] connect $pad_net
-  }
-  lappend leaves [pin_spot [$buffer findITerm A]]
-  incr count
+  return $leaves
 }
-puts "clock: $clones gate clones, $count free leaf buffers, [llength $leaves] leaves"
+
+proc clock_sinks {port} {
+  set gates {}
+  set free {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [$iterm getInst]
+    } else {
+      lappend free [pin_spot $iterm]
+    }
+  }
+  return [list $gates $free]
+}
+
+# every register sits one cell under a leaf, a gate or a buffer for each group
+# of up to 12 registers within 150 um, so gated and free registers see the
+# same number of stages
+set ::leaf_limit 6
+set ::leaf_span 60
+set port_net [[$block findBTerm clk_core] getNet]
+lassign [clock_sinks clk_core] gates free
+set leaves {}
+foreach gate $gates {
+  lappend leaves {*}[clone_gate $gate clk_core]
+}
+set gate_leaves [llength $leaves]
+lappend leaves {*}[leaf_buffers $free clk_core]
+puts "clock: [llength $gates] gates in $gate_leaves copies, [expr {[llength $leaves] - $gate_leaves}] free leaf buffers"
 
 # a stage costs more at ss than a heavier load does, so the trunk is short:
 # a root under the pin for each half, two half buffers each driving a
@@ -279,25 +354,3 @@ dict for {column members} $columns {
   }
 }
 puts "clock: $regions region taps, $clusters cluster buffers"
-
-# no clock net gets a non-default rule: with any such net left while overflow
-# stands, the global router repeats its extra iterations once for each net
-# whose rule it drops (GRT-0273); the tree builder's own rule is turned off too
-# clk_core is complete here, the tree builder is given the other clocks' roots
-# and their gated nets above 17 loads, since with a list it builds only the
-# nets named
-set roots {}
-foreach port {clk_port clk_apb} {
-  lappend roots [[[$block findBTerm $port] getNet] getName]
-}
-foreach inst [$block getInsts] {
-  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-    $inst swapMaster $strong_gate
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL" && [llength [$gated getITerms]] > 17} {
-      lappend roots [$gated getName]
-    }
-  }
-}
-puts "clock: [llength $roots] nets for the tree builder"
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -clk_nets [join $roots " "]]

@@ -7,6 +7,10 @@ foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc
 }
 estimate_parasitics -placement
+
+# slew and capacitance ahead of timing, for the enable buffers and the scan
+# enable leaves that the gate clones joined
+log_cmd repair_design
 repair_timing_helper
 detailed_placement
 check_placement -verbose
