@@ -69,7 +69,7 @@ place: floorplan
 	flow/stamp.sh record $(RESULTS)/3_5_place_dp.odb $(PLACE_INPUTS)
 
 CTS_INPUTS = constraints/func.sdc constraints/func_scan.sdc flow/cts.mk flow/cts_pre.tcl \
-  flow/cts_post.tcl flow/scan_stitch.tcl flow/clock_trunk.tcl flow/geometry.tcl
+  flow/cts_post.tcl flow/scan_stitch.tcl flow/clock_trunk.tcl flow/port_tree.tcl flow/geometry.tcl
 # the shift step follows the tree through the tree's own stamp, whose date
 # may be moved back, unlike the database's
 SHIFT_HOLD_INPUTS = $(RESULTS)/4_1_cts.odb.inputs constraints/shift.sdc flow/cts.mk flow/shift_hold.tcl

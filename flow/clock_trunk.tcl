@@ -141,8 +141,8 @@ proc nearest_scan_enable {x y fallback} {
   return $best
 }
 
-proc enable_stage {name spot input} {
-  set buffer [clock_cell sky130_fd_sc_hd__buf_4 ${name}_buffer {*}$spot]
+proc enable_stage {name spot input {master sky130_fd_sc_hd__buf_4}} {
+  set buffer [clock_cell $master ${name}_buffer {*}$spot]
   set net [odb::dbNet_create [ord::get_db_block] $name]
   [$buffer findITerm A] connect $input
   [$buffer findITerm X] connect $net
@@ -151,7 +151,8 @@ proc enable_stage {name spot input} {
 
 # the enable reaches a gate's clones through a buffer for each group of up to
 # eight within 200 um, and one over the groups; shared unbuffered, one enable
-# net spanned dozens of clones and had 16.8 ns of slew at ss
+# net spanned dozens of clones and had 16.8 ns of slew at ss, and a buf_4 over
+# the groups still took 2.2 ns on 0.54 pF of wire
 proc buffer_enable {gates name} {
   set net [[[lindex $gates 0] findITerm GATE] getNet]
   if {[llength $gates] < 2 || $net eq "NULL"} {
@@ -161,7 +162,7 @@ proc buffer_enable {gates name} {
   set groups [bisect $pins 8 200]
   set input $net
   if {[llength $groups] > 1} {
-    set input [enable_stage ${name}_enable [group_centre $pins] $net]
+    set input [enable_stage ${name}_enable [group_centre $pins] $net sky130_fd_sc_hd__buf_16]
   }
   set index 0
   foreach group $groups {

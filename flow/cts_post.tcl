@@ -1,6 +1,38 @@
+# clk_apb delay between the pin and the tree builder's first buffer: in shift
+# one test clock drives all three trees, and the short apb tree came about
+# 1.5 ns before clk_port and 2.05 ns before clk_core at ss; the delay brings it
+# level with clk_port, and its delay cell scales over the corners about as the
+# buffers of the other trees do
+set block [ord::get_db_block]
+set apb_net [[$block findBTerm clk_apb] getNet]
+set apb_loads {}
+foreach iterm [$apb_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend apb_loads $iterm
+  }
+}
+lassign [pin_spot [lindex $apb_loads 0]] pad_x pad_y
+set apb_root $apb_net
+set stage 0
+foreach master {clkdlybuf4s50_1 clkbuf_4 clkbuf_4} {
+  set apb_root [clock_stage clk_apb_pad_$stage $pad_x $pad_y $apb_root sky130_fd_sc_hd__$master]
+  incr stage
+}
+foreach iterm $apb_loads {
+  $iterm disconnect
+  $iterm connect $apb_root
+}
+
+# slew and capacitance after the tree, for the enable buffers and the scan
+# enable leaves that the gate clones joined; this runs ahead of sta::clear_sta,
+# since in a session that had built the tree, repair_design after clear_sta
+# crashed (signal 11)
+estimate_parasitics -placement
+log_cmd repair_design
+
 # port budgets and crossings follow the built tree, so the constraints are
-# read again before repair; this session reads them once, since an input delay
-# with a reference pin can't be replaced
+# read again before timing repair; this session reads them once, since an
+# input delay with a reference pin can't be replaced
 set ::clock_tree_built 1
 sta::clear_sta
 foreach sdc $::env(FLOW_SDC) {
@@ -8,9 +40,6 @@ foreach sdc $::env(FLOW_SDC) {
 }
 estimate_parasitics -placement
 
-# slew and capacitance ahead of timing, for the enable buffers and the scan
-# enable leaves that the gate clones joined
-log_cmd repair_design
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -27,8 +27,7 @@ foreach half {0 1} {
   dict set half_nets $half [clock_stage clk_port_half_$half [expr {$x0 + (4 * $half + 2) * $slice}] $band_y $root_net]
 }
 
-# leaves by slice, in clusters of up to 12 within 300 um, and a tap for every
-# eight clusters, so a crowded slice doesn't come late; a leaf far from the
+# leaves by slice, in clusters of up to 12 within 300 um; a leaf far from the
 # others joins the nearest cluster, since a light cluster of its own is early
 set columns [dict create]
 foreach leaf $leaves {
@@ -65,9 +64,12 @@ dict for {column members} $columns {
       lset groups $best 2 [concat [lindex $groups $best 2] [list $leaf]]
     }
   }
+  # a tap for every six clusters, the clusters shared evenly, since the most
+  # crowded slice holds several times the clusters of the lightest
   set half_net [dict get $half_nets [expr {$column / 4}]]
   set tap_x [expr {$x0 + ($column + 0.5) * $slice}]
-  foreach part [bisect $groups 8 100000] {
+  set tap_count [expr {([llength $groups] + 5) / 6}]
+  foreach part [bisect $groups [expr {max(1, ([llength $groups] + $tap_count - 1) / $tap_count)}] 100000] {
     set tap_net [clock_stage clk_port_tap_$taps $tap_x $band_y $half_net]
     incr taps
     foreach entry $part {

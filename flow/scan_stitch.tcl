@@ -306,76 +306,132 @@ foreach inst [$block getInsts] {
   }
 }
 
-# scan enable tree, grouped by place in two levels, since repair_design
-# stalls on a net with one load for every flop
-proc centre {iterms} {
+# scan enable tree by place; the enable is held constant in both modes, so
+# only slew and capacitance count and the tree needs no balance
+proc centre {points} {
   set sum_x 0
   set sum_y 0
-  foreach iterm $iterms {
-    lassign [location [$iterm getInst]] x y
-    incr sum_x $x
-    incr sum_y $y
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
   }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
-proc grid_groups {iterms pitch limit} {
-  set groups [dict create]
-  foreach iterm $iterms {
-    lassign [location [$iterm getInst]] x y
-    dict lappend groups "[expr {$x / $pitch}] [expr {$y / $pitch}]" $iterm
+# a group above the limit or wider than the span is cut at the median of its
+# longer side
+proc place_groups {points limit span} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || ([llength $points] <= $limit && max($width, $height) <= $span)} {
+    return [list $points]
   }
-  set result {}
-  dict for {key members} $groups {
-    for {set first 0} {$first < [llength $members]} {incr first $limit} {
-      lappend result [lrange $members $first [expr {$first + $limit - 1}]]
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set cut [expr {[llength $points] / 2}]
+  return [concat [place_groups [lrange $points 0 [expr {$cut - 1}]] $limit $span] \
+    [place_groups [lrange $points $cut end] $limit $span]]
+}
+
+# buffers are kept off the srams, where legalisation would move them far
+set ::enable_keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::enable_keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc enable_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set margin [expr {4 * [$block getDbUnitsPerMicron]}]
+  foreach box $::enable_keepouts {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set moves [list [list [expr {$left - $margin}] $y [expr {$x - $left}]] \
+        [list [expr {$right + $margin}] $y [expr {$right - $x}]] \
+        [list $x [expr {$bottom - $margin}] [expr {$y - $bottom}]] \
+        [list $x [expr {$top + $margin}] [expr {$top - $y}]]]
+      lassign [lindex [lsort -integer -index 2 $moves] 0] x y
     }
   }
-  return $result
-}
-
-proc drive_group {block master name input members} {
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $net
-  lassign [centre $members] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  foreach iterm $members {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  return [$buffer findITerm A]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm X] connect $net
+  return $buffer
 }
 
-set enable_sinks {}
+# a load farther than the reach from its driver gets repeaters along the way,
+# since the placement estimate runs on met1 and a long branch alone breaks the
+# slew limit at ss
+proc enable_link {driver load} {
+  set reach [expr {500 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  lassign [location $driver] x0 y0
+  lassign [location [$load getInst]] x1 y1
+  set steps [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $reach)}]
+  set net [[$driver findITerm X] getNet]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set fraction [expr {double($step) / ($steps + 1)}]
+    set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
+    set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+    set repeater [enable_buffer sky130_fd_sc_hd__buf_8 scan_en_repeater_[incr ::enable_repeaters] $x $y]
+    [$repeater findITerm A] connect $net
+    set net [[$repeater findITerm X] getNet]
+  }
+  $load disconnect
+  $load connect $net
+}
+
+set enable_points {}
 foreach iterm [$enable_net getITerms] {
   if {[$iterm isInputSignal]} {
-    lappend enable_sinks $iterm
+    lappend enable_points [concat [location [$iterm getInst]] [list $iterm]]
   }
 }
-set enable_bterm [$block findBTerm scan_en]
+set enable_pins [llength $enable_points]
+
+# leaves take up to 12 pins within 80 um, which leaves room for the clock gate
+# copies that join the nearest leaf later; the levels above take up to 16
+# leaves within 400 um, then up to four within a span that doubles until one
+# group is left
+set ::enable_repeaters 0
+set levels {{leaf sky130_fd_sc_hd__buf_4 12 80} {middle sky130_fd_sc_hd__buf_8 16 400}}
+set span 1000
+set level_count 0
+while {[llength $enable_points] > 1 || $level_count < 2} {
+  if {$level_count < 2} {
+    lassign [lindex $levels $level_count] kind master limit span_um
+  } else {
+    lassign [list upper_$level_count sky130_fd_sc_hd__buf_16 4 $span] kind master limit span_um
+    set span [expr {2 * $span}]
+  }
+  set next {}
+  set index 0
+  foreach group [place_groups $enable_points $limit [expr {$span_um * $dbu}]] {
+    set buffer [enable_buffer $master scan_en_${kind}_$index {*}[centre $group]]
+    foreach point $group {
+      enable_link $buffer [lindex $point 2]
+    }
+    lappend next [concat [location $buffer] [list [$buffer findITerm A]]]
+    incr index
+  }
+  puts "scan: scan enable level $kind, $index buffers"
+  set enable_points $next
+  incr level_count
+}
+
+# root at the pin
 set enable_root [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_16] scan_en_buffer]
-set enable_trunk [odb::dbNet_create $block scan_en_trunk]
 [$enable_root findITerm A] connect $enable_net
-[$enable_root findITerm X] connect $enable_trunk
-set pin_box [$enable_bterm getBBox]
+[$enable_root findITerm X] connect [odb::dbNet_create $block scan_en_trunk]
+set pin_box [[$block findBTerm scan_en] getBBox]
 $enable_root setLocation [$pin_box xMin] [$pin_box yMin]
 $enable_root setPlacementStatus PLACED
-
-set leaf_inputs {}
-set index 0
-foreach members [grid_groups $enable_sinks [expr {80 * $dbu}] 40] {
-  lappend leaf_inputs [drive_group $block $port_buffer_master scan_en_leaf_$index $enable_trunk $members]
-  incr index
-}
-set middle 0
-foreach members [grid_groups $leaf_inputs [expr {640 * $dbu}] 40] {
-  drive_group $block [$db findMaster sky130_fd_sc_hd__buf_8] scan_en_middle_$middle $enable_trunk $members
-  incr middle
-}
-puts "scan: scan enable to [llength $enable_sinks] pins through $middle middle and $index leaf buffers"
+enable_link $enable_root [lindex $enable_points 0 2]
+puts "scan: scan enable to $enable_pins pins in $level_count levels, $::enable_repeaters repeaters"
 
 foreach line $report {
   lassign $line chain length last span
