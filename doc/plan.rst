@@ -542,73 +542,76 @@ the measured drop needs them.
 Clock trees
 -----------
 
-``clk_core`` reaches sinks up to about 4.25 mm from its pin (1.7 mm down
-the strip and 2.55 mm along it), and at ss_100C_1v60 a cell stage costs 0.4
-to 0.9 ns with the slews of long wires. The tree is therefore built by the
-flow's own script, with the same number of stages for every sink and short
-wire on each trunk stage. Every clock gate is an ``sdlclkp_4`` and is cloned
-for each group of up to 12 of its registers within 150 um. The clones'
-enables are buffered as trees that follow the clones, so that no enable net
-drives dozens of gates. Free registers get a ``clkbuf_4`` for each such
-group, so every register is one cell under a leaf, gated or not. Leaves form
-clusters of up to ten within 300 um under a ``clkbuf_16``, and clusters form
-regions of up to six within 400 um.
+``clk_core`` reaches sinks up to 3.9 mm from its pin, and at ss_100C_1v60
+each cell stage costs 0.4 to 0.9 ns whatever its load, so the tree is built
+by the flow's own script with few stages and the same number for every sink.
+Every clock gate is an ``sdlclkp_4`` and is cloned for each group of up to six
+of its registers within 60 um. Free registers get a ``clkbuf_4`` for each such
+group, so every register is one cell under a leaf, gated or not. At
+tt_025C_1v80 an ``sdlclkp_4`` or ``clkbuf_4`` reaches the clock-pin slew limit
+of 150 ps at about 45 fF, and the groups are sized to keep the placement
+estimate near 37 fF, since routed leaf nets carry about a quarter more. Leaves
+form clusters of up to ten within 300 um, each under a ``clkbuf_16``, clusters
+form regions of up to six within 400 um, and a slice tap drives up to four
+regions. Two roots stand under the pin, one for each half of the die, and each
+drives two half buffers in the band between the SRAM rows, which drive pairs
+of slice taps at equal span. A lone sink, mostly an SRAM clock pin, gets two
+``clkbuf_1`` in series, which brings the SRAMs level with the registers beside
+them. No clock net has a non-default rule, since the global router repeats its
+extra iterations for each such rule while overflow stands, and clock nets are
+routed on met3 and met4. The insertion budget is 3.0 ns at ss, 1.9 ns at tt
+and 1.4 ns at ff, with skew within 0.6 ns.
 
-The trunk runs from the pin down a channel of the SRAMs to the middle of the
-logic region, and then west and east to a tap in each of the eight slices.
-In the first layout the routed tree came out 0.5 ns later and 0.8 ns wider
-at ss than its placement estimate, because its long nets on met3 and met4
-had slews of 0.5 to 0.7 ns. The trunk therefore keeps every net under about
-800 um of wire with at most four loads, so that each stage stays near
-0.35 ns at ss. The budget to the farthest register at ss is:
+The enable of a cloned gate reaches its copies through ``buf_4`` buffers
+placed among them, one for each group of up to eight copies within 200 um, and
+one over the groups where there are several. The enables are driven by small
+gates (mostly ``nor2_1`` and ``nand2_1``), and shared unbuffered by up to 19
+copies an enable net was too slow for the gate's setup check. Every copy takes
+its scan enable from the nearest leaf of the scan-enable tree. The tree step
+then runs ``repair_design`` before timing repair.
+
+``clk_port`` enters in the middle of the south edge and serves the eight port
+slices of the south band. Its gates are cloned and its free registers grouped
+exactly as for ``clk_core``. Two roots stand at the pin, one for each half of
+the band, and each drives a half buffer in the middle of its four slices. The
+half buffer drives a tap in the middle of each slice, 0.5 and 1.5 slices to
+either side, so the two halves see the same wire. A tap drives up to eight
+clusters of up to 12 leaves within 300 um (a crowded slice gets a second tap),
+and every register is five cells from the pin:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Wire (um)
-     - Delay at ss (ns)
-   * - pin to root
-     - 50
-     - 0.30
-   * - root to drop buffer, down the channel
-     - 800
-     - 0.40
-   * - drop buffer to the west and east trunk buffers
-     - 1,300
-     - 0.50
-   * - trunk buffer to slice tap
-     - 700
-     - 0.40
-   * - slice tap to region
-     - 400
-     - 0.40
-   * - region to cluster
-     - 300
-     - 0.40
-   * - cluster to leaf (gate clone or ``clkbuf_4``)
-     - 150
-     - 0.40
-   * - leaf to register
-     - 50
-     - 0.55
-   * - total
+     - Cell
+     - Budget at ss (ns)
+   * - port and root
+     - ``clkbuf_16``
+     - 0.6
+   * - half buffer
+     - ``clkbuf_16``
+     - 0.7
+   * - slice tap
+     - ``clkbuf_16``
+     - 0.7
+   * - cluster
+     - ``clkbuf_16``
+     - 0.6
+   * - leaf
+     - ``sdlclkp_4`` or ``clkbuf_4``
+     - 0.4
+   * - total, placement estimate
      -
-     - 3.35
+     - 3.0
+   * - routed wire
+     -
+     - 0.5
 
-The specification's limit is 3.5 ns. A lone sink, mostly an SRAM clock pin,
-gets padding buffers that bring it level with the registers beside it. No
-clock net has a non-default rule, since the global router repeats its extra
-iterations for each such rule while overflow stands, and clock nets are
-routed on met3 and met4.
-
-``clk_port`` enters in the middle of the south edge and gets a tree of its
-own over the south band, with equal wire from the pin to each slice tap.
-Every ``clk_port`` sink lies within a 0.6 ns window at each corner, designed
-for about 0.5 ns, and the 56 RMII port registers lie within about 0.2 ns of
-their mean. ``clk_apb`` stays in the north-east corner and is built by the
-tree builder. In shift the test clock reaches the three trees from one
-source, so their mean insertion delays are matched at every corner.
+Routed met3 and met4 wire made the ``clk_core`` tree 0.5 ns later than its
+placement estimate, which the last row allows for against the insertion limit
+of 3.5 ns at ss. Every ``clk_port`` sink must arrive within a window of 0.6 ns
+at each corner, and the 56 RMII registers within 0.2 ns of their mean.
+``clk_apb`` stays in the north-east corner and is built by the tree builder.
 
 Scan
 ----
