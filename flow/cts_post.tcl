@@ -40,7 +40,10 @@ foreach sdc $::env(FLOW_SDC) {
 }
 estimate_parasitics -placement
 
-repair_timing_helper
+# the enables of a few clock-gate clones miss by about 0.6 ns behind some 10 ns
+# of policer logic, and repair swings there for hundreds of iterations without
+# converging, so the repair is bounded; what is left goes to the routed database
+repair_timing_helper -max_iterations 300
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
