@@ -575,8 +575,9 @@ slices of the south band. Its gates are cloned and its free registers grouped
 exactly as for ``clk_core``. Two roots stand at the pin, one for each half of
 the band, and each drives a half buffer in the middle of its four slices. The
 half buffer drives a tap in the middle of each slice, 0.5 and 1.5 slices to
-either side, so the two halves see the same wire. A tap drives up to eight
-clusters of up to 12 leaves within 300 um (a crowded slice gets a second tap),
+either side, so the two halves see the same wire. A slice gets one tap for
+every six clusters of up to 12 leaves within 300 um, and its clusters are
+shared evenly between its taps,
 and every register is five cells from the pin:
 
 .. list-table::
@@ -611,7 +612,11 @@ Routed met3 and met4 wire made the ``clk_core`` tree 0.5 ns later than its
 placement estimate, which the last row allows for against the insertion limit
 of 3.5 ns at ss. Every ``clk_port`` sink must arrive within a window of 0.6 ns
 at each corner, and the 56 RMII registers within 0.2 ns of their mean.
-``clk_apb`` stays in the north-east corner and is built by the tree builder.
+``clk_apb`` stays in the north-east corner and is built by the tree builder,
+behind a delay of three cells at its pin (``clkdlybuf4s50_1`` and two
+``clkbuf_4``). In shift the test clock drives all three trees, and without
+the delay the short ``clk_apb`` tree came about 1.5 ns before ``clk_port`` at
+ss.
 
 Scan
 ----
@@ -627,5 +632,8 @@ on average. A ``dlxtn`` lockup latch, clocked
 by the launching register's clock and open while it is low, stands wherever
 a chain passes from one clock tree to another. No chain ends on the first
 stage of a synchronizer. The scan enable reaches the registers and clock gates
-through a two-level buffer tree grouped by place. Shift hold is repaired
+through a buffer tree grouped by place: ``buf_4`` leaves of up to 12 pins
+within 80 um, ``buf_8`` buffers over up to 16 leaves within 400 um, and
+``buf_16`` levels of up to four above them, with repeaters on branches over
+500 um. Shift hold is repaired
 with the shift constraints loaded, after the functional repair.
