@@ -182,32 +182,68 @@ signoff: final power-sources
 	scripts/reset_xcheck.sh $(RESULTS)/6_final.v || status=1; \
 	exit $$status
 
-# hand-off views: GDS, netlist, abstract, a timing model and the parasitics
-# of each corner, and the constraints of both modes; the parasitics are the
-# sign-off's, so the whole sign-off runs first
+# hand-off views: GDS, netlists, abstract, a timing model of each corner and
+# mode, the parasitics of each corner, and the constraints of both modes; the
+# parasitics are the sign-off's, so the whole sign-off runs first
 HANDOFF = $(BUILD)/handoff
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_ANTENNA_LEF)
 
+# write_timing_model counts the input ports' driving cell into every arc,
+# which the top then counts again from its own driver, so the models are
+# written from copies of the constraints without it
 .PHONY: handoff
 handoff:
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	  test -s $(SIGNOFF_OUT)/full/parasitics/$$corner.spef || exit 1; \
-	  lef=""; test $$corner = tt_025C_1v80 && lef=$(HANDOFF)/washboard_tts.lef; \
-	  FINAL_ODB=$(RESULTS)/6_final.odb HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_LEF=$$lef \
-	    HANDOFF_LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
-	    HANDOFF_SDC="constraints/func.sdc constraints/func_scan.sdc" \
-	    HANDOFF_SPEF=$(SIGNOFF_OUT)/full/parasitics/$$corner.spef \
-	    $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
-	  test -s $(HANDOFF)/washboard_tts_$$corner.lib || exit 1; \
+	mkdir -p $(HANDOFF)/model
+	for corner in $(CORNERS); do test -s $(SIGNOFF_OUT)/full/parasitics/$$corner.spef || exit 1; done
+	FINAL_ODB=$(RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" \
+	  $(OPENROAD) flow/handoff_abstract.tcl > $(HANDOFF)/model/abstract.log 2>&1
+	test -s $(HANDOFF)/washboard_tts.lef && test -s $(HANDOFF)/washboard_tts.v && test -s $(HANDOFF)/washboard_tts.pwr.v
+	for mode in func shift; do \
+	  test $$(grep -c '^set_driving_cell ' constraints/$$mode.sdc) -eq 1 || exit 1; \
+	  sed '/^set_driving_cell /d' constraints/$$mode.sdc > $(HANDOFF)/model/$$mode.sdc; \
+	done
+	cp constraints/func_scan.sdc $(HANDOFF)/model/
+	for corner in $(CORNERS); do \
+	  for mode in func shift; do \
+	    sdc="$(HANDOFF)/model/$$mode.sdc"; test $$mode = func && sdc="$$sdc $(HANDOFF)/model/func_scan.sdc"; \
+	    lib=$(HANDOFF)/washboard_tts_$${mode}_$$corner.lib; \
+	    FINAL_ODB=$(RESULTS)/6_final.odb HANDOFF_LIB=$$lib HANDOFF_SDC="$$sdc" \
+	      HANDOFF_LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	      HANDOFF_SPEF=$(SIGNOFF_OUT)/full/parasitics/$$corner.spef \
+	      $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/model/$${mode}_$$corner.log 2>&1 || exit 1; \
+	    test -s $$lib || exit 1; \
+	  done; \
 	  cp $(SIGNOFF_OUT)/full/parasitics/$$corner.spef $(HANDOFF)/washboard_tts_$$corner.spef; \
 	done
-	test -s $(HANDOFF)/washboard_tts.lef
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/washboard_tts.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/washboard_tts.v
 	cp constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
+
+# the views against the layout and the block's own timing; with
+# SELFTEST=1 also against the bad views of tests/cases/bad_views.py
+SELFTEST ?= 0
+.PHONY: views-check
+views-check:
+	python3 scripts/check_views.py --views $(HANDOFF) --odb $(RESULTS)/6_final.odb \
+	  --spef-dir $(SIGNOFF_OUT)/full/parasitics --sram-lib $(SRAM_LIB) \
+	  --out $(BUILD)/checks/views --threads $(NUM_CORES) $(if $(filter 1,$(SELFTEST)),--selftest)
+
+# hold by corner and mode with the hold cells, written to doc/hold_report.rst
+RUN ?= r15
+.PHONY: hold-report
+hold-report:
+	python3 scripts/hold_report.py --odb $(RESULTS)/6_final.odb --spef-dir $(SIGNOFF_OUT)/full/parasitics \
+	  --sram-lib $(SRAM_LIB) --out $(BUILD)/checks/hold_report --rst doc/hold_report.rst \
+	  --run $(RUN) --threads $(NUM_CORES)
+
+# the pin table of doc/integration.rst, from the final database
+.PHONY: pin-table
+pin-table:
+	PINS_ODB=$(RESULTS)/6_final.odb PINS_RST=doc/pins.rst PINS_RUN=$(RUN) $(OPENROAD) scripts/pin_table.tcl
+	test -s doc/pins.rst
 
 # the layout picture of the readme, from the final database
 .PHONY: picture

@@ -3,123 +3,204 @@ Integration
 
 washboard-tts is hardened as one flat block, ``washboard_tts``, placed in the
 strip between the port block on the south and the host complex on the north.
-This document gives what the chip level needs to place, power, clock and
-time it. The figures of the current layout are in the README with the run
-that made them.
+It takes three asynchronous clocks, one supply and a scan test mode, and
+holds ten SRAMs.
+
+The figures here come from run r15, the first full layout, whose sign-off
+ended SIGNOFF FAIL. They will be replaced by those of the final run. The
+floorplan is being redrawn to a fixed die of 5,115.20 x 1,719.04 um with
+every SRAM against the north edge, so the outline and pin positions of r15
+differ from the final ones. The pin table is therefore written from the
+layout database by ``make pin-table`` and is never edited by hand.
 
 Outline and pins
 ----------------
 
-The outline is 3:1, with the long edges north and south. Every signal pin is
-on met2 (north and south edges) or met3 (west edge). Signals inside the block
-use met1 to met4, and met5 carries only the supply.
+The block is a rectangle with its long edges north and south. Each interface
+has its own edge, and every signal pin starts at the die edge.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 12 68
 
    * - Edge
+     - Layer
      - Pins
    * - south
-     - ``rmii_*`` of port *i* under its slice, ports 0 to 7 from west to east;
-       ``clk_port`` and ``rst_port_n`` in the middle
-   * - north, west part
-     - ``host_rx_*``, ``host_tx_*``, ``host_irq``
-   * - north, middle
-     - ``clk_core``, ``rst_core_n``
-   * - north, east part
-     - ``apb_*``, ``clk_apb``, ``rst_apb_n``
+     - met2
+     - ``rmii_*`` of port *i* under its slice, ports 0 to 7 from west to
+       east, with ``clk_port`` and ``rst_port_n`` in the middle
+   * - north
+     - met2
+     - ``host_*`` west of the SRAMs, ``clk_core`` and ``rst_core_n`` in the
+       middle, ``apb_*``, ``clk_apb`` and ``rst_apb_n`` east of the SRAMs
    * - west
-     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - met3
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``
+   * - whole width
+     - met5
+     - ``VDD`` and ``VSS``, the supply straps
 
-Drivers and loads
------------------
-
-The block is timed with every input driven by a ``sky130_fd_sc_hd__buf_4``
-and every output loaded with 10 fF. A driver of the chip level that is weaker,
-or a load that is larger, moves the port budgets below and must be timed at
-the chip level.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Input delay, min and max
-     - Output delay, min and max
-   * - ``rmii_*``
-     - ``clk_port``
-     - 0.3 and 8 ns
-     - 0.3 and 8 ns
-   * - ``host_*``
-     - ``clk_core``
-     - 0.3 and 6 ns
-     - 0.3 and 6 ns
-   * - ``apb_*``
-     - ``clk_apb``
-     - 0.3 and 12 ns
-     - 0.3 and 12 ns
-
-Port delays count from the mean arrival of the clock at the block's port
-registers, so the chip level sees the block's clock insertion delay added to
-these budgets. Every output comes from a register and every input goes to a
-register through at most shallow logic, so no path runs from an input to an
-output.
-
-Supply
-------
-
-The supply nets are ``VDD`` and ``VSS``. Their pins are the met5 straps,
-which run across the whole width of the block and continue the chip's met5
-grid. The block's IR drop is held to 3% of the supply with the supply taken at
-the west and east ends of the straps only and every SRAM drawing 8 mW. The
-chip grid that feeds those ends adds its own drop, so the chip level must
-share the 3% between the two.
+.. include:: pins.rst
 
 Clocks
 ------
 
+The three functional clocks are asynchronous to each other, and every path
+between them is bounded inside the block. The block's clock trees start at
+its clock pins, so the chip's tree must deliver each clock to the pin early
+by the block's insertion delay, to balance the block's registers against the
+chip's. The insertion delays are those of the timing models, from the pin to
+the earliest and the latest register, rising edge, run r15.
+
 .. list-table::
    :header-rows: 1
+   :widths: 16 14 24 24 22
 
    * - Clock
      - Period
-     - Insertion budget at ss, tt, ff
-     - Skew
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
    * - ``clk_core``
      - 13.333 ns
-     - 3.0, 1.9, 1.4 ns
-     - 0.6 ns
+     - 2.88 to 4.50 ns
+     - 1.61 to 2.51 ns
+     - 1.05 to 1.61 ns
    * - ``clk_port``
      - 20 ns
-     - 3.5 ns at most
-     - 0.6 ns
+     - 2.96 to 5.97 ns
+     - 1.65 to 3.36 ns
+     - 1.06 to 2.13 ns
    * - ``clk_apb``
      - 25 ns
-     - 3.5 ns at most
-     - 0.6 ns
+     - 1.21 to 1.31 ns
+     - 0.66 to 0.72 ns
+     - 0.44 to 0.49 ns
 
-The three clocks are asynchronous to each other, and every path between them
-is bounded inside the block. In scan shift one 25 MHz test clock drives all
-three clock pins together.
+The specification's budget is an insertion delay of at most 3.0 ns at ss,
+1.9 ns at tt and 1.4 ns at ff, with a skew within 0.6 ns. The r15 trees
+miss it on ``clk_core`` and ``clk_port``, and a top balanced to them would
+change with the final layout.
 
-Resets and start-up
--------------------
+In scan shift one 25 MHz test clock (40 ns) drives all three clock pins
+together, and the block times its shift paths with the three pins in phase.
+The chains pass from ``clk_port`` registers to ``clk_core`` registers and,
+in one chain, through ``clk_apb`` registers, so a skew between the pins at
+the chip level adds to the block's own.
 
-Each reset is asserted asynchronously and may be released in any order. The
-port crossings start when both ``rst_core_n`` and ``rst_port_n`` are high, and
-the APB handshake when both ``rst_core_n`` and ``rst_apb_n`` are high. After
-``rst_core_n`` rises, the flow state is cleared in 512 core cycles, during
-which the ports and table accesses wait. The host then writes the flow
-configuration, the schedule and the registers, and sets CONTROL and
-PORT_ENABLE. In functional use ``test_mode`` and ``scan_en`` are held low.
+Port budgets
+------------
+
+Each input is timed as driven by a ``sky130_fd_sc_hd__buf_4`` and each output
+as loaded with 10 fF. A weaker driver or a larger load at the chip level
+moves the budgets below, and must then be timed at the chip level. Port
+delays count from the mean arrival of the port's clock at the block's
+registers, so at the pins the chip sees each budget shifted by the mean
+insertion delay of that clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 14 14
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay, min and max
+     - Output delay, min and max
+     - Uncertainty, hold and setup
+   * - ``rmii_*``
+     - func
+     - ``clk_port``
+     - 0.3 and 8.0 ns
+     - 0.3 and 8.0 ns
+     - 0.05 and 0.6 ns
+   * - ``host_*``
+     - func
+     - ``clk_core``
+     - 0.3 and 6.0 ns
+     - 0.3 and 6.0 ns
+     - 0.05 and 0.4 ns
+   * - ``apb_*``
+     - func
+     - ``clk_apb``
+     - 0.3 and 12.0 ns
+     - 0.3 and 12.0 ns
+     - 0.05 and 0.75 ns
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - func
+     - ``clk_core``
+     - 0.3 and 0.3 ns
+     - 0.3 and 0.3 ns
+     - 0.05 and 0.4 ns
+   * - every port but the clocks
+     - shift
+     - ``clk_test``
+     - 0.3 and 0.3 ns
+     - 0.3 and 0.3 ns
+     - 0.05 and 1.2 ns
+
+In functional use ``test_mode`` and ``scan_en`` are held low, and the reset
+inputs are bounded to their synchronizers by a maximum delay of 10 ns
+without a hold check. Every output comes from a register, and every input
+reaches a register through shallow logic, so no path runs from an input to
+an output.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a
+two-flop synchronizer in its own clock, and the resets may be released in
+any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect when asserted alone
+   * - ``rst_core_n``
+     - Clears the core, its queues and counters, and both ends of the port
+       FIFOs. Buffered frames are lost, ``host_rx_ready`` and
+       ``host_tx_valid`` fall, and APB accesses end with ``apb_pslverr``.
+       After release the flow state is cleared over 512 core cycles.
+   * - ``rst_port_n``
+     - Resets the receivers, transmitters and FIFOs of all eight ports at
+       both ends. Frames in flight are cut and counted, and the core, the
+       host streams and APB go on.
+   * - ``rst_apb_n``
+     - Resets the APB slave and its handshake into the core. A staged
+       flow-entry low word is lost, and the core goes on.
+
+The port crossings start when both ``rst_core_n`` and ``rst_port_n`` are
+high, and the APB handshake when both ``rst_core_n`` and ``rst_apb_n`` are
+high. In shift the three resets are held high and ``test_mode`` bypasses the
+synchronizers.
 
 Scan test
 ---------
 
 Every register is a scan flop, in eight chains from ``scan_in[c]`` to
-``scan_out[c]``. Each chain holds 3,309 or 3,310 registers and one or two
-lockup latches, which add no shift cycle of their own because they are open
-while the launching clock is low.
+``scan_out[c]``. Each chain starts with ``clk_port`` registers and ends with
+``clk_core`` registers. A ``dlxtn`` lockup latch stands wherever a chain
+passes from one clock tree to another. It is open while the launching clock
+is low, so it adds no shift cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Registers
+     - Lockup latches
+   * - 0
+     - 3,310
+     - 1
+   * - 1 to 5, 7
+     - 3,309
+     - 1
+   * - 6, through the ``clk_apb`` registers
+     - 3,309
+     - 2
 
 .. list-table::
    :header-rows: 1
@@ -141,11 +222,58 @@ A pattern is shifted in for 3,310 cycles and out while the next one goes in.
 The ten SRAMs are not in the chains, and their outputs are captured only
 through the registers beside them.
 
+Supply
+------
+
+The supply nets are ``VDD`` and ``VSS``. Their pins are met5 straps 3.2 um
+wide across the whole width of the block, 18 for each net at a pitch of
+100 um, the two nets alternating every 50 um (positions in the strap table
+above). They continue the chip's met5 grid. Every SRAM's supply pins are
+joined to the straps that cross it.
+
+The block is fed at both ends of every strap, 36 points a net on its west
+and east edges. The sign-off's power figure of r15 is 164.7 mW at
+tt_025C_1v80 (100.9 mW of it in the SRAMs), about 92 mA at 1.8 V. With the
+supply held ideal at those points, the block's static drop is 25.8 mV on VDD
+and 25.4 mV on VSS (1.4%), highest over the middle SRAMs of each row.
+
+The block's drop adds to the chip grid's. Of the 3% allowed in all, the block
+keeps within 2% (36 mV), and the chip grid must keep the strap ends within
+1% (18 mV) of the supply at that current.
+
+SRAMs
+-----
+
+The block holds ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x
+416.54 um), in R0 with the pins of port 0 on their bottom and left edges.
+Port 1, the read port, is tied off inside the block: ``csb1`` is held high
+by a tie cell, ``clk1`` and ``addr1`` are held low, and ``dout1`` is left
+open. None of their pins reaches the block's boundary. The SRAMs have only a
+typical Liberty view, which the block times at every corner with a derate of
+15% instead of 5%.
+
+Keep-outs and antennas
+----------------------
+
+The abstract obstructs met1 to met4 over the whole outline, and met5 between
+the supply straps, so the chip routes nothing over the block and joins the
+straps only. Chip cells stay outside the outline, and every signal pin is
+reached from outside on its own layer.
+
+The abstract gives an ``ANTENNAGATEAREA`` for every input, the gate area
+that the pin's net reaches inside the block, and an ``ANTENNADIFFAREA`` for
+every output, its driver's. The exceptions are the inputs that reach no gate
+(``apb_paddr[1:0]`` and ``host_rx_keep[0]``, which the design does not read)
+and the constant output ``host_tx_keep[0]``, whose tie cell has no diffusion
+area in its view. The metal area inside the block on each pin's net is not
+given, so the chip's antenna check counts only its own wire into a pin.
+
 Views
 -----
 
-``make handoff`` writes the views of the final layout to ``build/flow/handoff``
-after the whole sign-off has run, since the parasitics are the sign-off's own.
+``make handoff`` writes the views of the final layout to
+``build/flow/handoff``. It needs the whole sign-off to have run, since the
+parasitics are the sign-off's own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -154,18 +282,159 @@ after the whole sign-off has run, since the parasitics are the sign-off's own.
    * - File
      - Content
    * - ``washboard_tts.gds``
-     - the layout, with the SRAMs' GDS merged in
+     - the layout, with the SRAMs' GDS merged in and pin labels on the pin
+       layers
    * - ``washboard_tts.v``
-     - the final netlist, with scan, clock trees, hold and antenna cells
+     - the final netlist without supply pins and without cells that have
+       no signal pin
+   * - ``washboard_tts.pwr.v``
+     - the final netlist with supply pins, taps included and fill left out,
+       for LVS
    * - ``washboard_tts.lef``
-     - the abstract, with obstructions on the layers used inside
-   * - ``washboard_tts_CORNER.lib``
-     - a timing model for each of ss_100C_1v60, tt_025C_1v80 and
-       ff_n40C_1v95, each written in a session with that corner alone
+     - the abstract, with pins, obstructions and antenna areas
+   * - ``washboard_tts_func_CORNER.lib``, ``washboard_tts_shift_CORNER.lib``
+     - a timing model of each mode at ss_100C_1v60, tt_025C_1v80 and
+       ff_n40C_1v95
    * - ``washboard_tts_CORNER.spef``
      - the extracted parasitics of each corner
    * - ``func.sdc``, ``func_scan.sdc``, ``shift.sdc``
-     - the constraints of the functional and the shift mode
+     - the block's constraints of both modes, as the block is timed
 
-The timing models include the block's clock insertion delay in their arcs,
-and carry no source latency.
+Each model is written by ``flow/handoff.tcl`` in an OpenROAD session with
+that corner alone, since with several corners loaded the fast model gets the
+slow corner's clock-to-output. The session reads the sign-off's parasitics
+ahead of the constraints, and the constraints from a copy without
+``set_driving_cell``, because ``write_timing_model`` counts the input
+driver's delay into every arc and the chip counts its own driver again. The
+model carries the block's insertion delay in clock tree arcs, which count
+only on a propagated clock. Its clock-to-output arcs came within 0.06 ns of
+the flat block at ss (r15) only with the block's derates applied to the
+model as well, as a chip's global ``set_timing_derate`` does. The supply pins are ``pg_pin`` entries at
+the corner's voltage.
+
+The abstract is written by ``flow/handoff_abstract.tcl`` with
+``write_abstract_lef -bloat_occupied_layers``, which gives the pins and a
+full obstruction on every layer. The script then adds the antenna areas from
+the cells' LEF and replaces the met5 obstruction by the bands between the
+straps. The same session writes both netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Builds
+   * - ``make handoff``
+     - every view above
+   * - ``make views-check``
+     - the check of the views, with ``SELFTEST=1`` also its run on bad views
+   * - ``make hold-report``
+     - ``doc/hold_report.rst``, hold by corner and mode with the hold cells
+   * - ``make pin-table``
+     - ``doc/pins.rst``, the outline, pins and straps of this document
+
+Each takes ``BUILD`` for the flow's folder and ``NUM_CORES`` for its
+threads. ``RUN`` names the run in the generated files.
+
+Checking the views
+------------------
+
+``scripts/check_views.py`` reads the views back and compares them with the
+layout and with the block's own timing.
+
+The abstract is checked against the GDS and the floorplan. Every pin of the
+abstract must have a label of its name in the GDS on its layer, inside its
+shape, and a pin shape covering it. Every GDS label must be a pin of the
+abstract. Each signal pin must lie on the edge and layer of its interface,
+as in the table at the top, and the supply pins on met5 alone with straps
+across the whole width. The abstract must obstruct met1 to met4 over the
+outline and must not obstruct the straps. The GDS must have the outline of
+the abstract and hold the ten SRAMs with their layout merged in. Both
+netlists and every model must have exactly the pins of the abstract, with
+the same directions.
+
+Each model is then read beside the abstract at a small top level, a wrapper
+that instantiates ``washboard_tts`` and brings every port out, and timed in
+OpenSTA. The flat block is timed with the sign-off's parasitics of the same
+corner and the same constraints. For each port the worst setup and hold
+slack of the flat block is compared with that of the wrapper. The wrapper's
+clocks have the block's periods and uncertainties and are propagated, its
+inputs have the same driver and its outputs the same load, and each port
+delay is the one that puts the port at the same time from the clock edge as
+in the flat block, where the budget counts from the registers' mean clock
+arrival. The block's global derates are applied as a top would.
+
+The model's input arcs are scalars taken with an ideal edge at the pin,
+while in the flat block the first cell inside sees the edge of the
+``buf_4`` through the pin's wire. At ss that edge is 0.13 ns into 0.024 pF
+and 0.40 ns into 0.089 pF, the range of the models' input capacitances
+(``test_mode`` aside), and a sky130hd cell's delay moves by 0.33 to 0.48 of
+its input transition at ss. An input's slacks must therefore agree within
+0.02 ns plus half of the port's transition in the flat block. The 0.02 ns
+covers the interpolation of the output tables between their load points of
+4.4 and 13 fF, the rounding of the model's values and the pin's wire taken
+as one load. An output's slacks must agree within 0.02 ns. A larger
+difference means that the model does not stand for the block.
+
+Ports without a path in a mode (the reset inputs in functional use, the test
+inputs held by case analysis, and the unread inputs) and the reset inputs'
+maximum-delay exceptions are listed by the check and not compared. The
+shift models are compared as the functional ones.
+
+The abstract's obstructions and antenna areas, the SPEF files and the
+copied constraints are not compared with anything else, the GDS is not run
+through DRC or LVS here (it is the file that the sign-off judges), and the
+models' transition and capacitance limits and their clock tree arcs are
+judged only through the slacks.
+
+On r15 the check of the abstract, the GDS and the netlists passes, with 244
+signal pins, 246 pin labels and the ten SRAMs merged. The models fail it.
+Of the 448 port checks in functional use, 263 at ss, 221 at tt and 234 at
+ff lie outside their tolerance, with differences up to 0.70, 0.33 and
+0.17 ns. At ss, a positive difference being a slack better with the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup difference
+     - Hold difference
+   * - ``apb_*`` inputs
+     - 0.00 to +0.06 ns
+     - +0.13 to +0.20 ns
+   * - ``apb_*`` outputs
+     - 0.00 to +0.01 ns
+     - 0.00 ns
+   * - ``host_*`` inputs
+     - +0.18 to +0.41 ns
+     - +0.16 to +0.26 ns
+   * - ``host_*`` outputs
+     - -0.06 to +0.02 ns
+     - -0.03 to +0.06 ns
+   * - ``rmii_*`` inputs
+     - -0.12 to +0.06 ns
+     - +0.50 to +0.70 ns
+   * - ``rmii_*`` outputs
+     - +0.27 to +0.36 ns
+     - -0.33 to -0.25 ns
+   * - ``scan_out``
+     - +0.04 ns
+     - -0.04 ns
+
+The input hold differences are optimistic, which an ideal input edge cannot
+cause, and they are largest on ``clk_port``, whose registers spread over
+4.0 ns at ss. A model gives only an earliest and a latest insertion delay
+for each clock pin, which cannot stand for such a spread. The cause was not
+traced further. In shift the three clock pins carry one clock, and each
+pin's model gets the insertion of all three trees together (1.21 to 5.97 ns
+at ss), so the shift models differ by up to 0.98 ns. The chip level must
+not take port timing, hold above all, from the r15 models, and the check is
+to be run again on the final layout, whose trees are to meet the 0.6 ns
+skew budget.
+
+Hold
+----
+
+Hold at every corner and mode, with the worst paths and the hold cells, is
+in ``doc/hold_report.rst``, which ``make hold-report`` writes from the final
+database and the sign-off's parasitics.
