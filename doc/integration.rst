@@ -142,7 +142,8 @@ insertion delay of that clock.
 
 In functional use ``test_mode`` and ``scan_en`` are held low, and the reset
 inputs are bounded to their synchronizers by a maximum delay of 10 ns
-without a hold check. Every output comes from a register, and every input
+without a hold check. ``scan_in`` is timed against ``clk_port`` in both
+modes, since every chain starts among the ``clk_port`` registers. Every output comes from a register, and every input
 reaches a register through shallow logic, so no path runs from an input to
 an output.
 

@@ -450,6 +450,12 @@ register, with ``set_false_path -hold``.
    * - raw resets to their synchronizers
      - 10 ns
      - asynchronous assertion, released through two flops
+   * - scan link from a lockup latch to the next domain's first register
+     - 15 ns
+     - in shift the latch opens on the falling test-clock edge and the next
+       register samples 20 ns later, less 1.2 ns of shift uncertainty and
+       3.5 ns of insertion between the trees; in func the link is never
+       selected, but the scan input's setup and hold arcs hold no condition
 
 The bits of one gray pointer must arrive within 3 ns of each other after
 routing, measured from the source flops' clock pins to the first synchronizer
