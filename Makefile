@@ -218,7 +218,7 @@ power-sources: floorplan
 .PHONY: signoff
 signoff: final power-sources
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	scripts/physical_checks.sh --odb $(RESULTS)/6_final.odb \
 	  --spef-dir $(SIGNOFF_OUT)/full/parasitics --out $(BUILD)/checks/physical || status=1; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.v || status=1; \
