@@ -520,10 +520,31 @@ the south edge.
 Channels are sized from the nets that cross them. The flow counts the nets
 through each channel after placement (``flow/row_crossings.tcl``) against
 its met2 and met4 tracks less the power straps, and the widths follow from
-those counts. A channel between SRAMs carries a soft placement blockage, since
-logic placed there fills the tracks at the channel's mouth. The placer spreads
-the logic at a target density of the free-area utilization plus 0.10, with
-routability-driven placement.
+those counts. A channel between SRAMs carries a placement blockage, since
+logic placed there fills the tracks at the channel's mouth. The placer
+spreads the logic at a target density of the free-area utilization plus
+0.10, with routability-driven placement.
+
+Neither arrangement has yet routed. The placer does not treat an SRAM as an
+obstacle, so it put connected cells on both sides of a row, in the channels
+and in the strips kept for read registers, and global routing joined them
+straight across the SRAMs. After 15 extra iterations the two-row
+arrangement kept 3,019 units of overflow and the one-row arrangement 6,030,
+almost all over the SRAMs (runs r16a and r16b). Both are being tried again
+with hard blockages over everything north of the logic region but the
+read-register strips.
+
+Until one of them routes, the layout keeps the arrangement of the first
+layout at 40% utilization, a die of 5,481.36 x 1,844.16 um
+(10.11 mm\ :sup:`2`), over the specification's limit of 8.8 mm\ :sup:`2`.
+There the six buffer SRAMs stand in one row in R0 above the south band,
+60 um apart, their pins facing south, and the four table SRAMs in a row in
+R0 about 30 um below the north core edge, centred, with a 60 um gap in the
+middle above the buffer row's middle channel. The policer, guardian, time
+base, walker, registers, host port and the core side of the APB bridge lie
+between the rows. The placer spreads the logic at a density of 0.30 over the
+south band, the band between the rows and both ends of the die, and global
+routing left 198 units of overflow in r17.
 
 Power
 -----
