@@ -485,8 +485,9 @@ mm\ :sup:`2` as scan twins and the ten SRAMs to 2.845 mm\ :sup:`2`
 core of 5,094.96 x 1,697.28 um (11,076 sites by 624 rows) inside a die of
 5,115.20 x 1,719.04 um, 8,793,316 um\ :sup:`2` at an aspect of 2.976. The
 specification allows a die of at most 8,800,000 um\ :sup:`2` at an aspect
-between 2.9 and 3.1. The flow takes these dimensions as given, so a later
-change of the netlist moves the utilization and never the outline.
+between 2.9 and 3.1. The arrangements below take these dimensions as
+given, so a later change of the netlist moves the utilization and never the
+outline.
 
 The south band, about 330 um tall, holds eight port slices west to east
 under their RMII pins, each with its ``rmii_rx``, ``rmii_tx``, two FIFOs,
