@@ -81,9 +81,10 @@ place: floorplan
 
 CTS_INPUTS = constraints/func.sdc constraints/func_scan.sdc flow/cts.mk flow/cts_pre.tcl \
   flow/cts_post.tcl flow/scan_stitch.tcl flow/clock_trunk.tcl flow/port_tree.tcl flow/geometry.tcl
-# the shift step follows the tree through the tree's own stamp, whose date
-# may be moved back, unlike the database's
-SHIFT_HOLD_INPUTS = $(RESULTS)/4_1_cts.odb.inputs constraints/shift.sdc flow/cts.mk flow/shift_hold.tcl
+# the shift step follows the tree's database through a digest of its content,
+# so a new placement under unchanged tree scripts redoes it too; the digest
+# file's date may be moved back, unlike the database's
+SHIFT_HOLD_INPUTS = $(RESULTS)/4_1_cts.odb.sha1 constraints/shift.sdc flow/cts.mk flow/shift_hold.tcl
 GRT_INPUTS = flow/grt.mk flow/grt_pre.tcl $(SRAM_ANTENNA_LEF)
 ROUTE_INPUTS = flow/drt.mk
 FINAL_INPUTS = flow/drt.mk
@@ -93,6 +94,9 @@ cts: place
 	flow/stamp.sh check $(RESULTS)/4_1_cts.odb $(CTS_INPUTS)
 	$(ORFS) cts
 	flow/stamp.sh record $(RESULTS)/4_1_cts.odb $(CTS_INPUTS)
+	sha1sum < $(RESULTS)/4_1_cts.odb > $(RESULTS)/4_1_cts.odb.sha1.new
+	cmp -s $(RESULTS)/4_1_cts.odb.sha1.new $(RESULTS)/4_1_cts.odb.sha1 || mv $(RESULTS)/4_1_cts.odb.sha1.new $(RESULTS)/4_1_cts.odb.sha1
+	rm -f $(RESULTS)/4_1_cts.odb.sha1.new
 	flow/stamp.sh check $(RESULTS)/4_2_shift_hold.odb $(SHIFT_HOLD_INPUTS)
 	test -e $(RESULTS)/4_2_shift_hold.odb || \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
