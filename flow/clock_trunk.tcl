@@ -197,14 +197,17 @@ foreach group [bisect $free 12 150] {
 puts "clock: $clones gate clones, $count free leaf buffers, [llength $leaves] leaves"
 
 # a stage costs more at ss than a heavier load does, so the trunk is short:
-# a root under the pin for each half, two half buffers each driving a
-# balanced pair of slices, and slice taps in the middle of each slice
+# a root for each half, two half buffers each driving a balanced pair of
+# slices, and slice taps in the middle of each slice. The pin net runs down
+# the middle channel of both sram rows to the roots, which stand with the
+# rest of the trunk across the middle of the logic region under the rows.
 set pin_box [[$block findBTerm clk_core] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set middle_y [expr {($y0 + $y1) / 2}]
+lassign [dict get $geometry logic] - logic_y0 - logic_y1
+set middle_y [expr {($logic_y0 + $logic_y1) / 2}]
 set slice_nets {}
 foreach side {west east} half_x [list [expr {$x0 + 2 * $slice}] [expr {$x0 + 6 * $slice}]] {
-  set root_net [clock_stage clk_core_${side}_root $pin_x [expr {$y1 - 20}] $port_net]
+  set root_net [clock_stage clk_core_${side}_root $pin_x $middle_y $port_net]
   foreach pair {{-1.5 0.5} {-0.5 1.5}} name {a b} {
     set half_net [clock_stage clk_core_${side}_$name $half_x $middle_y $root_net]
     foreach offset $pair {

@@ -29,10 +29,12 @@ if {$count == 0} {
 }
 puts "sram antenna gate area on $count pins"
 
-# less capacity on the lower layers, where pin access and the rails take tracks
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.05
+# less capacity on the lower layers, where pin access and the rails take
+# tracks; met1 carried 39% of the signal wire and most of the detailed
+# routing shorts at 0.3 (runs/r15), so it is held to half its tracks
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.05
 
 # the flow's incremental routes after repair and power recovery stop on any

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] geometry.tcl]
 set geometry [floorplan_geometry]
 lassign [dict get $geometry sram] width height
-set channel [dict get $geometry channel]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -24,6 +23,7 @@ if {[llength $buffer] != 6 || [llength $table] != 4} {
 
 foreach row {buffer_row table_row} names [list [lsort -dictionary $buffer] [lsort -dictionary $table]] {
   lassign [dict get $geometry $row] x y - top
+  set channel [dict get $geometry channel $row]
   set previous ""
   foreach name $names {
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact

@@ -14,8 +14,10 @@ add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
 add_pdn_connect -grid core -layers {met1 met4}
 
-# met5 straps across the whole width are the block's supply pins
-add_pdn_stripe -grid core -layer met5 -width 3.2 -spacing 46.8 -pitch 100 -offset 25 -extend_to_boundary
+# met5 straps across the whole width are the block's supply pins; at 50 um
+# a net, each sram ring takes about eight of them, since the srams' current
+# reaches the grid only where a strap crosses a ring
+add_pdn_stripe -grid core -layer met5 -width 3.2 -spacing 21.8 -pitch 50 -offset 12.5 -extend_to_boundary
 add_pdn_connect -grid core -layers {met4 met5}
 
 # srams, their met4 rings joined to the met5 straps above them
