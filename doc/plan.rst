@@ -468,40 +468,132 @@ cells of the locked limits. The figures of each synthesis are in the runs.
 Floorplan
 ---------
 
-The outline is 3:1. The core area is set by 40% utilization counting standard
-cells, each as its scan twin, and SRAMs. The synthesized cells come to 1.135
-mm\ :sup:`2` as scan twins, and the ten SRAMs to 2.845 mm\ :sup:`2`
-(284,538 um\ :sup:`2` each), so the core is 5,461 x 1,822 um inside a die of
-5,481 x 1,844 um. The floorplan script recomputes it from each synthesis.
-The starting 46% gave a core of 5,099 um, where the buffer row left 1,000 um
-of free width for every wire between the south band and the rest, and global
-routing overflowed across the row. At 40% the free width is 1,363 um. The south band, about
-330 um tall, holds eight port slices west to east under their RMII pins. The
-six buffer SRAMs stand in one row in R0 above it, 60 um apart, their pins
-facing south. The four table SRAMs stand in a row in R0 about 30 um below the
-north core edge, centred, with a 60 um gap in the middle above the buffer
-row's middle channel. The policer, guardian, time base, walker, registers,
-host port and the core side of the APB bridge lie between the rows. The
-placer spreads the logic at a target density of 0.30, over the south band,
-the band between the rows and both ends of the die. At 0.50 it gathered the
-logic in the middle of the die, where global routing overflowed. Host pins
-are on the north edge west of the table row, APB pins east of it, and
-``clk_core`` in the middle. Test ports are on the west edge. ``clk_port`` and
-``rst_port_n`` enter in the middle of the south edge.
+The die is fixed at 5,115.20 x 1,719.04 um (8.79 mm\ :sup:`2`, aspect 2.98)
+with a core of 5,094.96 x 1,697.28 um, 11,076 sites by 624 rows, inside a
+margin of about 10 um. The synthesized cells come to 1.136 mm\ :sup:`2` as
+scan twins and the ten SRAMs to 2.845 mm\ :sup:`2` (284,538 um\ :sup:`2`
+each), so the utilization is 46.0%. A change of the netlist moves the
+utilization and never the outline, and the floorplan script prints it from
+each synthesis.
+
+Both SRAM rows stand against the north edge in R0, so that the port 0 pins
+(70 on the south edge, ten on the west edge) face south. The four table SRAMs
+are centred with 60 um gaps, their top edge 30.66 um below the north core
+edge, which leaves cell rows for the ties of port 1. The six buffer SRAMs
+are centred below them with 70 um channels, 80.26 um under the table row.
+Under the buffer row one logic region 753 um tall spans the whole width, and
+its lowest 330 um hold the eight port slices west to east under their RMII
+pins. Every SRAM top edge lies 0.8 um above a multiple of 6.9 um, since
+global routing overflowed at other offsets.
+
+Soft blockages keep logic out of the gaps between the SRAMs of each row,
+because logic placed in a gap makes its mouths overflow. They also cover the
+channel between the rows and the strip over the table row, across the table
+row's width. Logic placed there talks to the logic region straight across
+the buffer SRAMs, and global routing of a placement without these blockages
+overflowed over the SRAMs (runs/r16a). The only open part of the channel is
+a strip 20 um deep under each table SRAM's ``dout0`` pins, where its read
+registers stand. The ends of both rows are open.
+
+The placer spreads the logic at a target density of 0.31, which is the
+standard cells at the floorplan (1.233 mm\ :sup:`2` with taps) over the core
+less the SRAMs (5.802 mm\ :sup:`2`), plus 0.10. The host port is expected
+in the north-west corner beside the rows and the APB bridge in the
+north-east, but neither is held there.
+
+Host pins are on the north edge west of the table row, and APB pins with
+``clk_apb`` and ``rst_apb_n`` east of it. ``clk_core`` and ``rst_core_n`` are
+in the middle of the north edge, over the middle gap of both rows. Test
+ports are on the west edge. ``clk_port`` and ``rst_port_n`` enter in the
+middle of the south edge.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+Every wire between the table row and the logic region passes through the
+buffer row's channels or round its ends. Each table SRAM has 80 port 0 nets
+(address 9, write data 32, read data 32, mask 4, select, write enable and
+clock). With its read registers beside its pins, about 80 nets leave the
+channel between the rows for each table SRAM, and they go down the buffer
+channels at both ends of the SRAM it stands over. An inner channel therefore
+takes about one table SRAM's nets, the ten west-edge nets of the buffer SRAM
+beside it, and some 20 nets of the clock trunk and other traffic, about 110
+in all. Vertical tracks are met2 at 0.46 um and met4 at 0.92 um, of which
+global routing keeps 70% and 95%, less three met4 tracks for each strap
+(27.14 um pitch), 2.45 tracks a micron in all. In r15 a buffer channel at 61%
+of its tracks routed, and the channels at 107% and 127% overflowed at their
+mouths, so a channel is sized for about 65%, which gives 70 um.
+
+Along the channel between the rows, the nets of one table SRAM run from its
+pins to the two channels below its ends, so a cut near a channel mouth
+carries about half the nets of the SRAMs on either side, 80 nets. met3
+(0.68 um pitch, 90% kept) gives 1.32 tracks a micron and met1 is left to
+the cells placed there, so 80 um keeps that cut at about 75%.
+
+``flow/row_crossings.tcl`` counts the nets through each opening on the
+placed database, each at the opening nearest the middle of its pins, and a
+net to an SRAM's west edge at the opening that edge faces. On the r16a
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opening
+     - Width (um)
+     - Tracks
+     - Nets
+     - Use
+   * - buffer row, west end
+     - 323.4
+     - 760
+     - 48
+     - 6%
+   * - buffer channels 1 to 5
+     - 70.0
+     - 164
+     - 124, 37, 60, 64, 109
+     - 23 to 76%
+   * - buffer row, east end
+     - 323.0
+     - 756
+     - 26
+     - 3%
+   * - table gaps 1 to 3
+     - 60.0
+     - 141
+     - 15, 17, 16
+     - 11 to 12%
+   * - between the rows, worst cut
+     - 80.3
+     - 106 (met3)
+     - 187
+     - 176%
+
+The worst cut between the rows counts every net along the channel,
+including the short nets of the read-register strips, and met1 adds another
+118 tracks there, so it marks where global routing must be judged rather
+than a certain overflow.
 
 Power
 -----
 
 The grid has met1 rails, met4 straps kept off the SRAMs, and met5 straps across
-the whole width that also feed the SRAMs' power pins. The met5 straps are the
+the whole width that also feed the SRAMs' met4 rings. The met5 straps are the
 block's supply pins and continue the chip's met5 grid. The supply is taken at
 their west and east ends only. With ten SRAMs at 8 mW and about 50 mW of
-logic, the block draws about 130 mW, 72 mA at 1.8 V. A strap of length *l* and
-width *w* fed at both ends with a uniform load *I* drops *I R* / 8 at its
-middle, with *R* = 0.0285 ohm per square x *l* / *w* on met5. With *N* straps a
-net over the full length of 4,630 um, a drop of 40 mV (of the 54 mV allowed)
-needs *N w* of at least 32 um. Straps of 3.2 um at a pitch of 100 um a net
-give *N w* = 48 um.
+logic, the block draws about 130 mW, 72 mA at 1.8 V. A strap of length *l*
+and width *w* fed at both ends, with a load *I* spread evenly over a fraction
+*f* of its length, drops *I R* (2 - *f*) / 8 at its middle, with *R* = 0.0285
+ohm per square x *l* / *w* on met5. A strap of 3.2 um across the 5,095 um core
+has *R* = 45.4 ohm.
+
+An SRAM draws its current only through the straps that cross its ring, whose
+met4 stripes are 413.8 um tall. At a pitch of 50 um a net, eight straps of
+each net cross every SRAM. The six buffer SRAMs (26.7 mA, *f* = 0.87) then
+load each of their straps with 3.3 mA, which drops 21 mV. The logic adds
+about 28 mA spread over all 34 straps of a net, 4.7 mV on each, so the worst
+strap drops about 26 mV of the 54 mV allowed. At a pitch of 100 um the buffer
+row alone would drop 43 mV on its four straps.
 
 Clock trees
 -----------
@@ -514,16 +606,16 @@ of its registers within 150 um, the clones sharing its enable and scan
 enable. Free registers get a ``clkbuf_4`` for each such group, so every
 register is one cell under a leaf, gated or not. Leaves form clusters of up
 to ten within 300 um, each under a ``clkbuf_16``, clusters form regions of up
-to six within 400 um, and a slice tap drives up to four regions. Two roots
-stand under the pin, one for each half of the die, and each drives two half
-buffers in the band between the SRAM rows, which drive pairs of slice taps
-at equal span. A lone sink, mostly an SRAM clock pin, gets two ``clkbuf_1``
+to six within 400 um, and a slice tap drives up to four regions. The pin net
+runs down the middle gap of both SRAM rows to two roots in the middle of the
+logic region, one for each half of the die. Each root drives two half
+buffers on the same line, which drive pairs of slice taps at equal span. A lone sink, mostly an SRAM clock pin, gets two ``clkbuf_1``
 in series, which brings the SRAMs level with the registers beside them. No
 clock net has a non-default rule, since the global router repeats its
 extra iterations for each such rule while overflow stands, and clock nets are
 routed on met3 and met4. The insertion budget is 3.0 ns at ss, 1.9 ns at tt
 and 1.4 ns at ff, with skew within 0.6 ns. ``clk_port`` enters in the middle
-of the south edge and spans the south band, and ``clk_apb`` stays in the
+of the south edge and spans the port band, and ``clk_apb`` stays in the
 north-east corner; the tree builder builds both.
 
 Scan

@@ -42,3 +42,34 @@ foreach row {buffer_row table_row} names [list [lsort -dictionary $buffer] [lsor
     set x [expr {$x + $width + $channel}]
   }
 }
+
+# the channel between the rows and the strip over the table row take no
+# logic but the table srams' read registers, which get a strip under their
+# dout0 pins. Logic placed between the rows talks to the logic region
+# straight across the buffer srams, and its wires overflowed over them.
+lassign [dict get $geometry table_row] table_x0 table_y0 table_x1 table_y1
+lassign [dict get $geometry buffer_row] - - - buffer_y1
+lassign [dict get $geometry core] - - - core_y1
+proc soft_blockage {x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+
+set strip 20
+soft_blockage $table_x0 $table_y1 $table_x1 $core_y1
+soft_blockage $table_x0 $buffer_y1 $table_x1 [expr {$table_y0 - $strip}]
+set x $table_x0
+foreach name [lsort -dictionary $table] {
+  set xs {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[string match dout0* [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] - pin_x -
+      lappend xs [expr {$pin_x / double($dbu)}]
+    }
+  }
+  soft_blockage $x [expr {$table_y0 - $strip}] [expr {[tcl::mathfunc::min {*}$xs] - 6}] $table_y0
+  set x [expr {[tcl::mathfunc::max {*}$xs] + 6}]
+}
+soft_blockage $x [expr {$table_y0 - $strip}] $table_x1 $table_y0

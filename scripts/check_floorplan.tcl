@@ -15,6 +15,55 @@ set core_x1 [expr {[$core xMax] / $dbu}]
 set core_y1 [expr {[$core yMax] / $dbu}]
 set middle [expr {($core_x0 + $core_x1) / 2}]
 
+set config [open $::env(FLOW_CONFIG)]
+set settings [read $config]
+close $config
+proc setting {name} {
+  if {![regexp "export $name = (\\S+)" $::settings -> value]} {
+    fail "$name is not set in the flow settings"
+    return 0
+  }
+  return $value
+}
+
+# outline, fixed at rtl freeze so that a netlist change moves only the
+# utilization
+foreach {name box wanted} [list die $die {0 0 5115.20 1719.04} core $core {10.12 10.88 5105.08 1708.16}] {
+  set found [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $dbu}}]
+  foreach value $found goal $wanted {
+    if {abs($value - $goal) > 0.001} {
+      fail [format "%s is %s, not %s" $name [lmap value $found {format %.2f $value}] $wanted]
+      break
+    }
+  }
+}
+
+# die area and aspect against the locked goals
+set limits_file [file join [file dirname $::env(FLOW_CONFIG)] .. signoff washboard_tts.limits.toml]
+set limits [open $limits_file]
+set goals [read $limits]
+close $limits
+if {![regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} $goals -> area_max]} {
+  fail "no die_area_um2 goal in $limits_file"
+  set area_max 0
+}
+if {![regexp {figure = "die_aspect"\s*\nvalue = "[^"]*"\s*\nmin = ([0-9.]+)\s*\nmax = ([0-9.]+)} $goals -> aspect_min aspect_max]} {
+  fail "no die_aspect goal in $limits_file"
+  set aspect_min 0
+  set aspect_max 0
+}
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+set die_area [expr {$die_width * $die_height}]
+set aspect [expr {$die_width / $die_height}]
+puts [format "die %.2f x %.2f um, %.0f um2, aspect %.3f" $die_width $die_height $die_area $aspect]
+if {$die_area > $area_max} {
+  fail [format "die area %.0f um2 is over %s" $die_area $area_max]
+}
+if {$aspect < $aspect_min || $aspect > $aspect_max} {
+  fail [format "die aspect %.3f is outside %s to %s" $aspect $aspect_min $aspect_max]
+}
+
 # utilization counting cells and srams, without taps and fill, judged on the
 # floorplan; placement adds its repair buffers on top
 proc utilization {block} {
@@ -36,10 +85,8 @@ set floorplan_block [[$floorplan_db getChip] getBlock]
 set floorplan_utilization [utilization $floorplan_block]
 puts [format "utilization %.2f%% at the floorplan, %.2f%% placed, core %.1f x %.1f um" \
   $floorplan_utilization [utilization $block] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
-# the starting 46% left too little width beside the buffer row for the wires
-# across it, the floorplan is held to 40% since (runs/r13)
-if {abs($floorplan_utilization - 40) > 1} {
-  fail "utilization at the floorplan is not 40% +/- 1"
+if {abs($floorplan_utilization - 46) > 1} {
+  fail "utilization at the floorplan is not 46% +/- 1"
 }
 if {[[$floorplan_block getCoreArea] dx] != [$core dx] || [[$floorplan_block getCoreArea] dy] != [$core dy]} {
   fail "the placed core differs from the floorplan's"
@@ -81,7 +128,8 @@ foreach inst $srams {
 }
 
 set extent {}
-foreach {row count} {buffer 6 table 4} {
+set channels {}
+foreach {row count channel} [list buffer 6 [setting BUFFER_CHANNEL] table 4 [setting TABLE_CHANNEL]] {
   if {![dict exists $rows $row]} {
     fail "no $row row"
     continue
@@ -97,8 +145,8 @@ foreach {row count} {buffer 6 table 4} {
     if {abs($box_y0 - $y0) > 0.01} {
       fail "$name is out of line with the $row row"
     }
-    if {$previous ne "" && abs($x0 - $previous - 60) > 0.5} {
-      fail [format "%s stands %.2f um from its west neighbour, not 60" $name [expr {$x0 - $previous}]]
+    if {$previous ne "" && abs($x0 - $previous - $channel) > 0.5} {
+      fail [format "%s stands %.2f um from its west neighbour, not %s" $name [expr {$x0 - $previous}] $channel]
     }
     set previous $x1
   }
@@ -109,6 +157,11 @@ foreach {row count} {buffer 6 table 4} {
     fail [format "%s row is %.2f um off the core's middle" $row [expr {$centre - $middle}]]
   }
   dict set extent $row [list $row_x0 [lindex $boxes 0 1] $row_x1 [lindex $boxes 0 3]]
+  set gaps {}
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    lappend gaps [list [lindex $left 2] [lindex $right 0]]
+  }
+  dict set channels $row $gaps
 }
 
 if {[dict exists $extent buffer] && [dict exists $extent table]} {
@@ -116,15 +169,20 @@ if {[dict exists $extent buffer] && [dict exists $extent table]} {
   lassign [dict get $extent table] table_x0 table_y0 table_x1 table_y1
   set band [expr {$buffer_y0 - $core_y0}]
   set gap [expr {$core_y1 - $table_y1}]
-  puts [format "south band %.1f um, table row %.1f um below the north edge" $band $gap]
-  if {abs($band - 330) > 20} {
-    fail "the south band is not about 330 um"
+  set between [expr {$table_y0 - $buffer_y1}]
+  puts [format "logic region %.1f um tall, %.1f um between the rows, table row %.1f um below the north edge" \
+    $band $between $gap]
+  if {abs($gap - [setting TABLE_ROW_GAP]) > 7} {
+    fail "the table row is not about [setting TABLE_ROW_GAP] um below the north edge"
   }
-  if {abs($gap - 30) > 7} {
-    fail "the table row is not about 30 um below the north edge"
+
+  # the grid of the top edges adds up to 6.9 um to the channel between the rows
+  set row_channel [setting ROW_CHANNEL]
+  if {$between < $row_channel || $between > $row_channel + 6.9} {
+    fail [format "the rows are %.1f um apart, not %s um and up to 6.9 um more" $between $row_channel]
   }
-  if {$table_y0 < $buffer_y1} {
-    fail "the table row overlaps the buffer row"
+  if {$band < [setting SOUTH_BAND]} {
+    fail [format "the logic region under the buffer row is %.1f um tall, less than the port band" $band]
   }
 }
 
@@ -194,6 +252,21 @@ foreach bterm [$block getBTerms] {
   if {[regexp {^(clk_core|rst_core_n|clk_port|rst_port_n)$} $name] && abs($x - $middle) > 50} {
     fail [format "pin %s is %.1f um from the middle of its edge" $name [expr {$x - $middle}]]
   }
+
+  # the clock trunk runs down from the pin through a channel of each row
+  if {$name eq "clk_core"} {
+    dict for {row gaps} $channels {
+      set inside 0
+      foreach gap $gaps {
+        if {$x > [lindex $gap 0] && $x < [lindex $gap 1]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        fail [format "pin clk_core at x %.1f is over no channel of the %s row" $x $row]
+      }
+    }
+  }
   if {[info exists table_x0] && [string match host_* $name] && $x > $table_x0} {
     fail "pin $name is not west of the table row"
   }
@@ -204,9 +277,6 @@ foreach bterm [$block getBTerms] {
 puts "$pins signal pins checked"
 
 # routing layers in the settings and in the database
-set config [open $::env(FLOW_CONFIG)]
-set settings [read $config]
-close $config
 foreach {variable layer} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
   if {![regexp "export $variable = (\\S+)" $settings -> value]} {
     fail "$variable is not set in the flow settings"
