@@ -66,15 +66,20 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
-# placement; the density is the standard cells at the floorplan, taps
-# included, over the core less the srams, plus 0.10:
-# 1,232,610 / (8,647,574 - 2,845,385) + 0.10 = 0.312
-export PLACE_DENSITY = 0.31
+# placement; the density is about 0.10 over the utilization of the free
+# sites, which global placement reports as 1,166,707 um2 of movable cells
+# over the core less the srams, taps and closed or soft-blocked areas:
+# 1,166,707 / (8,647,574 - 4,278,692) = 0.267
+export PLACE_DENSITY = 0.38
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+# global placement leaves the buffers of the host and apb pins under those
+# pins, over the closed corners, up to 770 um from the nearest row, beyond
+# the legalizer's default reach of 500 sites and 100 rows
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 300}
 
 # settings of the later stages, one file a stage, so that a change there
 # redoes only that stage and the ones after it

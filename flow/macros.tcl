@@ -43,23 +43,30 @@ foreach row {buffer_row table_row} names [list [lsort -dictionary $buffer] [lsor
   }
 }
 
-# the channel between the rows and the strip over the table row take no
-# logic but the table srams' read registers, which get a strip under their
-# dout0 pins. Logic placed between the rows talks to the logic region
-# straight across the buffer srams, and its wires overflowed over them.
+# nothing over the buffer row's span talks to the logic region but across a
+# buffer sram or down a channel, and the placer sees no obstacle in an sram.
+# That span is closed up to the north edge, except the table srams'
+# read-register strips and the strip over the table row, which keeps the ties
+# of port 1. The legalizer ignores soft blockages (placement repair put 329
+# buffers into the soft-blocked channel between the rows), and the tap cells
+# under a hard blockage fail the placement check, so the rows there are cut.
 lassign [dict get $geometry table_row] table_x0 table_y0 table_x1 table_y1
-lassign [dict get $geometry buffer_row] - - - buffer_y1
-lassign [dict get $geometry core] - - - core_y1
-proc soft_blockage {x0 y0 x1 y1} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set blockage [odb::dbBlockage_create [ord::get_db_block] \
-    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-  $blockage setSoft
-}
+lassign [dict get $geometry buffer_row] buffer_x0 - buffer_x1 buffer_y1
+lassign [dict get $geometry core] - core_y0 - core_y1
+set closed {}
 
-set strip 20
-soft_blockage $table_x0 $table_y1 $table_x1 $core_y1
-soft_blockage $table_x0 $buffer_y1 $table_x1 [expr {$table_y0 - $strip}]
+# corners over the buffer row
+lappend closed [list $buffer_x0 $buffer_y1 $table_x0 $core_y1]
+lappend closed [list $table_x1 $buffer_y1 $buffer_x1 $core_y1]
+set blockage [odb::dbBlockage_create $block \
+  [expr {round($table_x0 * $dbu)}] [expr {round($table_y1 * $dbu)}] \
+  [expr {round($table_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]]
+$blockage setSoft
+
+# read-register strips, three full rows under each table sram's dout0 pins
+set row_height 2.72
+set strip_y [expr {$core_y0 + $row_height * (floor(($table_y0 - $core_y0) / $row_height) - 3)}]
+lappend closed [list $table_x0 $buffer_y1 $table_x1 $strip_y]
 set x $table_x0
 foreach name [lsort -dictionary $table] {
   set xs {}
@@ -69,7 +76,49 @@ foreach name [lsort -dictionary $table] {
       lappend xs [expr {$pin_x / double($dbu)}]
     }
   }
-  soft_blockage $x [expr {$table_y0 - $strip}] [expr {[tcl::mathfunc::min {*}$xs] - 6}] $table_y0
+  lappend closed [list $x $strip_y [expr {[tcl::mathfunc::min {*}$xs] - 6}] $table_y0]
   set x [expr {[tcl::mathfunc::max {*}$xs] + 6}]
 }
-soft_blockage $x [expr {$table_y0 - $strip}] $table_x1 $table_y0
+lappend closed [list $x $strip_y $table_x1 $table_y0]
+
+# split each row around the closed areas it touches, on whole sites
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set spans {}
+  foreach area $closed {
+    lassign [lmap value $area {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    if {[$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend spans [list $x0 $x1]
+    }
+  }
+  if {$spans eq ""} {
+    continue
+  }
+  set site [$row getSite]
+  set step [$row getSpacing]
+  set name [$row getName]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] row_x row_y
+  set end [expr {$row_x + [$row getSiteCount] * $step}]
+  set pieces {}
+  set start $row_x
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x0 x1
+    set x0 [expr {$row_x + ($x0 - $row_x) / $step * $step}]
+    set x1 [expr {$row_x + ($x1 - $row_x + $step - 1) / $step * $step}]
+    if {$x0 > $start} {
+      lappend pieces [list $start $x0]
+    }
+    set start [expr {max($start, $x1)}]
+  }
+  if {$start < $end} {
+    lappend pieces [list $start $end]
+  }
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece x0 x1
+    odb::dbRow_create $block ${name}_$index $site $x0 $row_y $orient HORIZONTAL [expr {($x1 - $x0) / $step}] $step
+    incr index
+  }
+}
