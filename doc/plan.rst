@@ -468,26 +468,51 @@ cells of the locked limits. The figures of each synthesis are in the runs.
 Floorplan
 ---------
 
-The outline is 3:1. The core area is set by 40% utilization counting standard
-cells, each as its scan twin, and SRAMs. The synthesized cells come to 1.135
-mm\ :sup:`2` as scan twins, and the ten SRAMs to 2.845 mm\ :sup:`2`
-(284,538 um\ :sup:`2` each), so the core is 5,461 x 1,822 um inside a die of
-5,481 x 1,844 um. The floorplan script recomputes it from each synthesis.
-The starting 46% gave a core of 5,099 um, where the buffer row left 1,000 um
-of free width for every wire between the south band and the rest, and global
-routing overflowed across the row. At 40% the free width is 1,363 um. The south band, about
-330 um tall, holds eight port slices west to east under their RMII pins. The
-six buffer SRAMs stand in one row in R0 above it, 60 um apart, their pins
-facing south. The four table SRAMs stand in a row in R0 about 30 um below the
-north core edge, centred, with a 60 um gap in the middle above the buffer
-row's middle channel. The policer, guardian, time base, walker, registers,
-host port and the core side of the APB bridge lie between the rows. The
-placer spreads the logic at a target density of 0.30, over the south band,
-the band between the rows and both ends of the die. At 0.50 it gathered the
-logic in the middle of the die, where global routing overflowed. Host pins
-are on the north edge west of the table row, APB pins east of it, and
-``clk_core`` in the middle. Test ports are on the west edge. ``clk_port`` and
-``rst_port_n`` enter in the middle of the south edge.
+The outline is 3:1 and fixed. The synthesized cells come to 1.135
+mm\ :sup:`2` as scan twins and the ten SRAMs to 2.845 mm\ :sup:`2`
+(284,538 um\ :sup:`2` each). At the starting utilization of 46% they give a
+core of 5,094.96 x 1,697.28 um (11,076 sites by 624 rows) inside a die of
+5,115.20 x 1,719.04 um, 8,793,316 um\ :sup:`2` at an aspect of 2.976. The
+specification allows a die of at most 8,800,000 um\ :sup:`2` at an aspect
+between 2.9 and 3.1. The flow takes these dimensions as given, so a later
+change of the netlist moves the utilization and never the outline.
+
+The south band, about 330 um tall, holds eight port slices west to east
+under their RMII pins, each with its ``rmii_rx``, ``rmii_tx``, two FIFOs,
+``rx_port`` and dispatcher. No SRAM row stands between the port band and the
+logic that exchanges data with it: every SRAM lies against the north edge.
+Two arrangements are judged at global routing.
+
+Two rows. Both rows are in R0 with their pin edges facing south. The four
+table SRAMs stand about 30 um below the north core edge. The six buffer
+SRAMs stand below them, with a channel between the rows for the table row's
+pins and read registers. The buffer row's pins face one contiguous logic
+region that reaches down to the port band. The table SRAMs' nets, about 80 a
+macro, pass down through the buffer row's channels and past its ends.
+
+One row. All ten SRAMs are turned a quarter from R0 and stand in one row
+along the north edge, about 683 um tall. They form mirrored pairs whose data
+pins face each other across a shared channel, and whose address and control
+pins face south. Port 1 of each SRAM faces the next pair and is tied off
+there. The logic region below the row is about 990 um tall.
+
+In both, the frame buffer's arbiters and read registers sit along the buffer
+SRAMs' pin edges, and the policer and ``schedule_walker`` where the table
+SRAMs' nets enter the logic region. ``host_port`` lies in the north-west
+corner beside the SRAMs, and the APB bridge and registers in the north-east.
+Host pins are on the north edge west of the SRAMs, APB pins with
+``clk_apb`` and ``rst_apb_n`` east of them, and ``clk_core`` with
+``rst_core_n`` over a channel in the middle of the north edge. Test ports
+are on the west edge. ``clk_port`` and ``rst_port_n`` enter in the middle of
+the south edge.
+
+Channels are sized from the nets that cross them. The flow counts the nets
+through each channel after placement (``flow/row_crossings.tcl``) against
+its met2 and met4 tracks less the power straps, and the widths follow from
+those counts. A channel between SRAMs carries a soft placement blockage, since
+logic placed there fills the tracks at the channel's mouth. The placer spreads
+the logic at a target density of the free-area utilization plus 0.10, with
+routability-driven placement.
 
 Power
 -----
@@ -499,32 +524,163 @@ their west and east ends only. With ten SRAMs at 8 mW and about 50 mW of
 logic, the block draws about 130 mW, 72 mA at 1.8 V. A strap of length *l* and
 width *w* fed at both ends with a uniform load *I* drops *I R* / 8 at its
 middle, with *R* = 0.0285 ohm per square x *l* / *w* on met5. With *N* straps a
-net over the full length of 4,630 um, a drop of 40 mV (of the 54 mV allowed)
-needs *N w* of at least 32 um. Straps of 3.2 um at a pitch of 100 um a net
-give *N w* = 48 um.
+net over the full length of 5,095 um, a drop of 40 mV (of the 54 mV allowed)
+needs *N w* of at least 33 um. Straps of 3.2 um at a pitch of 100 um give
+about 17 straps a net over the core's height, *N w* = 54 um.
 
 Clock trees
 -----------
 
-``clk_core`` reaches sinks up to 3.9 mm from its pin, and at ss_100C_1v60
-each cell stage costs 0.4 to 0.9 ns whatever its load, so the tree is built
-by the flow's own script with few stages and the same number for every sink.
-Every clock gate is an ``sdlclkp_4`` and is cloned for each group of up to 12
-of its registers within 150 um, the clones sharing its enable and scan
-enable. Free registers get a ``clkbuf_4`` for each such group, so every
-register is one cell under a leaf, gated or not. Leaves form clusters of up
-to ten within 300 um, each under a ``clkbuf_16``, clusters form regions of up
-to six within 400 um, and a slice tap drives up to four regions. Two roots
-stand under the pin, one for each half of the die, and each drives two half
-buffers in the band between the SRAM rows, which drive pairs of slice taps
-at equal span. A lone sink, mostly an SRAM clock pin, gets two ``clkbuf_1``
-in series, which brings the SRAMs level with the registers beside them. No
-clock net has a non-default rule, since the global router repeats its
-extra iterations for each such rule while overflow stands, and clock nets are
-routed on met3 and met4. The insertion budget is 3.0 ns at ss, 1.9 ns at tt
-and 1.4 ns at ff, with skew within 0.6 ns. ``clk_port`` enters in the middle
-of the south edge and spans the south band, and ``clk_apb`` stays in the
-north-east corner; the tree builder builds both.
+``clk_core`` reaches sinks up to about 4.25 mm from its pin (1.7 mm down
+the strip and 2.55 mm along it), and at ss_100C_1v60 a cell stage costs 0.4
+to 0.8 ns with the slews of long wires. The tree is therefore built by the
+flow's own script, with the same number of stages for every sink. Every clock
+gate is an ``sdlclkp_4`` and is cloned for each group of up to 12 of its
+registers within 150 um. The clones' enables are buffered as trees that
+follow the clones, so that no enable net drives dozens of gates. Free
+registers get a ``clkbuf_4`` for each such group, so every register is one
+cell under a leaf, gated or not. Leaves form clusters of up to 12 within
+300 um, each under a ``clkbuf_16``.
+
+The trunk (``flow/core_trunk.tcl``) is an H-tree of ``clkbuf_16`` over the
+logic region, placed from the core box, the SRAM boxes and the pin. A root
+under the pin drives a net straight down the channel below the pin to the
+middle of the logic region, halfway between the south edge and the lowest
+SRAM. There a west and an east half buffer each drive two slice widths
+(1,274 um) to the quarter point of their half. At each quarter point the
+fork buffers drive one net each along the line of two slices to both slice
+centres, 318 and 955 um away. A slice pair gets a fork for every 12 of its
+slice taps. The slice taps stand at the slice centres, and each drives up to
+six clusters within 400 um, or two clusters where they lie beside the SRAMs,
+400 to 1,300 um north of the centre. There is no level between the slice
+taps and the clusters. Every register therefore sees six cells (root, half,
+fork, slice tap, cluster and leaf), and every SRAM clock pin sits on a leaf
+like the registers beside it.
+
+The stage sizes follow from the ss Liberty with the flow's wire model
+(0.157 ohm and 0.215 fF per um on met3, 0.148 fF per um on met4). In a chain
+of ``clkbuf_16``, each driving L um of met3 to the next, a stage costs
+0.20 ns at no wire, 0.36 ns at 400 um, 0.51 ns at 800 um and 0.70 ns at
+1,300 um, with slews of 0.17, 0.29 and 0.45 ns. On met4, 800 um costs
+0.42 ns. A stage is therefore about 0.2 ns plus 0.38 ns per mm of met3. The
+pin reaches the farthest slice centre over 3,550 um, which costs 2.0 ns in
+three stages and 2.35 ns in five stages of 710 um, since every added stage
+costs more than the wire it takes away. The trunk uses the three long
+stages, whose slews stay near 0.5 ns. A ``clkbuf_8`` is slower than a
+``clkbuf_16`` on every trunk net (0.71 against 0.51 ns at 800 um). On the
+r15 placement with its SRAMs moved against the north edge, a level of tiles
+between the slice taps and the clusters left the latest sink at 4.64 ns at
+ss, and without it the latest sink came at 4.17 ns.
+
+In the first layout (``runs/r15``) the routed tree came out 0.5 ns later and
+0.8 ns wider at ss than its placement estimate. Its trunk nets in open logic
+routed within 20% of their estimated wire capacitance, and its vertical root
+net, on met4, at 0.70 of it. The nets that grew 1.4 to 2.7 times were the
+slice taps' nets that crossed the buffer SRAM row, with routed slews up to
+1.35 ns. In this floorplan only the root's net passes the SRAMs, straight
+down the channel under the pin.
+
+On the placement of the two-row arrangement, the stages to the farthest
+register, 4,005 um from the pin, are at ss with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Wire (um)
+     - Load
+     - Delay at ss (ns)
+     - Slew (ns)
+   * - pin to root
+     - (input)
+     - 5
+     - 1 buffer
+     - 0.05
+     - 0.08
+   * - root to half buffers, down the channel
+     - ``clkbuf_16``
+     - 1,318
+     - 2 buffers
+     - 0.58
+     - 0.47
+   * - half buffer to quarter point
+     - ``clkbuf_16``
+     - 1,279
+     - 6 forks
+     - 0.78
+     - 0.50
+   * - fork to two slice centres
+     - ``clkbuf_16``
+     - 961
+     - 10 slice taps
+     - 0.75
+     - 0.45
+   * - slice tap to clusters
+     - ``clkbuf_16``
+     - 531
+     - 4 clusters
+     - 0.56
+     - 0.24
+   * - cluster to leaves
+     - ``clkbuf_16``
+     - 527
+     - 6 leaves
+     - 0.45
+     - 0.21
+   * - leaf to registers
+     - ``clkbuf_4``
+     - 33
+     - 6 registers
+     - 0.37
+     - 0.13
+   * - total
+     -
+     -
+     -
+     - 3.54
+     -
+
+Every slice tap's input sees 2.15 to 2.18 ns at ss. Below them the slice
+taps take 0.48 to 0.81 ns, the clusters 0.35 to 0.65 ns and the leaves up
+to 0.68 ns, so the later sinks exceed the specification's 3.5 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement parasitics
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - latest sink (ns)
+     - 4.17
+     - 2.47
+     - 1.72
+   * - median sink (ns)
+     - 3.64
+     - 2.12
+     - 1.47
+   * - skew, earliest to latest (ns)
+     - 1.18
+     - 0.71
+     - 0.51
+   * - skew, 1st to 99th percentile (ns)
+     - 0.57
+     - 0.34
+     - 0.24
+
+A lone sink gets padding buffers that bring it level with the registers
+beside it. No clock net has a non-default rule, since the global router
+repeats its extra iterations for each such rule while overflow stands, and
+clock nets are routed on met3 and met4.
+
+``clk_port`` enters in the middle of the south edge and gets a tree of its
+own over the south band, with equal wire from the pin to each slice tap.
+Every ``clk_port`` sink lies within a 0.6 ns window at each corner, designed
+for about 0.5 ns, and the 56 RMII port registers lie within about 0.2 ns of
+their mean. ``clk_apb`` stays in the north-east corner and is built by the
+tree builder. In shift the test clock reaches the three trees from one
+source, so their mean insertion delays are matched at every corner.
 
 Scan
 ----

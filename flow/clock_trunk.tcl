@@ -1,7 +1,3 @@
-source [file join [file dirname [info script]] geometry.tcl]
-set geometry [floorplan_geometry]
-lassign [dict get $geometry core] x0 y0 x1 y1
-set slice [dict get $geometry slice]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -196,89 +192,7 @@ foreach group [bisect $free 12 150] {
 }
 puts "clock: $clones gate clones, $count free leaf buffers, [llength $leaves] leaves"
 
-# a stage costs more at ss than a heavier load does, so the trunk is short:
-# a root under the pin for each half, two half buffers each driving a
-# balanced pair of slices, and slice taps in the middle of each slice
-set pin_box [[$block findBTerm clk_core] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set middle_y [expr {($y0 + $y1) / 2}]
-set slice_nets {}
-foreach side {west east} half_x [list [expr {$x0 + 2 * $slice}] [expr {$x0 + 6 * $slice}]] {
-  set root_net [clock_stage clk_core_${side}_root $pin_x [expr {$y1 - 20}] $port_net]
-  foreach pair {{-1.5 0.5} {-0.5 1.5}} name {a b} {
-    set half_net [clock_stage clk_core_${side}_$name $half_x $middle_y $root_net]
-    foreach offset $pair {
-      set slice_x [expr {$half_x + $offset * $slice}]
-      dict set slice_nets [expr {int(($slice_x - $x0) / $slice)}] [list $slice_x $half_net]
-    }
-  }
-}
-
-# leaves by slice
-set columns [dict create]
-foreach leaf $leaves {
-  set column [expr {min(7, max(0, int(([lindex $leaf 0] - $x0) / $slice)))}]
-  dict lappend columns $column $leaf
-}
-
-# clusters of up to ten leaves, regions of up to six clusters, a slice tap
-# for every four regions
-set clusters 0
-set regions 0
-dict for {column members} $columns {
-  set groups {}
-  set lone {}
-  foreach group [bisect $members 10 300] {
-    if {[llength $group] < 3} {
-      lappend lone {*}$group
-    } else {
-      lappend groups [concat [group_centre $group] [list $group]]
-    }
-  }
-
-  # a leaf far from the others joins the nearest cluster, since on a lightly
-  # loaded cluster and region of its own it would come early
-  foreach leaf $lone {
-    lassign $leaf x y
-    set best -1
-    set best_distance 1e9
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index] group_x group_y
-      set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-    }
-    if {$best < 0} {
-      lappend groups [list $x $y [list $leaf]]
-    } else {
-      lset groups $best 2 [concat [lindex $groups $best 2] [list $leaf]]
-    }
-  }
-
-  lassign [dict get $slice_nets $column] slice_x half_net
-  set slice_regions {}
-  foreach region [bisect $groups 6 400] {
-    lappend slice_regions [concat [group_centre $region] [list $region]]
-  }
-  set tap 0
-  foreach part [bisect $slice_regions 4 100000] {
-    set tap_net [clock_stage clk_core_slice_${column}_$tap $slice_x $middle_y $half_net]
-    incr tap
-    foreach entry $part {
-      set region [lindex $entry 2]
-      set region_net [clock_stage clk_core_region_$regions {*}[group_centre $region] $tap_net]
-      foreach cluster $region {
-        lassign $cluster x y group
-        move_pins $group [clock_stage clk_core_cluster_$clusters $x $y $region_net]
-        incr clusters
-      }
-      incr regions
-    }
-  }
-}
-puts "clock: $regions region taps, $clusters cluster buffers"
+source [file join [file dirname [info script]] core_trunk.tcl]
 
 # no clock net gets a non-default rule: with any such net left while overflow
 # stands, the global router repeats its extra iterations once for each net
