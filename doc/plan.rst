@@ -573,12 +573,14 @@ between the slice taps and the clusters left the latest sink at 4.64 ns at
 ss, and without it the latest sink came at 4.17 ns.
 
 In the first layout (``runs/r15``) the routed tree came out 0.5 ns later and
-0.8 ns wider at ss than its placement estimate. Its trunk nets in open logic
-routed within 20% of their estimated wire capacitance, and its vertical root
-net, on met4, at 0.70 of it. The nets that grew 1.4 to 2.7 times were the
-slice taps' nets that crossed the buffer SRAM row, with routed slews up to
-1.35 ns. In this floorplan only the root's net passes the SRAMs, straight
-down the channel under the pin.
+0.8 ns wider at ss than its placement estimate. Of its 142 root, half,
+slice and region nets, the extracted wire capacitance of 134 stayed under
+1.3 times the placement estimate, and the vertical root net, on met4, came
+to 0.70 of it. Seven slice taps' nets grew 1.4 to 2.7 times, with routed
+slews up to 1.35 ns. Those taps stood between the two SRAM rows, where the
+south band could be reached only past the buffer SRAM row. In this
+floorplan only the root's net passes the SRAMs, straight down the channel
+under the pin.
 
 On the placement of the two-row arrangement, the stages to the farthest
 register, 4,005 um from the pin, are at ss with placement parasitics:
@@ -643,31 +645,51 @@ register, 4,005 um from the pin, are at ss with placement parasitics:
 
 Every slice tap's input sees 2.15 to 2.18 ns at ss. Below them the slice
 taps take 0.48 to 0.81 ns, the clusters 0.35 to 0.65 ns and the leaves up
-to 0.68 ns, so the later sinks exceed the specification's 3.5 ns:
+to 0.68 ns, so the later sinks exceed the specification's 3.5 ns. With the
+same script on the placements of both arrangements:
 
 .. list-table::
    :header-rows: 1
 
-   * - Placement parasitics
+   * - Placement parasitics (ns)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - latest sink (ns)
+   * - latest sink, two rows
      - 4.17
      - 2.47
      - 1.72
-   * - median sink (ns)
+   * - latest sink, one row
+     - 3.95
+     - 2.31
+     - 1.59
+   * - median sink, two rows
      - 3.64
      - 2.12
      - 1.47
-   * - skew, earliest to latest (ns)
+   * - median sink, one row
+     - 3.57
+     - 2.08
+     - 1.44
+   * - skew, earliest to latest, two rows
      - 1.18
      - 0.71
      - 0.51
-   * - skew, 1st to 99th percentile (ns)
+   * - skew, earliest to latest, one row
+     - 1.07
+     - 0.61
+     - 0.43
+   * - skew, 1st to 99th percentile, two rows
      - 0.57
      - 0.34
      - 0.24
+   * - skew, 1st to 99th percentile, one row
+     - 0.51
+     - 0.30
+     - 0.22
+
+The earliest sink is taken at its early arrival, which at ss lies about
+0.3 ns before its late arrival with placement parasitics.
 
 A lone sink gets padding buffers that bring it level with the registers
 beside it. No clock net has a non-default rule, since the global router
