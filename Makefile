@@ -104,6 +104,33 @@ final: route
 	$(ORFS) finish
 	flow/stamp.sh record $(RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
 
+# the eco round repairs the routed layout with the sign-off's parasitics of
+# it, so the final layout is extracted first and kept while the final
+# database is unchanged. Only the parasitics of that run are needed, not its
+# verdict, so its status is replaced by a test of the three files.
+ECO_RESULTS = $(BUILD)/results/sky130hd/washboard_tts/eco
+ECO_SPEF_DIR = $(SIGNOFF_OUT)/pre_eco/parasitics
+ECO_SPEF = $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ECO_SPEF_DIR)/$(corner).spef)
+ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/eco.mk ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+ECO_INPUTS = $(RESULTS)/6_final.odb $(ECO_SPEF) flow/eco.mk flow/eco.tcl \
+  constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc
+
+.PHONY: eco
+eco: final
+	flow/stamp.sh check $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(RESULTS)/6_final.odb
+	test -e $(ECO_SPEF_DIR)/ss_100C_1v60.spef || \
+	  signoff run $(SIGNOFF_CONFIG) -D stage=base --only parasitics -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pre_eco || true
+	for spef in $(ECO_SPEF); do test -s $$spef || { echo "eco: no $$spef"; exit 1; }; done
+	flow/stamp.sh record $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(RESULTS)/6_final.odb
+	flow/stamp.sh check $(ECO_RESULTS)/6_1_fill.odb $(ECO_INPUTS)
+	test -e $(ECO_RESULTS)/6_1_fill.odb || { \
+	  rm -f $(ECO_RESULTS)/6_final.*; \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; }
+	test -e $(ECO_RESULTS)/6_1_fill.odb
+	flow/stamp.sh record $(ECO_RESULTS)/6_1_fill.odb $(ECO_INPUTS)
+	test -e $(ECO_RESULTS)/6_final.gds || $(ECO_ORFS) do-6_report do-gds
+	test -s $(ECO_RESULTS)/6_final.gds -a -s $(ECO_RESULTS)/6_final.v
+
 # checks of the placed database, all run before the verdict
 CHECK_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
 CHECK_ENV = PLACED_ODB=$(RESULTS)/3_place.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG=$(CURDIR)/flow/config.mk CHECK_LIB_FILES="$(CHECK_LIB_FILES)"
@@ -173,13 +200,13 @@ power-sources: floorplan
 
 # the whole sign-off of the final layout and the project's own checks
 .PHONY: signoff
-signoff: final power-sources
+signoff: eco power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
-	scripts/physical_checks.sh --odb $(RESULTS)/6_final.odb \
+	scripts/physical_checks.sh --odb $(ECO_RESULTS)/6_final.odb \
 	  --spef-dir $(SIGNOFF_OUT)/full/parasitics --out $(BUILD)/checks/physical || status=1; \
-	scripts/scan_shift.sh $(RESULTS)/6_final.v || status=1; \
-	scripts/reset_xcheck.sh $(RESULTS)/6_final.v || status=1; \
+	scripts/scan_shift.sh $(ECO_RESULTS)/6_final.v || status=1; \
+	scripts/reset_xcheck.sh $(ECO_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
 # hand-off views: GDS, netlist, abstract, a timing model and the parasitics
@@ -195,7 +222,7 @@ handoff:
 	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	  test -s $(SIGNOFF_OUT)/full/parasitics/$$corner.spef || exit 1; \
 	  lef=""; test $$corner = tt_025C_1v80 && lef=$(HANDOFF)/washboard_tts.lef; \
-	  FINAL_ODB=$(RESULTS)/6_final.odb HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_LEF=$$lef \
+	  FINAL_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_LEF=$$lef \
 	    HANDOFF_LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
 	    HANDOFF_SDC="constraints/func.sdc constraints/func_scan.sdc" \
 	    HANDOFF_SPEF=$(SIGNOFF_OUT)/full/parasitics/$$corner.spef \
@@ -204,8 +231,8 @@ handoff:
 	  cp $(SIGNOFF_OUT)/full/parasitics/$$corner.spef $(HANDOFF)/washboard_tts_$$corner.spef; \
 	done
 	test -s $(HANDOFF)/washboard_tts.lef
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/washboard_tts.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/washboard_tts.v
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/washboard_tts.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/washboard_tts.v
 	cp constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
 
