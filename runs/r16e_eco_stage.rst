@@ -196,13 +196,29 @@ would take about 1.5% of the standard-cell area (16,217 um\ :sup:`2` in
 r15 and 5,816 um\ :sup:`2` added, of 1,405,373 and 43,599 um\ :sup:`2`),
 against 1.15% in r15 and a limit of 8%.
 
-The next round should:
+The diode count follows the margin, not the source of the routes. On the
+routed r15 wires alone, with no global routing loaded, ``repair_antennas
+-iterations 1`` gave (a session of its own each, 3 threads):
 
-- insert diodes from the routed wires, where ``check_antennas`` finds 2,077
-  nets, and not from the global routes, which gave 3,737 violations and
-  13,729 diodes
-- on ``DRT-1231``, destroy the wires of the named pins' nets and route
-  again
+.. list-table::
+   :header-rows: 1
+
+   * - ``-ratio_margin``
+     - Violations
+     - Diodes
+     - Time
+   * - 30
+     - 3,554
+     - 13,995
+     - 105 s
+   * - 0
+     - 2,077
+     - 6,282
+     - 132 s
+
+The next round should take a smaller margin, or repair at 0 before routing
+and at 30 only in the rounds after it, to halve the diodes, and on
+``DRT-1231`` destroy the wires of the named pins' nets and route again.
 
 The legalisation and wire destruction in the rounds of antenna repair after
 detailed routing (``ECO_ANTENNA_ROUNDS``) were added after this run and
@@ -211,10 +227,10 @@ have not been run.
 Weaknesses
 ----------
 
-- ``repair_antennas`` judged the nets by their global routes and put
-  13,729 diodes (34,355 um\ :sup:`2`) on 3,737 violations, where
-  ``check_antennas`` on the routed wires found 2,077 nets. Its warning
-  ``GRT-0243`` (a net with diodes already) came once.
+- At the closing notes' margin of 30%, ``repair_antennas`` put 13,729
+  diodes (34,355 um\ :sup:`2`) on 3,737 violations, where ``check_antennas``
+  found 2,077 nets. Its warning ``GRT-0243`` (a net with diodes already)
+  came once.
 - The diodes are legalised after the incremental global route, so their
   guides were made for the spot where the repair put them.
 - The second mode is loaded with ``sta::clear_sta``, which drops an input
