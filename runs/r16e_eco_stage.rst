@@ -227,7 +227,7 @@ have not been run.
 Weaknesses
 ----------
 
-- At the closing notes' margin of 30%, ``repair_antennas`` put 13,729
+- At a margin of 30%, ``repair_antennas`` put 13,729
   diodes (34,355 um\ :sup:`2`) on 3,737 violations, where ``check_antennas``
   found 2,077 nets. Its warning ``GRT-0243`` (a net with diodes already)
   came once.
