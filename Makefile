@@ -112,22 +112,26 @@ ECO_RESULTS = $(BUILD)/results/sky130hd/washboard_tts/eco
 ECO_SPEF_DIR = $(SIGNOFF_OUT)/pre_eco/parasitics
 ECO_SPEF = $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ECO_SPEF_DIR)/$(corner).spef)
 ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/eco.mk ECO_SPEF_DIR=$(ECO_SPEF_DIR)
-ECO_INPUTS = $(RESULTS)/6_final.odb $(ECO_SPEF) flow/eco.mk flow/eco.tcl \
+ECO_INPUTS = $(RESULTS)/6_final.odb $(ECO_SPEF) flow/eco.mk flow/eco.tcl flow/eco_util.tcl \
   constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc
+ECO_ROUTE_INPUTS = $(ECO_RESULTS)/6_0_eco.odb flow/eco.mk flow/eco_route.tcl flow/eco_util.tcl
 
 .PHONY: eco
 eco: final
 	flow/stamp.sh check $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(RESULTS)/6_final.odb
 	test -e $(ECO_SPEF_DIR)/ss_100C_1v60.spef || \
-	  signoff run $(SIGNOFF_CONFIG) -D stage=base --only parasitics -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pre_eco || true
+	  signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pre_eco || true
 	for spef in $(ECO_SPEF); do test -s $$spef || { echo "eco: no $$spef"; exit 1; }; done
 	flow/stamp.sh record $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(RESULTS)/6_final.odb
-	flow/stamp.sh check $(ECO_RESULTS)/6_1_fill.odb $(ECO_INPUTS)
+	flow/stamp.sh check $(ECO_RESULTS)/6_0_eco.odb $(ECO_INPUTS)
+	test -e $(ECO_RESULTS)/6_0_eco.odb || \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	flow/stamp.sh record $(ECO_RESULTS)/6_0_eco.odb $(ECO_INPUTS)
+	flow/stamp.sh check $(ECO_RESULTS)/6_1_fill.odb $(ECO_ROUTE_INPUTS)
 	test -e $(ECO_RESULTS)/6_1_fill.odb || { \
 	  rm -f $(ECO_RESULTS)/6_final.*; \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; }
-	test -e $(ECO_RESULTS)/6_1_fill.odb
-	flow/stamp.sh record $(ECO_RESULTS)/6_1_fill.odb $(ECO_INPUTS)
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route; }
+	flow/stamp.sh record $(ECO_RESULTS)/6_1_fill.odb $(ECO_ROUTE_INPUTS)
 	test -e $(ECO_RESULTS)/6_final.gds || $(ECO_ORFS) do-6_report do-gds
 	test -s $(ECO_RESULTS)/6_final.gds -a -s $(ECO_RESULTS)/6_final.v
 
@@ -200,13 +204,13 @@ power-sources: floorplan
 
 # the whole sign-off of the final layout and the project's own checks
 .PHONY: signoff
-signoff: eco power-sources
+signoff: final power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
-	scripts/physical_checks.sh --odb $(ECO_RESULTS)/6_final.odb \
+	scripts/physical_checks.sh --odb $(RESULTS)/6_final.odb \
 	  --spef-dir $(SIGNOFF_OUT)/full/parasitics --out $(BUILD)/checks/physical || status=1; \
-	scripts/scan_shift.sh $(ECO_RESULTS)/6_final.v || status=1; \
-	scripts/reset_xcheck.sh $(ECO_RESULTS)/6_final.v || status=1; \
+	scripts/scan_shift.sh $(RESULTS)/6_final.v || status=1; \
+	scripts/reset_xcheck.sh $(RESULTS)/6_final.v || status=1; \
 	exit $$status
 
 # hand-off views: GDS, netlist, abstract, a timing model and the parasitics
@@ -222,7 +226,7 @@ handoff:
 	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	  test -s $(SIGNOFF_OUT)/full/parasitics/$$corner.spef || exit 1; \
 	  lef=""; test $$corner = tt_025C_1v80 && lef=$(HANDOFF)/washboard_tts.lef; \
-	  FINAL_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_LEF=$$lef \
+	  FINAL_ODB=$(RESULTS)/6_final.odb HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_LEF=$$lef \
 	    HANDOFF_LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
 	    HANDOFF_SDC="constraints/func.sdc constraints/func_scan.sdc" \
 	    HANDOFF_SPEF=$(SIGNOFF_OUT)/full/parasitics/$$corner.spef \
@@ -231,8 +235,8 @@ handoff:
 	  cp $(SIGNOFF_OUT)/full/parasitics/$$corner.spef $(HANDOFF)/washboard_tts_$$corner.spef; \
 	done
 	test -s $(HANDOFF)/washboard_tts.lef
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/washboard_tts.gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/washboard_tts.v
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/washboard_tts.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/washboard_tts.v
 	cp constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
 

@@ -5,8 +5,9 @@ export FLOW_VARIANT = eco
 export ECO_ODB = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/base/6_final.odb
 export FUNC_SDC = $(FLOW_SDC)
 
-# antennas as the routed layout's notes give them: a 30% margin on the
-# ratio, and one more repair and route after detailed routing
-export ECO_ANTENNA_MARGIN = 30
+# antennas at no margin on the ratio: the held wires are final, and the
+# rerouted nets are judged again on their own wires after routing
+export ECO_ANTENNA_MARGIN = 0
 export ECO_ANTENNA_ITERATIONS = 1
 export ECO_ANTENNA_ROUNDS ?= 1
+export ECO_ROUTE_RETRIES ?= 2

@@ -1,12 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-set ::step_start [clock seconds]
-proc step_done {name} {
-  set now [clock seconds]
-  puts [format "eco: %-22s %5d s" $name [expr {$now - $::step_start}]]
-  set ::step_start $now
-}
+source [file join [file dirname [info script]] eco_util.tcl]
 
 # design and the sign-off's parasitics
 read_db $::env(ECO_ODB)
@@ -82,70 +77,6 @@ step_done "antennas before"
 set block [ord::get_db_block]
 remove_fillers
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-proc inst_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-proc placement_state {} {
-  set placed [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set placed [$inst getName] [inst_state $inst]
-  }
-  return $placed
-}
-
-proc net_connections {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} {
-      dict set pins [$net getName] [net_pins $net]
-    }
-  }
-  return $pins
-}
-
-# wires of every net whose pins changed or moved are routed again
-proc destroy_changed_wires {placed pins} {
-  set changed {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
-      dict set changed $name $net
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[inst_state $inst] ne [dict get $placed [$inst getName]]} {
-        dict set changed $name $net
-        break
-      }
-    }
-  }
-  set destroyed 0
-  dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco: nets changed [dict size $changed], wires destroyed $destroyed"
-}
-
 set placed_before [placement_state]
 set pins_before [net_connections]
 step_done "snapshot"
@@ -174,24 +105,6 @@ read_mode func
 report_slack after
 report_limits after
 step_done "timing after"
-
-# legalise only what the repairs added or resized
-proc legalize {placed} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-        && [dict get $placed $name] eq [inst_state $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize $placed_before
@@ -232,53 +145,13 @@ puts [format "eco: added %d cells, %.1f um2, resized %d, removed %d" \
 destroy_changed_wires $placed_before $pins_before
 step_done "wires"
 
-# detailed routing as the flow's route stage sets it
-set route_args ""
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set route_args [concat -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log $route_args -verbose 1]
-
-set_propagated_clock [all_clocks]
-detailed_route {*}$route_args
-step_done "detailed_route"
-
-# diodes for nets that routing made too long, each round routed again
-for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  set placed_routed [placement_state]
-  set pins_routed [net_connections]
-  if {![repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)]} {
-    break
-  }
-  legalize $placed_routed
-  destroy_changed_wires $placed_routed $pins_routed
-  detailed_route {*}$route_args
-  step_done "antenna round [expr {$round + 1}]"
+# the routing session reads the database, the list of new, moved and
+# resized cells and the constraints of the func mode
+set moved [open $::env(RESULTS_DIR)/6_0_eco_moved.txt w]
+foreach inst [changed_insts $placed_before] {
+  puts $moved [$inst getName]
 }
-
-set antenna_after [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-puts "eco: antenna nets before $antenna_before after $antenna_after"
-set markers 0
-set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $report
-puts "eco: router violations $markers"
-step_done "check"
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+close $moved
+write_db $::env(RESULTS_DIR)/6_0_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 step_done "write"
