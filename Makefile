@@ -119,6 +119,37 @@ final: route
 	$(ORFS) finish
 	flow/stamp.sh record $(RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
 
+# the eco round repairs the routed layout with the sign-off's parasitics of
+# it, so the final layout is extracted first and kept while the final
+# database is unchanged. Only the parasitics of that run are needed, not its
+# verdict, so its status is replaced by a test of the three files.
+ECO_RESULTS = $(BUILD)/results/sky130hd/washboard_tts/eco
+ECO_SPEF_DIR = $(SIGNOFF_OUT)/pre_eco/parasitics
+ECO_SPEF = $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ECO_SPEF_DIR)/$(corner).spef)
+ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/eco.mk ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+ECO_INPUTS = $(RESULTS)/6_final.odb $(ECO_SPEF) flow/eco.mk flow/eco.tcl flow/eco_util.tcl \
+  constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc
+ECO_ROUTE_INPUTS = $(ECO_RESULTS)/6_0_eco.odb flow/eco.mk flow/eco_route.tcl flow/eco_util.tcl
+
+.PHONY: eco
+eco: final
+	flow/stamp.sh check $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(RESULTS)/6_final.odb
+	test -e $(ECO_SPEF_DIR)/ss_100C_1v60.spef || \
+	  signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pre_eco || true
+	for spef in $(ECO_SPEF); do test -s $$spef || { echo "eco: no $$spef"; exit 1; }; done
+	flow/stamp.sh record $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(RESULTS)/6_final.odb
+	flow/stamp.sh check $(ECO_RESULTS)/6_0_eco.odb $(ECO_INPUTS)
+	test -e $(ECO_RESULTS)/6_0_eco.odb || \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	flow/stamp.sh record $(ECO_RESULTS)/6_0_eco.odb $(ECO_INPUTS)
+	flow/stamp.sh check $(ECO_RESULTS)/6_1_fill.odb $(ECO_ROUTE_INPUTS)
+	test -e $(ECO_RESULTS)/6_1_fill.odb || { \
+	  rm -f $(ECO_RESULTS)/6_final.*; \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route; }
+	flow/stamp.sh record $(ECO_RESULTS)/6_1_fill.odb $(ECO_ROUTE_INPUTS)
+	test -e $(ECO_RESULTS)/6_final.gds || $(ECO_ORFS) do-6_report do-gds
+	test -s $(ECO_RESULTS)/6_final.gds -a -s $(ECO_RESULTS)/6_final.v
+
 # checks of the placed database, all run before the verdict
 CHECK_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
 CHECK_ENV = PLACED_ODB=$(RESULTS)/3_place.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG=$(CURDIR)/flow/config.mk CHECK_LIB_FILES="$(CHECK_LIB_FILES)"

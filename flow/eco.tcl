@@ -1,0 +1,157 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+source [file join [file dirname [info script]] eco_util.tcl]
+
+# design and the sign-off's parasitics
+read_db $::env(ECO_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    set cell_lib [lindex $::env([string toupper $corner]_LIB_FILES) 0]
+    if {![regexp {__([A-Za-z0-9_]+)\.lib$} $cell_lib - extraction_corner]} {
+      error "no corner name in $cell_lib"
+    }
+    set spef $::env(ECO_SPEF_DIR)/$extraction_corner.spef
+    if {![file readable $spef]} {
+      error "no parasitics for $corner: $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+
+step_done "read"
+
+# modes
+# clear_sta drops the parasitics with the constraints, so a change of mode
+# reads them again; nets that the repairs split or added then go without.
+# The sign-off's sdc helper refuses a second input delay on a port that had
+# one with a reference pin, and its record of them outlives clear_sta.
+proc read_mode {mode} {
+  sta::clear_sta
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+  read_parasitics
+  report_parasitic_annotation
+  set ::clock_tree_built 1
+  foreach sdc $::env([string toupper $mode]_SDC) {
+    read_sdc $sdc
+  }
+  set ::mode $mode
+}
+
+proc report_slack {label} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set wns [sta::worst_slack_scene $scene min]
+    set tns [sta::total_negative_slack_scene_cmd $scene min]
+    puts [format "eco: hold  %-6s %-5s %-6s wns %s tns %s" $label $::mode $corner \
+      [sta::format_time $wns 3] [sta::format_time $tns 3]]
+  }
+  set slow [sta::find_scene [lindex $::env(CORNERS) 0]]
+  puts [format "eco: setup %-6s %-5s %-6s wns %s tns %s" $label $::mode [lindex $::env(CORNERS) 0] \
+    [sta::format_time [sta::worst_slack_scene $slow max] 3] \
+    [sta::format_time [sta::total_negative_slack_scene_cmd $slow max] 3]]
+}
+
+proc report_limits {label} {
+  puts "eco: limits $label $::mode slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]"
+}
+
+# the shift mode is read first, so that func stays loaded for the repairs
+read_mode shift
+report_slack before
+read_mode func
+report_slack before
+report_limits before
+step_done "timing before"
+
+set antenna_before [check_antennas]
+puts "eco: antenna nets before $antenna_before"
+step_done "antennas before"
+
+# snapshot of placement and connectivity
+set block [ord::get_db_block]
+remove_fillers
+
+set placed_before [placement_state]
+set pins_before [net_connections]
+step_done "snapshot"
+
+# repairs, both modes' hold on top of the limits
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+global_route -start_incremental
+step_done "grt start"
+
+repair_design -verbose
+report_limits after
+step_done "repair_design"
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+step_done "hold func"
+
+read_mode shift
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_slack after
+step_done "hold shift"
+
+read_mode func
+report_slack after
+report_limits after
+step_done "timing after"
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+legalize $placed_before
+step_done "detailed_placement"
+
+global_route -end_incremental -allow_congestion
+step_done "grt end"
+
+# the diodes are placed without the ties' padding, so they are legalised again
+set placed_repaired [placement_state]
+repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN) -iterations $::env(ECO_ANTENNA_ITERATIONS)
+legalize $placed_repaired
+step_done "repair_antennas"
+
+# cells added, by type
+set added [dict create]
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![dict exists $placed_before $name]} {
+    dict incr added [$master getName]
+  } elseif {[lindex [dict get $placed_before $name] 0] ne [$master getName]} {
+    incr resized
+  }
+}
+set added_area 0.0
+foreach {master count} $added {
+  set cell [[ord::get_db] findMaster $master]
+  set area [expr {$count * [$cell getWidth] * [$cell getHeight] / 1e6}]
+  set added_area [expr {$added_area + $area}]
+  puts [format "eco: added %-32s %6d %10.1f um2" $master $count $area]
+}
+set removed [expr {[dict size $placed_before] + [tcl::mathop::+ 0 {*}[dict values $added]] - [llength [$block getInsts]]}]
+puts [format "eco: added %d cells, %.1f um2, resized %d, removed %d" \
+  [tcl::mathop::+ 0 {*}[dict values $added]] $added_area $resized $removed]
+
+destroy_changed_wires $placed_before $pins_before
+step_done "wires"
+
+# the routing session reads the database, the list of new, moved and
+# resized cells and the constraints of the func mode
+set moved [open $::env(RESULTS_DIR)/6_0_eco_moved.txt w]
+foreach inst [changed_insts $placed_before] {
+  puts $moved [$inst getName]
+}
+close $moved
+write_db $::env(RESULTS_DIR)/6_0_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+step_done "write"
