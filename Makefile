@@ -323,9 +323,21 @@ pin-table:
 	PINS_ODB=$(RESULTS)/6_final.odb PINS_RST=doc/pins.rst PINS_RUN=$(RUN) $(OPENROAD) scripts/pin_table.tcl
 	test -s doc/pins.rst
 
-# the layout picture of the readme, from the final database
-.PHONY: picture
-picture: final
-	LAYOUT_ODB=$(RESULTS)/6_final.odb PICTURE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/layout_picture.tcl
-	test -s doc/layout.png
+# the pictures of the readme from the final database, and the congestion
+# after the fifth extra iteration of global routing and at its end
+REPORTS = $(BUILD)/reports/sky130hd/washboard_tts/$(VARIANT)
+PICTURE_DUMP = $(BUILD)/pictures/layout.txt
+PICTURE = python3 scripts/layout_picture.py --dump $(PICTURE_DUMP) --run $(RUN)
+.PHONY: picture pictures picture-dump
+picture-dump: final
+	mkdir -p $(dir $(PICTURE_DUMP))
+	LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_DUMP=$(PICTURE_DUMP) $(OPENROAD) scripts/layout_picture.tcl
+
+picture: picture-dump
+	$(PICTURE) layout --out doc/layout.png
+
+pictures: picture
+	$(PICTURE) clock --tree clk_core --out doc/clock_core.png
+	$(PICTURE) clock --tree clk_port --out doc/clock_port.png
+	$(PICTURE) congestion --report $(REPORTS)/congestion-5.rpt --report $(REPORTS)/congestion.rpt \
+	  --out doc/congestion.png
