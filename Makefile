@@ -309,8 +309,10 @@ views-check:
 	  --spef-dir $(SIGNOFF_OUT)/full/parasitics --sram-lib $(SRAM_LIB) \
 	  --out $(BUILD)/checks/views --threads $(NUM_CORES) $(if $(filter 1,$(SELFTEST)),--selftest)
 
+# the run named in the generated documents and pictures
+RUN ?= r17
+
 # hold by corner and mode with the hold cells, written to doc/hold_report.rst
-RUN ?= r15
 .PHONY: hold-report
 hold-report:
 	python3 scripts/hold_report.py --odb $(RESULTS)/6_final.odb --spef-dir $(SIGNOFF_OUT)/full/parasitics \
