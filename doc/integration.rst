@@ -6,12 +6,15 @@ strip between the port block on the south and the host complex on the north.
 It takes three asynchronous clocks, one supply and a scan test mode, and
 holds ten SRAMs.
 
-The figures here come from run r15, the first full layout, whose sign-off
-ended SIGNOFF FAIL. They will be replaced by those of the final run. The
-floorplan is being redrawn to a fixed die of 5,115.20 x 1,719.04 um with
-every SRAM against the north edge, so the outline and pin positions of r15
-differ from the final ones. The pin table is therefore written from the
-layout database by ``make pin-table`` and is never edited by hand.
+The timing, supply and hold figures here come from run r15, the first full
+layout, whose sign-off ended SIGNOFF FAIL. Run r17 has since been built on
+the same floorplan with new clock trees and enable buffering, and its
+sign-off figures are in the README, but the views, their check and the hold
+report have not yet been rebuilt from it. The pin table below is written
+from the r17 layout database by ``make pin-table`` and is never edited by
+hand. The floorplan is to be redrawn to a fixed die of 5,115.20 x 1,719.04
+um with every SRAM against the north edge, which will move the outline and
+the pins again.
 
 Outline and pins
 ----------------
