@@ -118,6 +118,9 @@ final: route
 	flow/stamp.sh check $(RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
 	$(ORFS) finish
 	flow/stamp.sh record $(RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
+	sha1sum < $(RESULTS)/6_final.odb > $(RESULTS)/6_final.odb.sha1.new
+	cmp -s $(RESULTS)/6_final.odb.sha1.new $(RESULTS)/6_final.odb.sha1 || mv $(RESULTS)/6_final.odb.sha1.new $(RESULTS)/6_final.odb.sha1
+	rm -f $(RESULTS)/6_final.odb.sha1.new
 
 # the eco round repairs the routed layout with the sign-off's parasitics of
 # it, so the final layout is extracted first and kept while the final
@@ -127,17 +130,17 @@ ECO_RESULTS = $(BUILD)/results/sky130hd/washboard_tts/eco
 ECO_SPEF_DIR = $(SIGNOFF_OUT)/pre_eco/parasitics
 ECO_SPEF = $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ECO_SPEF_DIR)/$(corner).spef)
 ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/eco.mk ECO_SPEF_DIR=$(ECO_SPEF_DIR)
-ECO_INPUTS = $(RESULTS)/6_final.odb $(ECO_SPEF) flow/eco.mk flow/eco.tcl flow/eco_util.tcl \
+ECO_INPUTS = $(RESULTS)/6_final.odb.sha1 $(ECO_SPEF) flow/eco.mk flow/eco.tcl flow/eco_util.tcl \
   constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc
 ECO_ROUTE_INPUTS = $(ECO_RESULTS)/6_0_eco.odb flow/eco.mk flow/eco_route.tcl flow/eco_util.tcl
 
 .PHONY: eco
 eco: final
-	flow/stamp.sh check $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(RESULTS)/6_final.odb
+	flow/stamp.sh check $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(RESULTS)/6_final.odb.sha1
 	test -e $(ECO_SPEF_DIR)/ss_100C_1v60.spef || \
 	  signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pre_eco || true
 	for spef in $(ECO_SPEF); do test -s $$spef || { echo "eco: no $$spef"; exit 1; }; done
-	flow/stamp.sh record $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(RESULTS)/6_final.odb
+	flow/stamp.sh record $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(RESULTS)/6_final.odb.sha1
 	flow/stamp.sh check $(ECO_RESULTS)/6_0_eco.odb $(ECO_INPUTS)
 	test -e $(ECO_RESULTS)/6_0_eco.odb || \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
