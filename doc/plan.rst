@@ -468,26 +468,110 @@ cells of the locked limits. The figures of each synthesis are in the runs.
 Floorplan
 ---------
 
-The outline is 3:1. The core area is set by 40% utilization counting standard
-cells, each as its scan twin, and SRAMs. The synthesized cells come to 1.135
-mm\ :sup:`2` as scan twins, and the ten SRAMs to 2.845 mm\ :sup:`2`
-(284,538 um\ :sup:`2` each), so the core is 5,461 x 1,822 um inside a die of
-5,481 x 1,844 um. The floorplan script recomputes it from each synthesis.
-The starting 46% gave a core of 5,099 um, where the buffer row left 1,000 um
-of free width for every wire between the south band and the rest, and global
-routing overflowed across the row. At 40% the free width is 1,363 um. The south band, about
-330 um tall, holds eight port slices west to east under their RMII pins. The
-six buffer SRAMs stand in one row in R0 above it, 60 um apart, their pins
-facing south. The four table SRAMs stand in a row in R0 about 30 um below the
-north core edge, centred, with a 60 um gap in the middle above the buffer
-row's middle channel. The policer, guardian, time base, walker, registers,
-host port and the core side of the APB bridge lie between the rows. The
-placer spreads the logic at a target density of 0.30, over the south band,
-the band between the rows and both ends of the die. At 0.50 it gathered the
-logic in the middle of the die, where global routing overflowed. Host pins
-are on the north edge west of the table row, APB pins east of it, and
-``clk_core`` in the middle. Test ports are on the west edge. ``clk_port`` and
-``rst_port_n`` enter in the middle of the south edge.
+The die is fixed at 5,115.20 x 1,719.04 um (8.79 mm\ :sup:`2`, aspect 2.98),
+with a core of 5,094.96 x 1,697.28 um, that is 11,076 sites by 624 rows.
+Counting standard cells, each as its scan twin, and SRAMs, the synthesized
+cells (1.135 mm\ :sup:`2`) and the ten SRAMs (2.845 mm\ :sup:`2`, 284,538
+um\ :sup:`2` each) fill 46.0% of it. The floorplan script reports the figure
+for each synthesis.
+
+The ten SRAMs stand in one row along the north edge, each turned a quarter
+from R0, so that it is 416.54 um wide and 683.1 um tall. Their top edges lie
+30.7 um below the core's north edge, 0.8 um above a multiple of 6.9 um, and
+the strip above them holds the port 1 tie cells. The SRAMs form five mirrored
+pairs. The west SRAM of a pair is in R90 and the east one in MXR90, so the
+port 0 data pins of both (``din0``, ``dout0``, ``wmask0`` and ``addr0[1:0]``
+on met4) face each other across the pair's data channel, and their address
+and control pins (``addr0[8:2]``, ``csb0``, ``web0`` and ``clk0`` on met3)
+face south, toward the logic. Port 1 faces the gaps between pairs and the
+north strip, apart from ``addr1[8:7]``, which lie high up in the data channel.
+The configuration pair (``u_cfg_ram_lo``, ``u_cfg_ram_hi``) stands at the west
+end, the buffer SRAMs in bank order in the middle three pairs, and the
+schedule and state pair (``u_sched_ram``, ``u_state_ram``) at the east end.
+
+.. list-table:: Widths across the SRAM row
+   :header-rows: 1
+
+   * - Opening
+     - Count
+     - Width (um)
+   * - End (host logic west, APB bridge east)
+     - 2
+     - 153.36
+   * - Data channel
+     - 5
+     - 100.28
+   * - Gap between pairs
+     - 4
+     - 30.36
+   * - SRAMs
+     - 10
+     - 416.54
+
+The widths follow from the nets that leave the row through each opening,
+counted on the placed database by ``flow/row_crossings.tcl`` against the
+vertical tracks there (met2 at 0.46 um and met4 at 0.92 um, less three met4
+tracks for each supply strap). A data channel carries the 64 write data and
+mask nets of its pair and the 64 outputs of the read registers, which stand
+beside their ``dout0`` pins because ``dout0`` may drive only 27.56 fF. At
+100 um that is under half of its tracks. A gap carries only the port 1 ties,
+and the ends carry the host and APB pins with their logic.
+
+.. list-table:: Nets down the openings of the SRAM row at placement (r16b)
+   :header-rows: 1
+
+   * - Opening, west to east
+     - Width (um)
+     - Nets
+     - Tracks
+     - Use
+   * - West end
+     - 153.2
+     - 77
+     - 466
+     - 17%
+   * - Data channel, configuration pair
+     - 100.3
+     - 130
+     - 306
+     - 43%
+   * - Data channels, buffer pairs
+     - 100.3
+     - 133, 100, 74
+     - 306
+     - 24 to 44%
+   * - Data channel, schedule and state pair
+     - 100.3
+     - 207
+     - 306
+     - 68%
+   * - Gaps between pairs
+     - 30.4
+     - 18 to 24
+     - 93
+     - 19 to 26%
+   * - East end
+     - 153.5
+     - 34
+     - 466
+     - 7%
+
+Tracks are met2 and met4 across the opening less those under the met4
+straps. The table SRAMs' channels carry more than the buffer ones, since the
+policer, the walker and the registers reach them from across the die.
+
+The logic lies under the row, 983.5 um tall across the whole width. The port
+slices stand west to east under their RMII pins along the south edge. The
+data channels are open to the placer, and a soft blockage keeps it out of the
+gaps between pairs. The placer spreads the logic at a target density of 0.31,
+the standard-cell area at the floorplan (1.231 mm\ :sup:`2` with the tap
+cells) over the core less the SRAMs (5.802 mm\ :sup:`2`), plus 0.10.
+
+Host pins are on the north edge west of the row, and APB pins with
+``clk_apb`` and ``rst_apb_n`` east of it, 1 um apart to fit the ends.
+``clk_core`` and ``rst_core_n`` are on the north edge over the middle data
+channel. Test ports are on the west edge. ``clk_port`` and ``rst_port_n``
+enter in the middle of the south edge.
 
 Power
 -----
@@ -503,6 +587,19 @@ net over the full length of 4,630 um, a drop of 40 mV (of the 54 mV allowed)
 needs *N w* of at least 32 um. Straps of 3.2 um at a pitch of 100 um a net
 give *N w* = 48 um.
 
+Each SRAM's ring has met4 sides along two opposite edges and met3 sides
+along the other two, and only a met5 strap lying on a met4 side can reach it.
+Turned a quarter, the met4 sides run east to west along the SRAM's bottom and
+top edges, 1.74 um wide, with the VSS and VDD sides 3.4 um apart at each edge.
+Two straps of the other net cannot stand that close, so two more 3.2 um
+straps cross the whole width, one on the bottom VDD side and one on the top
+VSS side of the row. Each ring is thus fed on one side and carries the
+current round through its own sides. The power script stops if a pitch-100
+strap comes within the met5 spacing of them. Between the SRAMs the two
+straps also meet the met4 straps of the data channels and gaps. The drop in
+this arrangement, with each SRAM's current taken from one strap a net, has
+not yet been computed.
+
 Clock trees
 -----------
 
@@ -514,16 +611,16 @@ of its registers within 150 um, the clones sharing its enable and scan
 enable. Free registers get a ``clkbuf_4`` for each such group, so every
 register is one cell under a leaf, gated or not. Leaves form clusters of up
 to ten within 300 um, each under a ``clkbuf_16``, clusters form regions of up
-to six within 400 um, and a slice tap drives up to four regions. Two roots
-stand under the pin, one for each half of the die, and each drives two half
-buffers in the band between the SRAM rows, which drive pairs of slice taps
-at equal span. A lone sink, mostly an SRAM clock pin, gets two ``clkbuf_1``
+to six within 400 um, and a slice tap drives up to four regions. The pin net
+runs down the middle data channel to two roots at its south mouth, one for
+each half of the die. Each root drives two half buffers halfway up the logic
+under the SRAM row, which drive pairs of slice taps at equal span. A lone sink, mostly an SRAM clock pin, gets two ``clkbuf_1``
 in series, which brings the SRAMs level with the registers beside them. No
 clock net has a non-default rule, since the global router repeats its
 extra iterations for each such rule while overflow stands, and clock nets are
 routed on met3 and met4. The insertion budget is 3.0 ns at ss, 1.9 ns at tt
 and 1.4 ns at ff, with skew within 0.6 ns. ``clk_port`` enters in the middle
-of the south edge and spans the south band, and ``clk_apb`` stays in the
+of the south edge and spans the port slices, and ``clk_apb`` stays in the
 north-east corner; the tree builder builds both.
 
 Scan
