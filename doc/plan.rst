@@ -514,7 +514,7 @@ vertical tracks there (met2 at 0.46 um and met4 at 0.92 um, less three met4
 tracks for each supply strap). A data channel carries the 64 write data and
 mask nets of its pair and the 64 outputs of the read registers, which stand
 beside their ``dout0`` pins because ``dout0`` may drive only 27.56 fF. At
-100 um that is under half of its tracks. A gap carries only the port 1 ties,
+100 um that is under half of its tracks for a buffer pair. A gap carries only the port 1 ties,
 and the ends carry the host and APB pins with their logic.
 
 .. list-table:: Nets down the openings of the SRAM row at placement (r16b)
@@ -561,9 +561,11 @@ straps. The table SRAMs' channels carry more than the buffer ones, since the
 policer, the walker and the registers reach them from across the die.
 
 The logic lies under the row, 983.5 um tall across the whole width. The port
-slices stand west to east under their RMII pins along the south edge. The
-data channels are open to the placer, and a soft blockage keeps it out of the
-gaps between pairs. The placer spreads the logic at a target density of 0.31,
+slices stand west to east under their RMII pins along the south edge. Hard
+blockages keep the placer out of the gaps between pairs and out of each data
+channel but for a 20 um strip along either SRAM, where the read registers
+stand. Any other cell in the row's band would join its neighbours straight
+across an SRAM, where global routing has no capacity. The placer spreads the logic at a target density of 0.31,
 the standard-cell area at the floorplan (1.231 mm\ :sup:`2` with the tap
 cells) over the core less the SRAMs (5.802 mm\ :sup:`2`), plus 0.10.
 
