@@ -170,10 +170,15 @@ where the frame buffer's read and write logic gathers, are the worst.
 Fix. ``flow/macros.tcl`` now puts hard blockages over the gaps between pairs
 and over each data channel but for a 20 um strip along either SRAM, where the
 read registers stand. It was checked on the floorplan only (nine hard
-blockages, for example 2,527.28 to 2,587.56 um in the middle channel). The
-floorplan was rebuilt with it, but placement, the trees and global routing
-were not run again for lack of time, so the other stages' results in the
-build folder are from the run above.
+blockages, for example 2,527.28 to 2,587.56 um in the middle channel).
+Placement with it was started and stopped for lack of time during global
+placement. Its routability estimate after the first two routability
+iterations read a total overflow of 2,888 and 2,577 against 3,274 and 2,838
+in the run above, an estimate that does not see the SRAMs as routing
+obstacles. The trees and global routing were not run with the fix. The
+build folder now holds the floorplan with the fix and the first run's
+placement, tree and congestion reports, without a placed database of the
+fix.
 
 Against r15
 -----------
