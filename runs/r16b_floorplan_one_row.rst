@@ -31,7 +31,7 @@ top edges, so the pitch-100 met5 straps, which crossed the R0 rings, miss
 them. Two more 3.2 um met5 straps across the whole width lie on the bottom
 VDD side and the top VSS side of the row (y = 998.43 to 1001.63 and 1673.67
 to 1676.87 um). A strap on each of the four sides was tried first, at 1.6 um,
-but pdngen drops the second strap of each edge pair (1.8 um apart, at the
+but pdngen drops the second strap of each edge pair (1.8 um apart, above the
 met5 spacing of 1.6 um) without a message, whichever net comes first. With
 one side a net, the grid check on the placed database reads::
 
