@@ -68,6 +68,7 @@ export PLACE_DENSITY = 0.31
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/read_registers.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/row_band.tcl
 # improve_placement takes each turned sram's outline unturned from its origin,
 # so it finds the legal cells in the data channels misplaced and then stops
 # with "bad optional access"; it is left out

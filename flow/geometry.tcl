@@ -48,3 +48,48 @@ proc floorplan_geometry {} {
   dict set geometry slice [expr {($x1 - $x0) / 8}]
   return $geometry
 }
+
+# Hard blockages over the sram row's band and the strip above it. Cells there
+# join their neighbours straight across an sram, where global routing has no
+# capacity, and soft blockages did not keep them out. The data channels are
+# blocked but for a strip of the given width along either sram, and the north
+# strip but for the given windows {x0 x1}.
+proc row_blockages {geometry strip windows} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [dict get $geometry sram] width
+  lassign [dict get $geometry row] row_x0 row_y0 row_x1 row_top
+  lassign [dict get $geometry core] - - - core_top
+  set boxes {}
+
+  # gaps and channels
+  set slots [dict get $geometry slots]
+  foreach left [lrange $slots 0 end-1] right [lrange $slots 1 end] {
+    set x0 [expr {[lindex $left 0] + $width}]
+    set x1 [lindex $right 0]
+    if {[lindex $left 2] eq "R90"} {
+      set x0 [expr {$x0 + $strip}]
+      set x1 [expr {$x1 - $strip}]
+    }
+    lappend boxes [list $x0 $row_y0 $x1 $row_top]
+  }
+
+  # north strip over the row, open only where the port 1 ties stand
+  set x0 $row_x0
+  foreach window [lsort -real -index 0 $windows] {
+    lassign $window west east
+    if {$west > $x0} {
+      lappend boxes [list $x0 $row_top $west $core_top]
+    }
+    set x0 [expr {max($x0, $east)}]
+  }
+  if {$x0 < $row_x1} {
+    lappend boxes [list $x0 $row_top $row_x1 $core_top]
+  }
+
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  }
+  return [llength $boxes]
+}

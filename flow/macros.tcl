@@ -45,19 +45,7 @@ foreach pattern $order slot [dict get $geometry slots] {
   }
 }
 
-# Hard blockages over the gaps between pairs and over each data channel but
-# for a strip along either sram for its read registers. Repair buffers and
-# logic placed there joined channels straight across the srams, where
-# global routing has no capacity, and soft blockages did not keep them out.
-set strip 20
-set slots [dict get $geometry slots]
-foreach left [lrange $slots 0 end-1] right [lrange $slots 1 end] {
-  set x0 [expr {[lindex $left 0] + $width}]
-  set x1 [lindex $right 0]
-  if {[lindex $left 2] eq "R90"} {
-    set x0 [expr {$x0 + $strip}]
-    set x1 [expr {$x1 - $strip}]
-  }
-  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($row_y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($row_top * $dbu)}]
-}
+# The row's band and the strip above it are blocked whole for global
+# placement. The read registers and the port 1 ties are put beside their pins
+# afterwards, and the blockages then leave room for them.
+row_blockages $geometry 0 {}

@@ -167,18 +167,99 @@ has no horizontal track over an SRAM and must either cross it in overflow or
 detour below the row, 683 um down and back. The buffer pairs' channels,
 where the frame buffer's read and write logic gathers, are the worst.
 
-Fix. ``flow/macros.tcl`` now puts hard blockages over the gaps between pairs
-and over each data channel but for a 20 um strip along either SRAM, where the
-read registers stand. It was checked on the floorplan only (nine hard
-blockages, for example 2,527.28 to 2,587.56 um in the middle channel).
-Placement with it was started and stopped for lack of time during global
-placement. Its routability estimate after the first two routability
-iterations read a total overflow of 2,888 and 2,577 against 3,274 and 2,838
-in the run above, an estimate that does not see the SRAMs as routing
-obstacles. The trees and global routing were not run with the fix. The
-build folder now holds the floorplan with the fix and the first run's
-placement, tree and congestion reports, without a placed database of the
-fix.
+Second attempt: an empty band
+-----------------------------
+
+The fix first tried, hard blockages over the gaps and over each data channel
+but for a 20 um strip along either SRAM, would still have let the placer fill
+the strips and the strip above the row. The second attempt keeps every cell
+out of the row's band but the read registers and the SRAM ties:
+
+- ``flow/macros.tcl`` blocks the gaps, the whole of each data channel and
+  the strip above the row over the row's width (``row_blockages`` in
+  ``flow/geometry.tcl``). The ends stay open for the host and APB logic.
+- After global placement, ``flow/read_registers.tcl`` takes the buffers that
+  timing-driven placement put on ``dout0`` nets off them, moves the 320 read
+  registers beside their ``dout0`` pins and the 150 SRAM ties beside their
+  pins (those of pins facing a gap go into the north strip above the gap).
+  It then opens the 20 um strips and a window 10 um either side of each tie
+  in the north strip, and removes the taps left under the blockages.
+- Before detailed placement, ``flow/row_band.tcl`` moves every other cell
+  over the row straight down under it. These are cells that global
+  placement left over the blocked band and buffers that the resizer put on
+  the straight line from a read register to its loads.
+
+The run took four tries at detailed placement. With the taps in place it
+failed its check on them::
+
+    [WARNING DPL-0004] Placed in rows check failed (4874).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+With the taps removed it could not place one resizer buffer in a gap
+(``wire55454``). Its chain began at a buffer that timing-driven placement
+had put on a ``dout0`` net, which the hook had moved beside the pin in place
+of the register. With those buffers taken off, it failed again on a resizer
+buffer in a gap, on the net from a configuration read register (676.5,
+1,449.4) to a buffer 890 um east::
+
+    [INFO DPL-0035]  wire55758
+    [ERROR DPL-0036] Detailed placement failed.
+
+The hook's later steps were applied to the databases of global placement
+(``3_3_place_gp.odb``) and of the resizer (``3_4_place_resized.odb``) as the
+hooks now do, rather than repeating global placement, and ``row_band.tcl``
+was added to the settings only after the run. Global placement was therefore
+run once, with the blocked channels and north strip of ``flow/macros.tcl``.
+The hook lines of this run::
+
+    read registers: 146 buffers taken off the dout0 nets
+    read registers: 320 cells moved beside their dout0 pins
+    sram ties: 150 cells moved beside their pins, 84 in the north strip
+    row blockages: 38 replaced by 34
+    row blockages: 4778 taps removed from under them
+    row band: 460 read registers and ties kept, 417 cells moved under the row
+
+After detailed placement the strips hold the 320 read registers, 60 ties and
+5 buffers, and no net joins cells in two openings of the row apart from
+``clk_core`` before its tree. After the tree and its repair the flow's own
+report gave::
+
+    worst slack max 0.044
+    worst slack min 0.050
+
+Global routing (four threads) took 15.8 minutes in all and converged after
+11 extra iterations::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            844994        423968           50.17%             0 /  0 /  0
+    met2           1048678        413393           39.42%             0 /  0 /  0
+    met3           1041691        478141           45.90%             0 /  0 /  0
+    met4            664564         73522           11.06%             0 /  0 /  0
+    Total          3599927       1389024           38.58%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 12403702 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extra iteration
+     - First run
+     - Second run
+     - Second run, over SRAMs (capacity 0)
+   * - 5
+     - 11,801
+     - 132
+     - 13
+   * - 10
+     - 6,590
+     - 3
+     - 0
+   * - 15
+     - 6,030
+     - 0 (converged at 11)
+     - 0
+
+At iteration 5, 117 of the 132 units lay under the row and 15 over
+``u_buf_ram3``. All three left at iteration 10 lay under the row.
 
 Against r15
 -----------
@@ -188,29 +269,38 @@ Against r15
 
    * - 
      - r15 (two rows, 40%)
-     - r16b (one row, 46%)
+     - r16b, first run
+     - r16b, empty band
    * - Die (um)
      - 5,481.36 x 1,844.16
+     - 5,115.20 x 1,719.04
      - 5,115.20 x 1,719.04
    * - Setup WNS at ss after the tree
      - +0.031 ns
      - -0.716 ns
+     - +0.044 ns
    * - Overflow at global routing
      - 217 after 30 extra iterations (178 on met3)
      - 6,030 after 15, stopped
+     - 0 after 11
    * - Where
      - the buffer row's channel mouths
      - over the middle four buffer SRAMs
+     - none
 
 Not done
 --------
 
-- Placement, the trees and global routing with the hard blockages.
-- The tool's overflow and wire length by layer at the end of global
-  routing, since the route was stopped.
+- Detailed routing and sign-off of this layout. The sign-off's grid, power,
+  IR and tap checks were not run, nor was any check on the windows of the
+  north strip, whose ties keep only the taps inside them.
 - The IR drop of the ring straps, where each SRAM takes its current from one
-  strap a net. The sign-off's grid, power and IR checks were not run on this
-  layout.
-- The path behind the -0.716 ns setup WNS after the tree was not read.
-- ``flow/read_registers.tcl`` is not among the placement stage's inputs in
-  the Makefile, so a change to it alone does not redo placement.
+  strap a net.
+- The slew and capacitance of the read registers' outputs, which now run up
+  to 683 um down their channel before the first buffer, were not read.
+- The path behind the -0.716 ns setup WNS of the first run was not read.
+- Neither ``flow/read_registers.tcl`` nor ``flow/row_band.tcl`` is among the
+  placement stage's inputs in the Makefile, so a change to them alone does
+  not redo placement.
+- The Floorplan section of the plan still describes the blockages of the
+  first fix.
