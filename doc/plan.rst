@@ -294,8 +294,13 @@ stops when its dispatcher holds four points or when the entry lies more than
 LOOKAHEAD = 32,768 cycles (437 us) ahead of ``now``. At the end of the list a
 position of the current cycle wraps to the first entry of ``next_half``, with
 ``next_start`` as its base. A position already in the next cycle waits at the
-end of the list until the boundary, and its horizon is then the end of the
-next cycle. ``horizon[p]`` is the time of the entry at which
+end of the list until the boundary. Its horizon is then the start of the
+cycle after next, which the time base gives with any pending OFFSET_STEP and
+the current CYCLE_LEN, and the position follows it until the boundary, so a
+step written after it stopped is seen within a few cycles. A position in a
+half whose DISPATCH_COUNT is 0 looks no further than that start while the
+other half holds entries, since the cycle after it may use the other half.
+``horizon[p]`` is the time of the entry at which
 position *p* stands, so a port with few or no points always has a horizon at
 least LOOKAHEAD ahead, longer than the 9,228 cycles of a maximum frame with its
 gap. A full dispatcher stops only its own position. With the schedule disabled,
@@ -445,6 +450,12 @@ register, with ``set_false_path -hold``.
    * - raw resets to their synchronizers
      - 10 ns
      - asynchronous assertion, released through two flops
+   * - scan link from a lockup latch to the next domain's first register
+     - 15 ns
+     - in shift the latch opens on the falling test-clock edge and the next
+       register samples 20 ns later, less 1.2 ns of shift uncertainty and
+       3.5 ns of insertion between the trees; in func the link is never
+       selected, but the scan input's setup and hold arcs hold no condition
 
 The bits of one gray pointer must arrive within 3 ns of each other after
 routing, measured from the source flops' clock pins to the first synchronizer
@@ -581,13 +592,19 @@ Power
 The grid has met1 rails, met4 straps kept off the SRAMs, and met5 straps across
 the whole width that also feed the SRAMs' power pins. The met5 straps are the
 block's supply pins and continue the chip's met5 grid. The supply is taken at
-their west and east ends only. With ten SRAMs at 8 mW and about 50 mW of
-logic, the block draws about 130 mW, 72 mA at 1.8 V. A strap of length *l* and
-width *w* fed at both ends with a uniform load *I* drops *I R* / 8 at its
-middle, with *R* = 0.0285 ohm per square x *l* / *w* on met5. With *N* straps a
-net over the full length of 4,630 um, a drop of 40 mV (of the 54 mV allowed)
-needs *N w* of at least 32 um. Straps of 3.2 um at a pitch of 100 um a net
-give *N w* = 48 um.
+their west and east ends only. With ten SRAMs at 8 mW and at least 100 mW
+of logic (the clock nets alone take about 38 mW at full activity), the block
+draws about 180 mW, 100 mA at 1.8 V. Its drops add to the chip grid's, so
+the block keeps within 2% of the supply (36 mV) and leaves 1% of the 3% to
+the chip grid. A strap of length *l* and width *w* fed at both ends with a
+uniform load *I* drops *I R* / 8 at its middle, with *R* = 0.0285 ohm per
+square x *l* / *w* on met5. With *N* straps a net over the full length of
+5,095 um, 36 mV needs *N w* of at least 50 um. Straps of 3.2 um at a pitch
+of 100 um give about 17 straps a net over the core's height, *N w* = 54 um.
+The SRAMs' current is not even, since it enters only the straps that cross
+each macro, about four a net, so the drop is measured by the sign-off with
+the current where it is drawn, and straps are added over the SRAM rows if
+the measured drop needs them.
 
 Each SRAM's ring has met4 sides along two opposite edges and met3 sides
 along the other two, and only a met5 strap lying on a met4 side can reach it.
@@ -608,22 +625,78 @@ Clock trees
 ``clk_core`` reaches sinks up to 3.9 mm from its pin, and at ss_100C_1v60
 each cell stage costs 0.4 to 0.9 ns whatever its load, so the tree is built
 by the flow's own script with few stages and the same number for every sink.
-Every clock gate is an ``sdlclkp_4`` and is cloned for each group of up to 12
-of its registers within 150 um, the clones sharing its enable and scan
-enable. Free registers get a ``clkbuf_4`` for each such group, so every
-register is one cell under a leaf, gated or not. Leaves form clusters of up
-to ten within 300 um, each under a ``clkbuf_16``, clusters form regions of up
-to six within 400 um, and a slice tap drives up to four regions. The pin net
-runs down the middle data channel to two roots at its south mouth, one for
-each half of the die. Each root drives two half buffers halfway up the logic
-under the SRAM row, which drive pairs of slice taps at equal span. A lone sink, mostly an SRAM clock pin, gets two ``clkbuf_1``
-in series, which brings the SRAMs level with the registers beside them. No
-clock net has a non-default rule, since the global router repeats its
+Every clock gate is an ``sdlclkp_4`` and is cloned for each group of up to six
+of its registers within 60 um. Free registers get a ``clkbuf_4`` for each such
+group, so every register is one cell under a leaf, gated or not. At
+tt_025C_1v80 an ``sdlclkp_4`` or ``clkbuf_4`` reaches the clock-pin slew limit
+of 150 ps at about 45 fF, and the groups are sized to keep the placement
+estimate near 37 fF, since routed leaf nets carry about a quarter more. Leaves
+form clusters of up to ten within 300 um, each under a ``clkbuf_16``, clusters
+form regions of up to six within 400 um, and a slice tap drives up to four
+regions. Two roots stand under the pin, one for each half of the die, and each
+drives two half buffers in the band between the SRAM rows, which drive pairs
+of slice taps at equal span. A lone sink, mostly an SRAM clock pin, gets two
+``clkbuf_1`` in series, which brings the SRAMs level with the registers beside
+them. No clock net has a non-default rule, since the global router repeats its
 extra iterations for each such rule while overflow stands, and clock nets are
 routed on met3 and met4. The insertion budget is 3.0 ns at ss, 1.9 ns at tt
-and 1.4 ns at ff, with skew within 0.6 ns. ``clk_port`` enters in the middle
-of the south edge and spans the port slices, and ``clk_apb`` stays in the
-north-east corner; the tree builder builds both.
+and 1.4 ns at ff, with skew within 0.6 ns.
+
+The enable of a cloned gate reaches its copies through ``buf_4`` buffers
+placed among them, one for each group of up to eight copies within 200 um, and
+one over the groups where there are several. The enables are driven by small
+gates (mostly ``nor2_1`` and ``nand2_1``), and shared unbuffered by up to 19
+copies an enable net was too slow for the gate's setup check. Every copy takes
+its scan enable from the nearest leaf of the scan-enable tree. The tree step
+then runs ``repair_design`` before timing repair.
+
+``clk_port`` enters in the middle of the south edge and serves the eight port
+slices of the south band. Its gates are cloned and its free registers grouped
+exactly as for ``clk_core``. Two roots stand at the pin, one for each half of
+the band, and each drives a half buffer in the middle of its four slices. The
+half buffer drives a tap in the middle of each slice, 0.5 and 1.5 slices to
+either side, so the two halves see the same wire. A slice gets one tap for
+every six clusters of up to 12 leaves within 300 um, and its clusters are
+shared evenly between its taps,
+and every register is five cells from the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Budget at ss (ns)
+   * - port and root
+     - ``clkbuf_16``
+     - 0.6
+   * - half buffer
+     - ``clkbuf_16``
+     - 0.7
+   * - slice tap
+     - ``clkbuf_16``
+     - 0.7
+   * - cluster
+     - ``clkbuf_16``
+     - 0.6
+   * - leaf
+     - ``sdlclkp_4`` or ``clkbuf_4``
+     - 0.4
+   * - total, placement estimate
+     -
+     - 3.0
+   * - routed wire
+     -
+     - 0.5
+
+Routed met3 and met4 wire made the ``clk_core`` tree 0.5 ns later than its
+placement estimate, which the last row allows for against the insertion limit
+of 3.5 ns at ss. Every ``clk_port`` sink must arrive within a window of 0.6 ns
+at each corner, and the 56 RMII registers within 0.2 ns of their mean.
+``clk_apb`` stays in the north-east corner and is built by the tree builder,
+behind a delay of three cells at its pin (``clkdlybuf4s50_1`` and two
+``clkbuf_4``). In shift the test clock drives all three trees, and without
+the delay the short ``clk_apb`` tree came about 1.5 ns before ``clk_port`` at
+ss.
 
 Scan
 ----
@@ -639,5 +712,8 @@ on average. A ``dlxtn`` lockup latch, clocked
 by the launching register's clock and open while it is low, stands wherever
 a chain passes from one clock tree to another. No chain ends on the first
 stage of a synchronizer. The scan enable reaches the registers and clock gates
-through a two-level buffer tree grouped by place. Shift hold is repaired
+through a buffer tree grouped by place: ``buf_4`` leaves of up to 12 pins
+within 80 um, ``buf_8`` buffers over up to 16 leaves within 400 um, and
+``buf_16`` levels of up to four above them, with repeaters on branches over
+500 um. Shift hold is repaired
 with the shift constraints loaded, after the functional repair.
