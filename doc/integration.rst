@@ -9,8 +9,9 @@ holds ten SRAMs.
 The timing, supply and hold figures here come from run r15, the first full
 layout, whose sign-off ended SIGNOFF FAIL. Run r17 has since been built on
 the same floorplan with new clock trees and enable buffering, and its
-sign-off figures are in the README, but the views, their check and the hold
-report have not yet been rebuilt from it. The pin table below is written
+sign-off figures are in the README and its hold report in
+``doc/hold_report.rst``, but the views and their check have not yet been
+rebuilt from it. The pin table below is written
 from the r17 layout database by ``make pin-table`` and is never edited by
 hand. The floorplan is to be redrawn to a fixed die of 5,115.20 x 1,719.04
 um with every SRAM against the north edge, which will move the outline and
