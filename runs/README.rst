@@ -168,3 +168,84 @@ something is in this folder.
      - 36 router violations, 6 LVS shorts
      - 1.405 (standard cells)
      - r15_first_layout.rst
+   * - r16a
+     - aac795c to 8c69ea3
+     - global routing, first attempt stopped at iteration 15, second at
+       iteration 5 (two SRAM rows against the north edge, 46%)
+     - +0.675 (placed, first attempt)
+     - 0
+     - not timed
+     - 3,019 at iteration 15; second attempt 16,752 at iteration 5
+     - not routed
+     - 1.232 (standard cells)
+     - r16a_floorplan_two_rows.rst
+   * - r16b
+     - cb37810 to 412bad4
+     - global routing, stopped at iteration 15 (one turned SRAM row, 46%)
+     - +0.489 (placed)
+     - 0
+     - not timed
+     - 6,030 at iteration 15
+     - not routed
+     - 1.231 (standard cells)
+     - r16b_floorplan_one_row.rst
+   * - r16c
+     - 536ce30, 2f53f3c
+     - tree stage in scratch sessions
+     - not read
+     - not read
+     - not read
+     - none
+     - none
+     - none
+     - r16c_clock_enables.rst
+   * - r16d
+     - 117c8d3, f9bc5f6
+     - tree stage in scratch sessions
+     - not read
+     - not read
+     - not read
+     - 21,622 (two-row placement)
+     - none
+     - none
+     - r16d_core_trunk.rst
+   * - r16e
+     - 0946f87
+     - ECO on the r15 routed database, stopped in detailed routing
+     - -7.859 (func, ss, old parasitics)
+     - -958
+     - +0.050 (all corners and modes, old parasitics)
+     - none
+     - DRT-1231 at 70% of the first iteration
+     - none
+     - r16e_eco_stage.rst
+   * - r16f
+     - 4802836
+     - CI placement variant and two lanes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - r16f_ci_time.rst
+   * - r17
+     - 3094eb5
+     - GDS, whole sign-off (40% floorplan)
+     - -5.579 (func, ss)
+     - -4,020 (func, ss)
+     - -0.949 (shift, ss)
+     - 198 after 30 iterations
+     - none after detailed routing; DRC not judged at landing
+     - 1.552 (standard cells)
+     - r17_second_layout.rst
+   * - r18
+     - 11cf096 to e00f1d0
+     - global routing (one turned SRAM row, 46%, clean flow run)
+     - -0.002 (after the tree, placement parasitics)
+     - not read
+     - +0.050 (after the tree, placement parasitics)
+     - none at the end (102 at extra iteration 5)
+     - not routed
+     - not read
+     - r16b_floorplan_one_row.rst

@@ -304,3 +304,27 @@ Not done
   not redo placement.
 - The Floorplan section of the plan still describes the blockages of the
   first fix.
+
+Clean run of the second attempt (r18)
+-------------------------------------
+
+The second attempt above was placed partly by hand. r18 ran the committed
+one-row flow, with this pass's RTL, synthesis and tree stage merged in
+(commits 11cf096 to e00f1d0), from synthesis through global routing with
+``make grt`` at 4 to 6 threads beside the r17 sign-off. Its first tree step
+stopped on a setting that the one-row flow had dropped (``SOUTH_BAND``,
+which the ``clk_port`` tree reads), now set with the tree's settings.
+
+After the tree, setup at ss with placement parasitics was -0.002 ns and
+hold +0.050 ns, and the shift repair added 888 hold buffers. Global routing
+ended with no overflow (102 units at extra iteration 5, none over an SRAM):
+
+.. code-block:: text
+
+    met1   837173   450048   53.76%   0 / 0 / 0
+    met2  1048678   432959   41.29%   0 / 0 / 0
+    met3  1041691   521923   50.10%   0 / 0 / 0
+    met4   664564    80693   12.14%   0 / 0 / 0
+    Total wirelength: 13275965 um
+
+Detailed routing, the sign-off and the IR drop of this layout were not run.
