@@ -39,8 +39,10 @@ routing), 69 min (detailed routing) and 9 min (final report).
 Sign-off
 --------
 
-The whole sign-off ran with ``--record`` (``runs/signoff.csv``) from 04:51
-and its verdict is given in the README. Against r15:
+The whole sign-off ran with ``--record`` from 04:51. When this record was
+written it had judged every check but drc, lvs, goals and record (listed in
+the README), so its verdict and ``runs/signoff.csv`` are not here. Against
+r15:
 
 .. list-table::
    :header-rows: 1
