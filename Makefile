@@ -56,7 +56,7 @@ RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.jso
 SYNTH_INPUTS = $(RTL) flow/synth.tcl $(STAGE_SETTINGS)
 FLOORPLAN_INPUTS = constraints/func.sdc $(STAGE_SETTINGS) flow/floorplan.tcl flow/geometry.tcl \
   flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = constraints/func.sdc $(STAGE_SETTINGS) flow/connect.tcl
+PLACE_INPUTS = constraints/func.sdc $(STAGE_SETTINGS) flow/connect.tcl flow/read_registers.tcl flow/row_band.tcl
 
 .PHONY: views synth floorplan place ci-place place-timing
 views: $(SRAM_LIB) $(SRAM_LIB:.lib=_fast.lib) $(SRAM_LIB:.lib=_typ.lib) $(SRAM_ANTENNA_LEF)

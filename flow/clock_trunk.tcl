@@ -273,14 +273,17 @@ lappend leaves {*}[leaf_buffers $free clk_core]
 puts "clock: [llength $gates] gates in $gate_leaves copies, [expr {[llength $leaves] - $gate_leaves}] free leaf buffers"
 
 # a stage costs more at ss than a heavier load does, so the trunk is short:
-# a root under the pin for each half, two half buffers each driving a
-# balanced pair of slices, and slice taps in the middle of each slice
+# the pin net runs down the data channel under the pin to a root for each
+# half at the channel's south mouth, two half buffers each drive a balanced
+# pair of slices, and the slice taps stand in the middle of each slice, all
+# halfway up the logic under the sram row
 set pin_box [[$block findBTerm clk_core] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set middle_y [expr {($y0 + $y1) / 2}]
+set middle_y [dict get $geometry logic_middle]
+set root_y [expr {[lindex [dict get $geometry row] 1] - 20}]
 set slice_nets {}
 foreach side {west east} half_x [list [expr {$x0 + 2 * $slice}] [expr {$x0 + 6 * $slice}]] {
-  set root_net [clock_stage clk_core_${side}_root $pin_x [expr {$y1 - 20}] $port_net]
+  set root_net [clock_stage clk_core_${side}_root $pin_x $root_y $port_net]
   foreach pair {{-1.5 0.5} {-0.5 1.5}} name {a b} {
     set half_net [clock_stage clk_core_${side}_$name $half_x $middle_y $root_net]
     foreach offset $pair {

@@ -41,12 +41,11 @@ export CLOCK_GATE_MIN_FLOPS = 4
 # an enable flop's scan twin is slow, a plain flop with a mux is used instead
 export DONT_USE_CELLS = sky130_fd_sc_hd__edfx* sky130_fd_sc_hd__sedfx*
 
-# floorplan
-export FLOORPLAN_UTILIZATION = 40
-export FLOORPLAN_ASPECT = 3
-export FLOORPLAN_MARGIN = 10
-export SOUTH_BAND = 330
-export TABLE_ROW_GAP = 30
+# floorplan; the outline is fixed, and the floorplan script reports the
+# utilization it gives the netlist
+export DIE_AREA = 0 0 5115.20 1719.04
+export CORE_AREA = 10.12 10.88 5105.08 1708.16
+export SRAM_ROW_GAP = 30
 export SRAM_NAME = $(SRAM)
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
@@ -63,11 +62,17 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
-# placement; at 0.50 the logic gathered in the middle of the die and global
-# routing overflowed there (runs/r08)
-export PLACE_DENSITY = 0.30
-export GPL_ROUTABILITY_DRIVEN = 0
+# placement; the density is the standard-cell area at the floorplan over the
+# core less the srams, plus 0.10
+export PLACE_DENSITY = 0.31
+export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/read_registers.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/row_band.tcl
+# improve_placement takes each turned sram's outline unturned from its origin,
+# so it finds the legal cells in the data channels misplaced and then stops
+# with "bad optional access"; it is left out
+export ENABLE_DPO = 0
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl

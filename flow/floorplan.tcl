@@ -1,5 +1,5 @@
-# core size from the cells, counted as their scan twins, and the srams; the
-# scan swap gives a flop with reset the twin with both outputs
+# utilization of the fixed core, counting each cell as its scan twin and the
+# srams; the scan swap gives a flop with reset the twin with both outputs
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -13,13 +13,7 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
 }
 
-set core_area [expr {$area * 100.0 / $::env(FLOORPLAN_UTILIZATION)}]
-set row 2.72
-set site 0.46
-set height [expr {$row * round(sqrt($core_area / $::env(FLOORPLAN_ASPECT)) / $row)}]
-set width [expr {$site * round($core_area / $height / $site)}]
-set margin_x [expr {$site * round($::env(FLOORPLAN_MARGIN) / $site)}]
-set margin_y [expr {$row * round($::env(FLOORPLAN_MARGIN) / $row)}]
-set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
-set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
-puts [format "cells and srams %.0f um2, core %.2f x %.2f um" $area $width $height]
+lassign $::env(CORE_AREA) x0 y0 x1 y1
+set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+puts [format "cells and srams %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
+  $area [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {100 * $area / $core_area}]]

@@ -29,10 +29,12 @@ if {$count == 0} {
 }
 puts "sram antenna gate area on $count pins"
 
-# less capacity on the lower layers, where pin access and the rails take tracks
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.05
+# less capacity on the lower layers, where pin access and the rails take
+# tracks; met1 carried 3.86 m of the 9.96 m of signal wire and met4 only
+# 0.32 m at 0.3 and 0.05 (runs/r15), so met1 and met2 are cut further
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.05
 
 # the flow's incremental routes after repair and power recovery stop on any

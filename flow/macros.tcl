@@ -1,44 +1,51 @@
 source [file join [file dirname [info script]] geometry.tcl]
 set geometry [floorplan_geometry]
 lassign [dict get $geometry sram] width height
-set channel [dict get $geometry channel]
+lassign [dict get $geometry row] row_x0 row_y0 row_x1 row_top
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# buffer srams west to east in bank order, the table srams by name
-set buffer {}
-set table {}
+# srams by name
+set srams [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(SRAM_NAME)} {
-    continue
-  }
-  if {[string match *u_frame_buffer* [$inst getName]]} {
-    lappend buffer [$inst getName]
-  } else {
-    lappend table [$inst getName]
+  if {[[$inst getMaster] getName] eq $::env(SRAM_NAME)} {
+    dict set srams [string map {\\ {}} [$inst getName]] [$inst getName]
   }
 }
-if {[llength $buffer] != 6 || [llength $table] != 4} {
-  error "expected six buffer and four table srams, found [llength $buffer] and [llength $table]"
+proc sram_named {srams pattern} {
+  set found [lsearch -all -inline -glob [dict keys $srams] $pattern]
+  if {[llength $found] != 1} {
+    error "[llength $found] srams match $pattern"
+  }
+  return [dict get $srams [lindex $found 0]]
 }
 
-foreach row {buffer_row table_row} names [list [lsort -dictionary $buffer] [lsort -dictionary $table]] {
-  lassign [dict get $geometry $row] x y - top
-  set previous ""
-  foreach name $names {
-    place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
-    set inst [$block findInst $name]
-    $inst setPlacementStatus FIRM
+# the configuration pair at the west end, the buffer banks in the middle
+# three pairs and the schedule and state pair at the east end
+set order {*u_cfg_ram_lo/* *u_cfg_ram_hi/*}
+for {set bank 0} {$bank < 6} {incr bank} {
+  lappend order "*u_buf_ram$bank/*"
+}
+lappend order *u_sched_ram/* *u_state_ram/*
+if {[dict size $srams] != 10} {
+  error "expected ten srams, found [dict size $srams]"
+}
 
-    # a soft blockage keeps the placer from filling the channel, whose mouths
-    # then overflow in global routing
-    if {$previous ne ""} {
-      set blockage [odb::dbBlockage_create $block \
-        [expr {round(($x - $channel) * $dbu)}] [expr {round($y * $dbu)}] \
-        [expr {round($x * $dbu)}] [expr {round($top * $dbu)}]]
-      $blockage setSoft
-    }
-    set previous $name
-    set x [expr {$x + $width + $channel}]
+foreach pattern $order slot [dict get $geometry slots] {
+  lassign $slot x y orientation
+  # place_macro checks the core bounds with the unturned outline, so the
+  # location is set directly
+  set inst [$block findInst [sram_named $srams $pattern]]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {[$box xMin] != round($x * $dbu) || [$box yMin] != round($y * $dbu)} {
+    error "[$inst getName] is not at its slot"
   }
 }
+
+# The row's band and the strip above it are blocked whole for global
+# placement. The read registers and the port 1 ties are put beside their pins
+# afterwards, and the blockages then leave room for them.
+row_blockages $geometry 0 {}

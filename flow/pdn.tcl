@@ -16,9 +16,43 @@ add_pdn_connect -grid core -layers {met1 met4}
 
 # met5 straps across the whole width are the block's supply pins
 add_pdn_stripe -grid core -layer met5 -width 3.2 -spacing 46.8 -pitch 100 -offset 25 -extend_to_boundary
+
+# The srams stand turned, so their met4 ring sides run east to west along
+# their bottom and top edges, where met5 can reach them only by lying on them.
+# One more strap across the whole width lies on the bottom VDD side and one
+# on the top VSS side. The VSS and VDD sides at each edge are 3.4 um apart,
+# and pdngen drops the second of two straps there even at 1.6 um, so each
+# ring is reached on one side and fed through its own met3 and met4 sides.
+source [file join [file dirname [info script]] geometry.tcl]
+set geometry [floorplan_geometry]
+lassign [dict get $geometry core] - core_y0 - -
+lassign [dict get $geometry row] - row_y0 - -
+set sram [[ord::get_db] findMaster $::env(SRAM_NAME)]
+set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach supply {vccd1 vssd1} net {VDD VSS} {
+  set sides {}
+  foreach mpin [[$sram findMTerm $supply] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "met4"} {
+        lappend sides [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+      }
+    }
+  }
+  set sides [lsort -real $sides]
+  set side [expr {$net eq "VDD" ? [lindex $sides 0] : [lindex $sides end]}]
+  set y [expr {$row_y0 + $side - $core_y0}]
+
+  # the pitch-100 straps must clear it by the met5 spacing
+  set distance [expr {abs(fmod($y, 50) - 25)}]
+  if {$distance < 3.2 + 1.6} {
+    error [format "the %s ring strap at %.2f um lies %.2f um from a pitch-100 strap" $net $y $distance]
+  }
+  add_pdn_stripe -grid core -layer met5 -nets $net -width 3.2 -number_of_straps 1 \
+    -offset [format %.3f $y] -pitch 100 -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# srams, their met4 rings joined to the met5 straps above them
+# srams, their met4 rings joined to the met5 straps over them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_NAME) \
   -halo {2 2 2 2} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}

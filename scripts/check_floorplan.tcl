@@ -15,6 +15,25 @@ set core_x1 [expr {[$core xMax] / $dbu}]
 set core_y1 [expr {[$core yMax] / $dbu}]
 set middle [expr {($core_x0 + $core_x1) / 2}]
 
+# fixed outline and the locked goals on it
+set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.2f [expr {$value / $dbu}]}]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.2f [expr {$value / $dbu}]}]
+if {$die_box ne {0.00 0.00 5115.20 1719.04}} {
+  fail "die is $die_box, not 0 0 5115.20 1719.04"
+}
+if {$core_box ne {10.12 10.88 5105.08 1708.16}} {
+  fail "core is $core_box, not 10.12 10.88 5105.08 1708.16"
+}
+set die_area [expr {[$die dx] / $dbu * [$die dy] / $dbu}]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+puts [format "die %.0f um2, aspect %.3f" $die_area $aspect]
+if {$die_area > 8800000} {
+  fail [format "die area %.0f um2 is over 8,800,000" $die_area]
+}
+if {$aspect < 2.9 || $aspect > 3.1} {
+  fail [format "die aspect %.3f is outside 2.9 to 3.1" $aspect]
+}
+
 # utilization counting cells and srams, without taps and fill, judged on the
 # floorplan; placement adds its repair buffers on top
 proc utilization {block} {
@@ -36,10 +55,8 @@ set floorplan_block [[$floorplan_db getChip] getBlock]
 set floorplan_utilization [utilization $floorplan_block]
 puts [format "utilization %.2f%% at the floorplan, %.2f%% placed, core %.1f x %.1f um" \
   $floorplan_utilization [utilization $block] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
-# the starting 46% left too little width beside the buffer row for the wires
-# across it, the floorplan is held to 40% since (runs/r13)
-if {abs($floorplan_utilization - 40) > 1} {
-  fail "utilization at the floorplan is not 40% +/- 1"
+if {abs($floorplan_utilization - 46) > 1} {
+  fail "utilization at the floorplan is not 46% +/- 1"
 }
 if {[[$floorplan_block getCoreArea] dx] != [$core dx] || [[$floorplan_block getCoreArea] dy] != [$core dy]} {
   fail "the placed core differs from the floorplan's"
@@ -51,81 +68,71 @@ foreach inst [$block getInsts] {
   }
 }
 
-# sram rows
+# one sram row near the north edge in mirrored pairs: the west sram of each
+# pair in R90 with its port 0 data pins east, the east one in MXR90 with
+# them west, the address pins of both south; the table pairs stand at the ends
 if {[llength $srams] != 10} {
   fail "[llength $srams] srams, not 10"
 }
-set rows [dict create]
+set boxes {}
 foreach inst $srams {
   set name [string map {\\ {}} [$inst getName]]
   set box [$inst getBBox]
-  set x0 [expr {[$box xMin] / $dbu}]
-  set y0 [expr {[$box yMin] / $dbu}]
-  set x1 [expr {[$box xMax] / $dbu}]
-  set y1 [expr {[$box yMax] / $dbu}]
-  if {[$inst getOrient] ne "R0"} {
-    fail "$name is in [$inst getOrient], its pins do not face south"
+  lappend boxes [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}] $name [$inst getOrient] [$inst getPlacementStatus] $inst]
+}
+set boxes [lsort -real -index 0 $boxes]
+set row_y0 [lindex $boxes 0 1]
+set row_y1 [lindex $boxes 0 3]
+set index 0
+foreach box $boxes {
+  lassign $box x0 y0 x1 y1 name orientation status
+  set wanted [expr {$index % 2 ? "MXR90" : "R90"}]
+  if {$orientation ne $wanted} {
+    fail "$name is in $orientation, not $wanted"
   }
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
-    fail "$name is [$inst getPlacementStatus], not fixed"
+  if {$status ni {FIRM LOCKED}} {
+    fail "$name is $status, not fixed"
   }
   if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
     fail "$name lies outside the core"
   }
-  set grid [expr {fmod($y1, 6.9)}]
-  if {abs($grid - 0.8) > 0.01} {
-    fail [format "%s has its top edge %.2f um above a multiple of 6.9 um, not 0.8" $name $grid]
+  if {abs($y0 - $row_y0) > 0.01 || abs($y1 - $row_y1) > 0.01} {
+    fail "$name is out of line with the sram row"
   }
-  set row [expr {[string match *u_frame_buffer/* $name] ? "buffer" : "table"}]
-  dict lappend rows $row [list $x0 $y0 $x1 $y1 $name]
+  if {abs(fmod($y1, 6.9) - 0.8) > 0.01} {
+    fail [format "%s has its top edge %.2f um above a multiple of 6.9 um, not 0.8" $name [expr {fmod($y1, 6.9)}]]
+  }
+  set buffer [string match *u_frame_buffer/* $name]
+  if {$buffer != ($index >= 2 && $index <= 7)} {
+    fail "$name is in slot $index, the buffer srams take the middle three pairs"
+  }
+  incr index
 }
 
-set extent {}
-foreach {row count} {buffer 6 table 4} {
-  if {![dict exists $rows $row]} {
-    fail "no $row row"
-    continue
-  }
-  set boxes [lsort -real -index 0 [dict get $rows $row]]
-  if {[llength $boxes] != $count} {
-    fail "$row row has [llength $boxes] srams, not $count"
-  }
-  set y0 [lindex $boxes 0 1]
-  set previous ""
-  foreach box $boxes {
-    lassign $box x0 box_y0 x1 - name
-    if {abs($box_y0 - $y0) > 0.01} {
-      fail "$name is out of line with the $row row"
+# the port 0 data pins of each pair face each other, its address pins south
+foreach box $boxes {
+  lassign $box x0 y0 x1 y1 name orientation - inst
+  foreach {pin side} {din0[0] data dout0[31] data addr0[8] south clk0 south} {
+    lassign [[$inst findITerm $pin] getAvgXY] - x y
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
+    set data_side [expr {$orientation eq "R90" ? $x1 : $x0}]
+    if {($side eq "data" && abs($x - $data_side) > 1) || ($side eq "south" && abs($y - $y0) > 1)} {
+      fail [format "%s/%s at %.1f %.1f is not on the %s edge" $name $pin $x $y $side]
     }
-    if {$previous ne "" && abs($x0 - $previous - 60) > 0.5} {
-      fail [format "%s stands %.2f um from its west neighbour, not 60" $name [expr {$x0 - $previous}]]
-    }
-    set previous $x1
   }
-  set row_x0 [lindex $boxes 0 0]
-  set row_x1 [lindex $boxes end 2]
-  set centre [expr {($row_x0 + $row_x1) / 2}]
-  if {abs($centre - $middle) > 2} {
-    fail [format "%s row is %.2f um off the core's middle" $row [expr {$centre - $middle}]]
-  }
-  dict set extent $row [list $row_x0 [lindex $boxes 0 1] $row_x1 [lindex $boxes 0 3]]
 }
 
-if {[dict exists $extent buffer] && [dict exists $extent table]} {
-  lassign [dict get $extent buffer] - buffer_y0 - buffer_y1
-  lassign [dict get $extent table] table_x0 table_y0 table_x1 table_y1
-  set band [expr {$buffer_y0 - $core_y0}]
-  set gap [expr {$core_y1 - $table_y1}]
-  puts [format "south band %.1f um, table row %.1f um below the north edge" $band $gap]
-  if {abs($band - 330) > 20} {
-    fail "the south band is not about 330 um"
-  }
-  if {abs($gap - 30) > 7} {
-    fail "the table row is not about 30 um below the north edge"
-  }
-  if {$table_y0 < $buffer_y1} {
-    fail "the table row overlaps the buffer row"
-  }
+set gap [expr {$core_y1 - $row_y1}]
+puts [format "sram row %.1f to %.1f um, %.1f um below the north edge" $row_y0 $row_y1 $gap]
+if {abs($gap - 30) > 7} {
+  fail "the sram row is not about 30 um below the north edge"
+}
+set row_x0 [lindex $boxes 0 0]
+set row_x1 [lindex $boxes end 2]
+if {abs(($row_x0 + $row_x1) / 2 - $middle) > 2} {
+  fail "the sram row is off the core's middle"
 }
 
 # pins by interface and side
@@ -194,11 +201,11 @@ foreach bterm [$block getBTerms] {
   if {[regexp {^(clk_core|rst_core_n|clk_port|rst_port_n)$} $name] && abs($x - $middle) > 50} {
     fail [format "pin %s is %.1f um from the middle of its edge" $name [expr {$x - $middle}]]
   }
-  if {[info exists table_x0] && [string match host_* $name] && $x > $table_x0} {
-    fail "pin $name is not west of the table row"
+  if {[string match host_* $name] && $x > $row_x0} {
+    fail "pin $name is not west of the sram row"
   }
-  if {[info exists table_x1] && [regexp {^(apb_|clk_apb$|rst_apb_n$)} $name] && $x < $table_x1} {
-    fail "pin $name is not east of the table row"
+  if {[regexp {^(apb_|clk_apb$|rst_apb_n$)} $name] && $x < $row_x1} {
+    fail "pin $name is not east of the sram row"
   }
 }
 puts "$pins signal pins checked"
