@@ -86,6 +86,7 @@ module dispatcher
   // distance that is one short for a tt frame and one sweep old for a queue
   localparam int SPAN_MAIN = LAUNCH_DELAY + SWEEP_CYCLES + FRAME_REST;
   localparam int SPAN_TT = FRAME_REST - 1;
+  // both are odd: the fit check keeps bit 0 of a span as a constant 1
 
   // the wire count starts from the span a cycle after the launch, and a sweep
   // may start once its choice would launch one frame time after the last
@@ -221,6 +222,7 @@ module dispatcher
   logic        span_finish;
   logic [10:0] span_len;
   logic [13:0] span;
+  logic [13:1] span_high;
   logic [13:0] wire_wait;
   logic        wire_ready;
   logic        wire_sending;
@@ -495,12 +497,16 @@ module dispatcher
       room_far <= distance_far;
     end
     if (span_start) begin
-      span <= {1'b0, span_len, 2'd0} + (span_tt ? 14'(SPAN_TT) : 14'(SPAN_MAIN));
+      span_high <= {1'b0, span_len, 1'b0} + (span_tt ? 13'(SPAN_TT / 2) : 13'(SPAN_MAIN / 2));
     end
     if (span_finish) begin
-      span <= span + {2'd0, span_len, 1'b0};
+      span_high <= span_high + {2'd0, span_len};
     end
   end
+
+  // both span constants are odd and the length terms even, so bit 0 of every
+  // span is 1: it is a constant, not a register that only ever holds 1
+  assign span = {span_high, 1'b1};
 
   // six times the length in two adds
   assign span_tt = (tt_state == TT_LENGTH) || (tt_state == TT_SPAN);

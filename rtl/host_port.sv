@@ -444,7 +444,8 @@ module host_port
 
   tx_state_t   tx_state;
   logic [31:0] send_stamp;
-  logic [3:0]  send_tail_keep;
+  logic [3:1]  send_tail_keep;
+  logic [3:1]  keep_high;
   logic [8:0]  send_left;
   logic        output_free;
   logic        prefetch_take;
@@ -491,22 +492,26 @@ module host_port
   always_ff @(posedge clk) begin
     if (frame_start) begin
       host_tx_data <= {HOST_TX_START, queue_class[queue_read], queue_port[queue_read], 6'd0, start_len};
-      host_tx_keep <= 4'b1111;
+      keep_high <= 3'b111;
       send_stamp <= queue_stamp[queue_read];
       case (start_len[1:0])
-        2'd1: send_tail_keep <= 4'b0001;
-        2'd2: send_tail_keep <= 4'b0011;
-        2'd3: send_tail_keep <= 4'b0111;
-        default: send_tail_keep <= 4'b1111;
+        2'd1: send_tail_keep <= 3'b000;
+        2'd2: send_tail_keep <= 3'b001;
+        2'd3: send_tail_keep <= 3'b011;
+        default: send_tail_keep <= 3'b111;
       endcase
     end else if (tx_state == TX_STAMP && output_free) begin
       host_tx_data <= send_stamp;
-      host_tx_keep <= 4'b1111;
+      keep_high <= 3'b111;
     end else if (prefetch_take) begin
       host_tx_data <= prefetch_head;
-      host_tx_keep <= (send_left == 9'd1) ? send_tail_keep : 4'b1111;
+      keep_high <= (send_left == 9'd1) ? send_tail_keep : 3'b111;
     end
   end
+
+  // a word carries at least its first byte, so bit 0 of the keep is 1 on
+  // every word: a constant, not a register that only ever holds 1
+  assign host_tx_keep = {keep_high, 1'b1};
 
   // frame reads, a few words ahead of the stream
   logic [31:0] prefetch_data [PREFETCH];
