@@ -479,73 +479,127 @@ cells of the locked limits. The figures of each synthesis are in the runs.
 Floorplan
 ---------
 
-The outline is 3:1 and fixed. The synthesized cells come to 1.135
-mm\ :sup:`2` as scan twins and the ten SRAMs to 2.845 mm\ :sup:`2`
-(284,538 um\ :sup:`2` each). At the starting utilization of 46% they give a
-core of 5,094.96 x 1,697.28 um (11,076 sites by 624 rows) inside a die of
-5,115.20 x 1,719.04 um, 8,793,316 um\ :sup:`2` at an aspect of 2.976. The
-specification allows a die of at most 8,800,000 um\ :sup:`2` at an aspect
-between 2.9 and 3.1. The arrangements below take these dimensions as
-given, so a later change of the netlist moves the utilization and never the
-outline.
+The die is fixed at 5,115.20 x 1,719.04 um (8.79 mm\ :sup:`2`, aspect 2.98),
+with a core of 5,094.96 x 1,697.28 um, that is 11,076 sites by 624 rows.
+Counting standard cells, each as its scan twin, and SRAMs, the synthesized
+cells (1.135 mm\ :sup:`2`) and the ten SRAMs (2.845 mm\ :sup:`2`, 284,538
+um\ :sup:`2` each) fill 46.0% of it. The floorplan script reports the figure
+for each synthesis.
 
-The south band, about 330 um tall, holds eight port slices west to east
-under their RMII pins, each with its ``rmii_rx``, ``rmii_tx``, two FIFOs,
-``rx_port`` and dispatcher. No SRAM row stands between the port band and the
-logic that exchanges data with it: every SRAM lies against the north edge.
-Two arrangements are judged at global routing.
+The ten SRAMs stand in one row along the north edge, each turned a quarter
+from R0, so that it is 416.54 um wide and 683.1 um tall. Their top edges lie
+30.7 um below the core's north edge, 0.8 um above a multiple of 6.9 um, and
+the strip above them holds the port 1 tie cells. The SRAMs form five mirrored
+pairs. The west SRAM of a pair is in R90 and the east one in MXR90, so the
+port 0 data pins of both (``din0``, ``dout0``, ``wmask0`` and ``addr0[1:0]``
+on met4) face each other across the pair's data channel, and their address
+and control pins (``addr0[8:2]``, ``csb0``, ``web0`` and ``clk0`` on met3)
+face south, toward the logic. Port 1 faces the gaps between pairs and the
+north strip, apart from ``addr1[8:7]``, which lie high up in the data channel.
+The configuration pair (``u_cfg_ram_lo``, ``u_cfg_ram_hi``) stands at the west
+end, the buffer SRAMs in bank order in the middle three pairs, and the
+schedule and state pair (``u_sched_ram``, ``u_state_ram``) at the east end.
 
-Two rows. Both rows are in R0 with their pin edges facing south. The four
-table SRAMs stand about 30 um below the north core edge. The six buffer
-SRAMs stand below them, with a channel between the rows for the table row's
-pins and read registers. The buffer row's pins face one contiguous logic
-region that reaches down to the port band. The table SRAMs' nets, about 80 a
-macro, pass down through the buffer row's channels and past its ends.
+.. list-table:: Widths across the SRAM row
+   :header-rows: 1
 
-One row. All ten SRAMs are turned a quarter from R0 and stand in one row
-along the north edge, about 683 um tall. They form mirrored pairs whose data
-pins face each other across a shared channel, and whose address and control
-pins face south. Port 1 of each SRAM faces the next pair and is tied off
-there. The logic region below the row is about 990 um tall.
+   * - Opening
+     - Count
+     - Width (um)
+   * - End (host logic west, APB bridge east)
+     - 2
+     - 153.36
+   * - Data channel
+     - 5
+     - 100.28
+   * - Gap between pairs
+     - 4
+     - 30.36
+   * - SRAMs
+     - 10
+     - 416.54
 
-In both, the frame buffer's arbiters and read registers sit along the buffer
-SRAMs' pin edges, and the policer and ``schedule_walker`` where the table
-SRAMs' nets enter the logic region. ``host_port`` lies in the north-west
-corner beside the SRAMs, and the APB bridge and registers in the north-east.
-Host pins are on the north edge west of the SRAMs, APB pins with
-``clk_apb`` and ``rst_apb_n`` east of them, and ``clk_core`` with
-``rst_core_n`` over a channel in the middle of the north edge. Test ports
-are on the west edge. ``clk_port`` and ``rst_port_n`` enter in the middle of
-the south edge.
+The widths follow from the nets that leave the row through each opening,
+counted on the placed database by ``flow/row_crossings.tcl`` against the
+vertical tracks there (met2 at 0.46 um and met4 at 0.92 um, less three met4
+tracks for each supply strap). A data channel carries the 64 write data and
+mask nets of its pair and the 64 outputs of the read registers, which stand
+beside their ``dout0`` pins because ``dout0`` may drive only 27.56 fF. At
+100 um that is under half of its tracks for a buffer pair. A gap carries only the port 1 ties,
+and the ends carry the host and APB pins with their logic.
 
-Channels are sized from the nets that cross them. The flow counts the nets
-through each channel after placement (``flow/row_crossings.tcl``) against
-its met2 and met4 tracks less the power straps, and the widths follow from
-those counts. A channel between SRAMs carries a placement blockage, since
-logic placed there fills the tracks at the channel's mouth. The placer
-spreads the logic at a target density of the free-area utilization plus
-0.10, with routability-driven placement.
+.. list-table:: Nets down the openings of the SRAM row at placement (r16b)
+   :header-rows: 1
 
-Neither arrangement has yet routed. The placer does not treat an SRAM as an
-obstacle, so it put connected cells on both sides of a row, in the channels
-and in the strips kept for read registers, and global routing joined them
-straight across the SRAMs. After 15 extra iterations the two-row
-arrangement kept 3,019 units of overflow and the one-row arrangement 6,030,
-almost all over the SRAMs (runs r16a and r16b). Both are being tried again
-with hard blockages over everything north of the logic region but the
-read-register strips.
+   * - Opening, west to east
+     - Width (um)
+     - Nets
+     - Tracks
+     - Use
+   * - West end
+     - 153.2
+     - 77
+     - 466
+     - 17%
+   * - Data channel, configuration pair
+     - 100.3
+     - 130
+     - 306
+     - 43%
+   * - Data channels, buffer pairs
+     - 100.3
+     - 133, 100, 74
+     - 306
+     - 24 to 44%
+   * - Data channel, schedule and state pair
+     - 100.3
+     - 207
+     - 306
+     - 68%
+   * - Gaps between pairs
+     - 30.4
+     - 18 to 24
+     - 93
+     - 19 to 26%
+   * - East end
+     - 153.5
+     - 34
+     - 466
+     - 7%
 
-Until one of them routes, the layout keeps the arrangement of the first
-layout at 40% utilization, a die of 5,481.36 x 1,844.16 um
-(10.11 mm\ :sup:`2`), over the specification's limit of 8.8 mm\ :sup:`2`.
-There the six buffer SRAMs stand in one row in R0 above the south band,
-60 um apart, their pins facing south, and the four table SRAMs in a row in
-R0 about 30 um below the north core edge, centred, with a 60 um gap in the
-middle above the buffer row's middle channel. The policer, guardian, time
-base, walker, registers, host port and the core side of the APB bridge lie
-between the rows. The placer spreads the logic at a density of 0.30 over the
-south band, the band between the rows and both ends of the die, and global
-routing left 198 units of overflow in r17.
+Tracks are met2 and met4 across the opening less those under the met4
+straps. The table SRAMs' channels carry more than the buffer ones, since the
+policer, the walker and the registers reach them from across the die.
+
+The logic lies under the row, 983.5 um tall across the whole width. The port
+slices stand west to east under their RMII pins along the south edge. Hard
+blockages keep the placer out of the gaps between pairs and out of each data
+channel but for a 20 um strip along either SRAM, where the read registers
+stand. Any other cell in the row's band would join its neighbours straight
+across an SRAM, where global routing has no capacity. The placer spreads the logic at a target density of 0.31,
+the standard-cell area at the floorplan (1.231 mm\ :sup:`2` with the tap
+cells) over the core less the SRAMs (5.802 mm\ :sup:`2`), plus 0.10.
+
+Host pins are on the north edge west of the row, and APB pins with
+``clk_apb`` and ``rst_apb_n`` east of it, 1 um apart to fit the ends.
+``clk_core`` and ``rst_core_n`` are on the north edge over the middle data
+channel. Test ports are on the west edge. ``clk_port`` and ``rst_port_n``
+enter in the middle of the south edge.
+
+Candidates. Two arrangements put every SRAM against the north edge: two rows
+(four table SRAMs above six buffer SRAMs, all in R0) and the one row above.
+In their first global routes the placer, which does not treat an SRAM as an
+obstacle, put connected cells on both sides of the rows, in the channels and
+in the read-register strips, and global routing joined them straight across
+the SRAMs: after 15 extra iterations two rows kept 3,019 units of overflow
+and one row 6,030 (runs r16a and r16b). With the span between its rows
+closed, the two-row arrangement overflowed by 16,752 units at its fifth
+iteration. The one-row arrangement with the hard blockages, the read
+registers moved beside ``dout0`` and the row's band kept clear routed
+globally without overflow, and a clean flow run (r18) confirmed it, with
+setup met after the tree. It is the layout's floorplan since r19. The first
+two layouts (r15, r17) stood on a 40% floorplan of 10.11 mm\ :sup:`2`,
+over the specification's die area.
 
 Power
 -----
@@ -567,6 +621,18 @@ each macro, about four a net, so the drop is measured by the sign-off with
 the current where it is drawn, and straps are added over the SRAM rows if
 the measured drop needs them.
 
+Each SRAM's ring has met4 sides along two opposite edges and met3 sides
+along the other two, and only a met5 strap lying on a met4 side can reach it.
+Turned a quarter, the met4 sides run east to west along the SRAM's bottom and
+top edges, 1.74 um wide, with the VSS and VDD sides 3.4 um apart at each edge.
+Two straps of the other net cannot stand that close, so two more 3.2 um
+straps cross the whole width, one on the bottom VDD side and one on the top
+VSS side of the row. Each ring is thus fed on one side and carries the
+current round through its own sides. The power script stops if a pitch-100
+strap comes within the met5 spacing of them. Between the SRAMs the two
+straps also meet the met4 straps of the data channels and gaps. The sign-off's drop analysis judges this
+arrangement with each SRAM's current taken from one strap a net.
+
 Clock trees
 -----------
 
@@ -581,9 +647,10 @@ of 150 ps at about 45 fF, and the groups are sized to keep the placement
 estimate near 37 fF, since routed leaf nets carry about a quarter more. Leaves
 form clusters of up to ten within 300 um, each under a ``clkbuf_16``, clusters
 form regions of up to six within 400 um, and a slice tap drives up to four
-regions. Two roots stand under the pin, one for each half of the die, and each
-drives two half buffers in the band between the SRAM rows, which drive pairs
-of slice taps at equal span. A lone sink, mostly an SRAM clock pin, gets two
+regions. The pin lies over the middle data channel of the SRAM row; its net
+runs down that channel to two roots at the channel's south mouth, one for
+each half of the die, and each root drives two half buffers halfway up the
+logic under the row, which drive pairs of slice taps at equal span. A lone sink, mostly an SRAM clock pin, gets two
 ``clkbuf_1`` in series, which brings the SRAMs level with the registers beside
 them. No clock net has a non-default rule, since the global router repeats its
 extra iterations for each such rule while overflow stands, and clock nets are
