@@ -80,7 +80,7 @@ place: floorplan
 	flow/stamp.sh record $(RESULTS)/3_5_place_dp.odb $(PLACE_INPUTS)
 
 CTS_INPUTS = constraints/func.sdc constraints/func_scan.sdc flow/cts.mk flow/cts_pre.tcl \
-  flow/cts_post.tcl flow/scan_stitch.tcl flow/clock_trunk.tcl flow/port_tree.tcl flow/geometry.tcl
+  flow/cts_post.tcl flow/scan_stitch.tcl flow/clock_trunk.tcl flow/port_tree.tcl flow/geometry.tcl flow/row_taps.tcl
 # the shift step follows the tree's database through a digest of its content,
 # so a new placement under unchanged tree scripts redoes it too; the digest
 # file's date may be moved back, unlike the database's
@@ -178,10 +178,10 @@ place-checks: $(STITCHED)
 
 # the chains that the clock-tree stage will stitch, on a copy of the placed
 # database; the chain check and the early sign-off read it
-$(STITCHED): $(RESULTS)/3_place.odb flow/scan_stitch.tcl scripts/stitch_placed.tcl
+$(STITCHED): $(RESULTS)/3_place.odb flow/scan_stitch.tcl flow/row_taps.tcl scripts/stitch_placed.tcl
 	mkdir -p $(CHECKS)
 	rm -f $@
-	PLACED_ODB=$< STITCHED_ODB=$@ $(OPENROAD) scripts/stitch_placed.tcl > $(CHECKS)/stitch.log 2>&1 || \
+	PLACED_ODB=$< STITCHED_ODB=$@ TAP_CELL_NAME=sky130_fd_sc_hd__tapvpwrvgnd_1 $(OPENROAD) scripts/stitch_placed.tcl > $(CHECKS)/stitch.log 2>&1 || \
 	  { tail -20 $(CHECKS)/stitch.log; exit 1; }
 	test -s $@
 

@@ -5,6 +5,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ties apart from their neighbours, npc.2 fails where conb_1 abuts some cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# rows under the sram band's hard blockages cut, and their segments tapped,
+# before any cell of this stage is placed
+source [file join [file dirname [info script]] row_taps.tcl]
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # the scan enable and the long chain links get buffers before the tree

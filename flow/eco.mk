@@ -5,7 +5,7 @@ export FLOW_VARIANT = eco
 export ECO_ODB = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/base/6_final.odb
 export FUNC_SDC = $(FLOW_SDC)
 
-# antennas at no margin on the ratio: the held wires are final, and the
+# antennas at no margin on the ratio: the kept wires are final, and the
 # rerouted nets are judged again on their own wires after routing
 export ECO_ANTENNA_MARGIN = 0
 export ECO_ANTENNA_ITERATIONS = 1

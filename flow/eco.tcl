@@ -82,9 +82,10 @@ set pins_before [net_connections]
 step_done "snapshot"
 
 # repairs, both modes' hold on top of the limits
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.05
+# the adjustments of the route stage (grt_pre.tcl)
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.05
 global_route -start_incremental
 step_done "grt start"
