@@ -313,7 +313,7 @@ views-check:
 	  --out $(BUILD)/checks/views --threads $(NUM_CORES) $(if $(filter 1,$(SELFTEST)),--selftest)
 
 # the run named in the generated documents and pictures
-RUN ?= r17
+RUN ?= r19
 
 # hold by corner and mode with the hold cells, written to doc/hold_report.rst
 .PHONY: hold-report
@@ -329,7 +329,8 @@ pin-table:
 	test -s doc/pins.rst
 
 # the pictures of the readme from the final database, and the congestion
-# after the fifth extra iteration of global routing and at its end
+# after the fifth extra iteration of global routing and at its end; global
+# routing writes the report of its end only when overflow is left
 REPORTS = $(BUILD)/reports/sky130hd/washboard_tts/$(VARIANT)
 PICTURE_DUMP = $(BUILD)/pictures/layout.txt
 PICTURE = python3 scripts/layout_picture.py --dump $(PICTURE_DUMP) --run $(RUN)
@@ -344,5 +345,6 @@ picture: picture-dump
 pictures: picture
 	$(PICTURE) clock --tree clk_core --out doc/clock_core.png
 	$(PICTURE) clock --tree clk_port --out doc/clock_port.png
-	$(PICTURE) congestion --report $(REPORTS)/congestion-5.rpt --report $(REPORTS)/congestion.rpt \
+	test -s $(REPORTS)/congestion-5.rpt
+	$(PICTURE) congestion $(foreach report,$(wildcard $(REPORTS)/congestion-5.rpt $(REPORTS)/congestion.rpt),--report $(report)) \
 	  --out doc/congestion.png

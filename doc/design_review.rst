@@ -330,6 +330,19 @@ revised Floorplan, Power and Clock trees sections before their first run.
      - The supply estimate takes at least 100 mW of logic, and the sign-off's
        power figure replaces it.
      - sign-off ``power`` and ``ir``
+   * - F-12
+     - Turned a quarter, an SRAM's port 0 data pins are met4 stubs 1.06 um
+       long across its edge, in pairs (``din0[i]``, ``dout0[j]``) 0.68 um
+       apart with 0.30 um between them, and its own met4 obstructions start
+       0.62 um inside the edge. The detailed router reaches each pin by met4
+       along that strip or by a via on the pin, both within 0.3 um of the
+       obstructions, and leaves about 100 violations an SRAM (found by run
+       r19, not by the review).
+     - major
+     - open. Obstructions over the strip made it worse in a one-SRAM case
+       (runs/r19). Candidates: each pin's access drawn before routing, a met4
+       stub out of the edge and a via outside it; or the SRAMs in R0.
+     - router violations of r19 and r20
 
 Weaknesses found later
 ----------------------
@@ -406,7 +419,8 @@ the RTL or kept as a listed miss.
    * - 21
      - ``rx_port.frame_mask`` is never reset.
      - the check's time-limited equivalence proof decided it equivalent in
-       one run and not in the next
+       one run and not in the next; the function run of the RTL with the
+       constant bit 0 of the span proved it equivalent
    * - 100
      - Bit 2 of the pending count of counter 56 (port 7's frames received) is
        stuck at 0.
@@ -416,13 +430,15 @@ the RTL or kept as a listed miss.
        receive path holds only 10 words, so the pending count never exceeds
        1.
    * - 104
-     - ``dispatcher.sv`` line 919, ``read_state == READ_WRITE`` inverted.
+     - ``dispatcher.sv`` line 925 (919 before the constant bit 0 of the
+       span), ``read_state == READ_WRITE`` inverted.
      - equivalent by reading. The fields of the transmit word are then loaded
        in every other cycle instead of at the write, and their inputs cannot
        change on the edge into the write state, so the FIFO samples the same
        value.
    * - 107
-     - ``dispatcher.sv`` line 543, the sweep start condition.
-     - equivalent by reading, and proved equivalent by the check in its last
-       run. The sweep can start only in a cycle where the permanence branch
+     - ``dispatcher.sv`` line 549 (543 before), the sweep start condition.
+     - equivalent by reading. The check proved it equivalent in the run of
+       r17 and left it a survivor in the function run of the RTL with the
+       constant bit 0 of the span, whose proof is time-limited. The sweep can start only in a cycle where the permanence branch
        is taken anyway, and the values it loads are reloaded before use.

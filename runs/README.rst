@@ -249,3 +249,23 @@ something is in this folder.
      - not routed
      - not read
      - r16b_floorplan_one_row.rst
+   * - r19
+     - 90d700f, 945fe5a from global routing
+     - GDS, whole sign-off (one turned SRAM row at the fixed 46% outline)
+     - see record (sign-off)
+     - see record
+     - see record
+     - none (102 at extra iteration 5)
+     - 980 router violations, at the turned SRAMs' data pins
+     - see record
+     - r19_one_row_layout.rst
+   * - r20
+     - 6fdaa5f to synthesis, 3da855d from the tree
+     - ``make signoff`` from a clean checkout: GDS and whole sign-off
+     - see record
+     - see record
+     - see record
+     - none
+     - see record
+     - see record
+     - r20_clean_checkout.rst

@@ -1,0 +1,37 @@
+r20: make signoff from a clean checkout
+======================================
+
+r20 is ``make signoff NUM_CORES=8`` in a fresh clone of the repository, with
+an empty build folder: synthesis, the floorplan, placement, the tree, global
+and detailed routing, the final stage, the whole sign-off with ``--record``
+and the project's own checks, as one command. It is the first run of the
+RTL with the constant bit 0 of the dispatchers' span and of
+``host_tx_keep`` (commit 6fdaa5f).
+
+The clone was made at 6fdaa5f. Placement of r19's database showed that the
+one-row floorplan's blockages left rows without taps (the early sign-off's
+placement check), and the fix (commit 3da855d, ``flow/row_taps.tcl`` in
+the tree stage) was pulled into the clone while r20 was still in global
+placement, before its tree stage began. The stages up to placement have the
+same inputs at both commits, so every stage of r20 ran on the files of
+3da855d. The make that ran had read the Makefile of 6fdaa5f, whose list of
+the tree stage's inputs lacks ``flow/row_taps.tcl``; the tree stage's stamp
+was recorded again with the list of 3da855d after the stage, from the same
+files. The sign-off ran where the lock is found, so its lock check judged.
+
+Flow
+----
+
+Synthesis, floorplan and placement took 5, 1.5 and 26 minutes. The tree
+stage cut 2,283 rows under the hard blockages into 2,770 segments and added
+1,415 taps. Global routing ended without overflow and took 32 minutes:
+``repair_design`` mended 204 slew misses with 135 buffers, ``repair_timing``
+ended setup at -0.160 ns with global-route parasitics and put in 5 hold
+buffers, the shift repair 8, and antenna repair took 2,018 nets to none with
+12,140 diodes. Detailed routing ran its 20 iterations in 106 minutes,
+beside another routing run for most of them, and ended, like r19's, with 991
+violations on the turned SRAMs' data edges (review row F-12); the flow's
+own check then counts 438 nets over an antenna ratio::
+
+    iteration   0       1      2      3     4     5     6 ... 19    20
+    violations  102276  35736  31745  4260  1243  1042  1015 ... 1027  991
