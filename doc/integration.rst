@@ -6,16 +6,15 @@ strip between the port block on the south and the host complex on the north.
 It takes three asynchronous clocks, one supply and a scan test mode, and
 holds ten SRAMs.
 
-The timing, supply and hold figures here come from run r15, the first full
-layout, whose sign-off ended SIGNOFF FAIL. Run r17 has since been built on
-the same floorplan with new clock trees and enable buffering, and its
-sign-off figures are in the README and its hold report in
-``doc/hold_report.rst``, but the views and their check have not yet been
-rebuilt from it. The pin table below is written
-from the r17 layout database by ``make pin-table`` and is never edited by
-hand. The floorplan is to be redrawn to a fixed die of 5,115.20 x 1,719.04
-um with every SRAM against the north edge, which will move the outline and
-the pins again.
+The block is laid out on the one-row floorplan at its fixed outline of
+5,115.20 x 1,719.04 um since run r19. The pin table below is written from
+the r19 layout database by ``make pin-table``, and the hold report in
+``doc/hold_report.rst`` and the views of ``make handoff`` come from r19 and
+its sign-off's parasitics; both are generated and never edited by hand.
+Insertion figures in the clock section are r19's. Figures marked r15 come
+from the first full layout on the old 40% floorplan and are kept until they
+are measured again. The layout is not signed off: r19 has router violations
+and shorts at the SRAMs' data pins (see the README).
 
 Outline and pins
 ----------------
@@ -55,7 +54,8 @@ between them is bounded inside the block. The block's clock trees start at
 its clock pins, so the chip's tree must deliver each clock to the pin early
 by the block's insertion delay, to balance the block's registers against the
 chip's. The insertion delays are those of the timing models, from the pin to
-the earliest and the latest register, rising edge, run r15.
+the earliest and the latest register, rising edge, from the project's clock
+check on run r19 with the sign-off's extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -68,24 +68,25 @@ the earliest and the latest register, rising edge, run r15.
      - ff_n40C_1v95
    * - ``clk_core``
      - 13.333 ns
-     - 2.88 to 4.50 ns
-     - 1.61 to 2.51 ns
-     - 1.05 to 1.61 ns
+     - 3.88 to 5.03 ns
+     - 2.16 to 2.80 ns
+     - 1.40 to 1.79 ns
    * - ``clk_port``
      - 20 ns
-     - 2.96 to 5.97 ns
-     - 1.65 to 3.36 ns
-     - 1.06 to 2.13 ns
+     - 2.46 to 3.27 ns
+     - 1.40 to 1.84 ns
+     - 0.94 to 1.20 ns
    * - ``clk_apb``
      - 25 ns
-     - 1.21 to 1.31 ns
-     - 0.66 to 0.72 ns
-     - 0.44 to 0.49 ns
+     - 3.20 to 3.39 ns
+     - 1.80 to 1.89 ns
+     - 1.20 to 1.25 ns
 
 The specification's budget is an insertion delay of at most 3.0 ns at ss,
-1.9 ns at tt and 1.4 ns at ff, with a skew within 0.6 ns. The r15 trees
-miss it on ``clk_core`` and ``clk_port``, and a top balanced to them would
-change with the final layout.
+1.9 ns at tt and 1.4 ns at ff, with a skew within 0.6 ns, against a limit of
+3.5 ns. The r19 trees miss it on ``clk_core`` at ss and tt, and on the
+skew of ``clk_core`` and ``clk_port`` at ss; a top balanced to them would
+change with the next layout.
 
 In scan shift one 25 MHz test clock (40 ns) drives all three clock pins
 together, and the block times its shift paths with the three pins in phase.
@@ -239,18 +240,24 @@ joined to the straps that cross it.
 The block is fed at both ends of every strap, 36 points a net on its west
 and east edges. The sign-off's power figure of r15 is 164.7 mW at
 tt_025C_1v80 (100.9 mW of it in the SRAMs), about 92 mA at 1.8 V. With the
-supply held ideal at those points, the block's static drop is 25.8 mV on VDD
-and 25.4 mV on VSS (1.4%), highest over the middle SRAMs of each row.
+supply held ideal at those points, the static drop of r19 is 34.2 mV on VDD
+(1.90%) and 46.7 mV on VSS (2.60%); on r15's 40% floorplan it was 25.8 and
+25.4 mV. Turned, each SRAM's ring is fed from one strap a net on one side
+(``doc/plan.rst``, Power), which the drop on VSS shows.
 
-The block's drop adds to the chip grid's. Of the 3% allowed in all, the block
-keeps within 2% (36 mV), and the chip grid must keep the strap ends within
-1% (18 mV) of the supply at that current.
+The block's drop adds to the chip grid's. Of the 3% allowed in all, the plan
+gives the block 2% (36 mV) and the chip grid 1% (18 mV). r19 keeps within
+that share on VDD and not on VSS, where only 0.4% (7 mV) is left to the chip
+grid at that current; the specification's 3% limit on the block alone is
+met.
 
 SRAMs
 -----
 
 The block holds ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x
-416.54 um), in R0 with the pins of port 0 on their bottom and left edges.
+416.54 um in R0), turned a quarter in one row along the north edge (R90 and
+MXR90 in mirrored pairs), the data pins of port 0 facing each pair's shared
+channel and its address and control pins facing south.
 Port 1, the read port, is tied off inside the block: ``csb1`` is held high
 by a tie cell, ``clk1`` and ``addr1`` are held low, and ``dout1`` is left
 open. None of their pins reaches the block's boundary. The SRAMs have only a
@@ -392,50 +399,21 @@ through DRC or LVS here (it is the file that the sign-off judges), and the
 models' transition and capacitance limits and their clock tree arcs are
 judged only through the slacks.
 
-On r15 the check of the abstract, the GDS and the netlists passes, with 244
-signal pins, 246 pin labels and the ten SRAMs merged. The models fail it.
-Of the 448 port checks in functional use, 263 at ss, 221 at tt and 234 at
-ff lie outside their tolerance, with differences up to 0.70, 0.33 and
-0.17 ns. At ss, a positive difference being a slack better with the model:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Setup difference
-     - Hold difference
-   * - ``apb_*`` inputs
-     - 0.00 to +0.06 ns
-     - +0.13 to +0.20 ns
-   * - ``apb_*`` outputs
-     - 0.00 to +0.01 ns
-     - 0.00 ns
-   * - ``host_*`` inputs
-     - +0.18 to +0.41 ns
-     - +0.16 to +0.26 ns
-   * - ``host_*`` outputs
-     - -0.06 to +0.02 ns
-     - -0.03 to +0.06 ns
-   * - ``rmii_*`` inputs
-     - -0.12 to +0.06 ns
-     - +0.50 to +0.70 ns
-   * - ``rmii_*`` outputs
-     - +0.27 to +0.36 ns
-     - -0.33 to -0.25 ns
-   * - ``scan_out``
-     - +0.04 ns
-     - -0.04 ns
-
-The input hold differences are optimistic, which an ideal input edge cannot
-cause, and they are largest on ``clk_port``, whose registers spread over
-4.0 ns at ss. A model gives only an earliest and a latest insertion delay
-for each clock pin, which cannot stand for such a spread. The cause was not
-traced further. In shift the three clock pins carry one clock, and each
-pin's model gets the insertion of all three trees together (1.21 to 5.97 ns
-at ss), so the shift models differ by up to 0.98 ns. The chip level must
-not take port timing, hold above all, from the r15 models, and the check is
-to be run again on the final layout, whose trees are to meet the 0.6 ns
-skew budget.
+On r19 the check of the abstract, the GDS and the netlists passes: 244
+signal pins on the outline of 5,115.2 x 1,719.04 um, 18 met5 straps a net,
+obstructions on every layer, 246 pin labels and the ten SRAMs merged. The
+models fail it, as on r15. Of the 464 port checks of each mode and corner,
+350 (func) and 359 (shift) at ss, 313 and 361 at tt and 291 at ff (func)
+lie outside their tolerance, with differences up to 0.51 and 0.55 ns at ss,
+0.24 and 0.29 ns at tt and 0.14 ns at ff (func). On r15 the largest were
+0.70, 0.33 and 0.17 ns in func; the narrower r19 trees (``clk_port``
+registers within 0.82 ns at ss against 4.0 ns) shrink the differences but do
+not remove them. A model gives only an earliest and a latest insertion
+delay for each clock pin, which cannot stand for a spread of registers, and
+the remaining cause was not traced further. In shift the three clock pins
+carry one clock, and each pin's model gets the insertion of all three trees
+together. The chip level must not take port timing, hold above all, from
+these models.
 
 Hold
 ----
