@@ -339,9 +339,11 @@ revised Floorplan, Power and Clock trees sections before their first run.
        obstructions, and leaves about 100 violations an SRAM (found by run
        r19, not by the review).
      - major
-     - open. Obstructions over the strip made it worse in a one-SRAM case
-       (runs/r19). Candidates: each pin's access drawn before routing, a met4
-       stub out of the edge and a via outside it; or the SRAMs in R0.
+     - open. Obstructions over the strip made it worse in a one-SRAM case,
+       and a drawn stub with a via outside the edge was either taken as the
+       whole route or ignored (runs/r19). Candidates: the stubs drawn and
+       the rest of each net routed to the stub's via as its terminal, or the
+       SRAMs in R0.
      - router violations of r19 and r20
 
 Weaknesses found later

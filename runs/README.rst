@@ -251,21 +251,21 @@ something is in this folder.
      - r16b_floorplan_one_row.rst
    * - r19
      - 90d700f, 945fe5a from global routing
-     - GDS, whole sign-off (one turned SRAM row at the fixed 46% outline)
-     - see record (sign-off)
-     - see record
-     - see record
+     - GDS, sign-off stopped by memory after 23 checks (one turned SRAM row at the fixed 46% outline)
+     - -0.969 (func, ss)
+     - not read
+     - -0.041 (shift, ff)
      - none (102 at extra iteration 5)
-     - 980 router violations, at the turned SRAMs' data pins
-     - see record
+     - 980 router violations at the turned SRAMs' data pins; DRC not judged
+     - 1.593 (standard cells)
      - r19_one_row_layout.rst
    * - r20
-     - 6fdaa5f to synthesis, 3da855d from the tree
+     - 6fdaa5f to placement, 3da855d from the tree
      - ``make signoff`` from a clean checkout: GDS and whole sign-off
-     - see record
-     - see record
-     - see record
+     - -0.771 (func, ss)
+     - -24.14 (func, ss)
+     - met in both modes at the three corners
      - none
-     - see record
-     - see record
+     - 991 router violations at the turned SRAMs' data pins
+     - not read
      - r20_clean_checkout.rst

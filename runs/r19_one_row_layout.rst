@@ -93,8 +93,16 @@ met4`` nor ``-via_access_layer met4`` changed the count (97 each). met4
 obstructions over the strip between the pins, with 0.3 um of clearance, sent
 the router onto the pins by via and gave 177 violations on met3 against the
 SRAM's met3 obstruction; obstructions over the part of the strip within
-0.3 um of the SRAM's met4 shapes, with no spacing of their own, gave 190.
-The fix is open (review row F-12).
+0.3 um of the SRAM's met4 shapes, with no spacing of their own, gave 190;
+met4 obstructions between the pins with a met3 obstruction over the whole
+strip inside the edge gave 318. Each pin's access drawn before routing, a
+met4 stub 0.3 um wide from 0.35 um inside the edge to a ``M3M4_PR`` via
+0.7 um outside it, behaves three ways: drawn as the net's own wire, the
+router takes the net as routed and routes nothing more (69 minimum-area
+markers at the lone vias, the nets open); drawn as special wire before
+global routing, global routing skips the nets; drawn as special wire after
+it, the router ignores the stubs and reaches the pins as before (95). The
+fix is open (review row F-12).
 
 After detailed routing the flow's own check counts 432 nets over an
 antenna ratio (no margin), which no repair after routing mends; the stage
@@ -103,6 +111,87 @@ took 95 minutes, slowed by a second routing run beside it.
 Sign-off
 --------
 
-The whole sign-off ran from the worktree of the run, where the lock is not
-found, so its lock check is N/A in this run (it passes from the project's
-own folder). The figures are in the README.
+The whole sign-off (``make signoff`` in the run's worktree, 6 threads) ran
+beside r20's and was stopped by the machine's memory after 85 minutes: its
+Python process held 15.6 GB when the kernel killed it, with r20's at 17 GB
+and a DRC run of 7.6 GB beside them. It had judged 23 checks; clocks, sdc,
+constrained, exceptions, routing, drc, goals and record were not judged,
+and there is no verdict. The lock check is N/A, since the worktree has no
+lock beside it. The project's own checks ran after it, on its parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r19
+   * - passed
+     - design, size, structure, bench, coverage, equiv, gatesim, crossings,
+       mutants, grid, power, ir, macros, parasitics, corners
+   * - antenna
+     - 432 nets over a ratio, worst 1,604 on met3 at ``place54111/A``
+   * - rtl
+     - ``host_tx_keep[0]`` and 64 dispatcher registers, as in r17 (the RTL
+       change is in r20)
+   * - placement
+     - one cell (``wire59246``, a repair buffer) on a well without a tap,
+       in the strip north of the SRAM row, whose rows kept no taps
+   * - lvs
+     - 7 shorts, each a turned SRAM's ``din0`` pin with the net of the
+       neighbouring ``dout0``'s read register (for example
+       ``u_state_ram/u_sram/din0[16]`` with ``u_state_ram/rdata[5]``), at
+       the router violations; one VDD open at ``wire59246``'s well
+   * - electrical
+     - slew over the limit at 1,725 pins at ss (1,644 of them counted by the
+       check): 58 at 6 to 7 ns on ``test_mode`` and one other net whose
+       diodes hang on them, 153 between 1 and 2 ns, the rest under 1 ns,
+       most of them SRAM address pins; 64 at tt, 57 at ff
+   * - slack
+     - setup -0.969 ns at ss (44 endpoints, from ``u_policer/header_port[0]``
+       to ``clk_core_gate_1355/GATE``); shift hold -0.039 ns at tt and
+       -0.041 ns at ff in port 7's receive FIFO; all else met
+   * - ir
+     - VDD 34.2 mV (1.90%), VSS 46.7 mV (2.60%), against 3%
+
+``test_mode`` is held by case analysis in both modes, so no repair sees its
+net, and ``buffer_ports`` skips it; it drives twelve gates across the die.
+
+Own checks (``scripts/physical_checks.sh``, ``scan_shift.sh``,
+``reset_xcheck.sh``): outline, chains, gray pointer skew, scan shift and the
+reset check pass; hold cells are 984 (9,849 um\ :sup:`2`, 0.62%). Hold
+misses only in shift at tt and ff, as above. Clock insertion and skew, latest
+sink and spread over all sinks, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss
+     - tt
+     - ff
+   * - ``clk_core``
+     - 5.025, 1.152
+     - 2.800, 0.637
+     - 1.791, 0.395
+   * - ``clk_port``
+     - 3.273, 0.815
+     - 1.836, 0.438
+     - 1.197, 0.260
+   * - ``clk_apb``
+     - 3.386, 0.188
+     - 1.886, 0.087
+     - 1.250, 0.047
+   * - test clock in shift
+     - 5.025, 2.577
+     - 2.800, 1.401
+     - 1.791, 0.855
+
+Against r17 on the 40% floorplan: ``clk_core`` 5.261 and 1.936 ns at ss,
+``clk_port`` 3.658 and 1.263 ns; functional setup -5.579 ns, hold -0.229
+(func) and -0.949 (shift) ns at ss, 3,733 slew misses at ss.
+
+``make hold-report``, ``make pin-table``, ``make pictures`` (the congestion
+picture from the report of extra iteration 5 alone, since global routing
+ended without overflow and wrote no end report), ``make handoff`` and
+``make views-check`` ran on r19. The views check passes the abstract, GDS
+and netlists and fails the timing models, as on r15 (see
+``doc/integration.rst``).

@@ -35,3 +35,44 @@ own check then counts 438 nets over an antenna ratio::
 
     iteration   0       1      2      3     4     5     6 ... 19    20
     violations  102276  35736  31745  4260  1243  1042  1015 ... 1027  991
+
+Sign-off
+--------
+
+The whole sign-off started at 10:14 with 8 threads, beside r19's until the
+kernel stopped that one. In the order the checks ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r20
+   * - passed
+     - lock, design, size, structure, bench, equiv, coverage, crossings,
+       gatesim, grid, mutants, macros, parasitics, corners, power,
+       constrained, exceptions, sdc
+   * - rtl
+     - the final netlist equals the RTL (8 of 79,929 compare points on
+       random cycles); the check failed only on the pending row that no
+       longer matched, which is gone
+   * - antenna
+     - open, nets over a ratio after detailed routing
+   * - placement
+     - nine cells (repair buffers and antenna diodes, such as
+       ``wire57527`` and ``ANTENNA_2563``) on wells without a tap in the
+       strip north of the SRAM row, at y = 1,678.24 um
+   * - electrical
+     - slew over the limit at 1,756 pins at ss, 124 at tt, 58 at ff, worst
+       6.9 ns on ``test_mode``; one pin over the capacitance limit at ss
+       (``place40988/X``, 229 fF against 199)
+   * - slack
+     - setup -0.771 ns at ss, 84 endpoints (-24.14 ns in all), from
+       ``u_registers/ct_marker[0]`` to ``clk_core_gate_1334/GATE``; hold met
+       in both modes at the three corners
+   * - clocks
+     - the functional port windows and clock-pin slew pass; in shift at ss
+       the port registers spread 1.436 ns against 1.2
+   * - lvs
+     - 8 shorts between a turned SRAM's ``din0`` and the neighbouring
+       ``dout0``'s read-register net; VDD in three pieces at the untapped
+       cells north of the SRAM row
