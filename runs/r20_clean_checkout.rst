@@ -1,5 +1,5 @@
 r20: make signoff from a clean checkout
-======================================
+=======================================
 
 r20 is ``make signoff NUM_CORES=8`` in a fresh clone of the repository, with
 an empty build folder: synthesis, the floorplan, placement, the tree, global
