@@ -32,12 +32,25 @@ $(SRAM_LIB): $(SRAM_VIEW)
 	! grep -q 'max_transition *: *0\.04' $@.tmp
 	mv $@.tmp $@
 
+# the sram lef obstructs met3 and met4 from 0.62 um inside the port 0 data
+# edge, where the layout has only the pins' own columns (review row F-12);
+# the abstract copy takes the obstructions within 5 um of that edge from the
+# layout itself (scripts/sram_abstract.py), and the flow reads that copy
+PYTHON_EXE ?= /opt/eda/bin/python3
+SRAM_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+SRAM_ABSTRACT_LEF = $(BUILD)/views/$(SRAM)_abstract.lef
+
+$(SRAM_ABSTRACT_LEF): $(SRAM_LEF) $(SRAM_GDS) scripts/sram_abstract.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/sram_abstract.py $(SRAM_LEF) $(SRAM_GDS) $@.tmp 5
+	mv $@.tmp $@
+
 # the sram lef has no antenna values, the copy gives each input a gate area
 # so that routing repairs the nets into it and sign-off judges them
-SRAM_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_ANTENNA_LEF = $(BUILD)/views/$(SRAM)_antenna.lef
 
-$(SRAM_ANTENNA_LEF): $(SRAM_LEF)
+$(SRAM_ANTENNA_LEF): $(SRAM_ABSTRACT_LEF)
 	mkdir -p $(dir $@)
 	sed '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@.tmp
 	test $$(grep -c 'ANTENNAGATEAREA 0.06 ;' $@.tmp) -eq $$(grep -c 'DIRECTION INPUT *;' $<)
@@ -55,11 +68,11 @@ $(SRAM_LIB:.lib=_fast.lib) $(SRAM_LIB:.lib=_typ.lib): $(SRAM_LIB:.lib=_%.lib): $
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_INPUTS = $(RTL) flow/synth.tcl $(STAGE_SETTINGS)
 FLOORPLAN_INPUTS = constraints/func.sdc $(STAGE_SETTINGS) flow/floorplan.tcl flow/geometry.tcl \
-  flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+  flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(SRAM_ABSTRACT_LEF)
 PLACE_INPUTS = constraints/func.sdc $(STAGE_SETTINGS) flow/connect.tcl flow/read_registers.tcl flow/row_band.tcl
 
 .PHONY: views synth floorplan place ci-place place-timing
-views: $(SRAM_LIB) $(SRAM_LIB:.lib=_fast.lib) $(SRAM_LIB:.lib=_typ.lib) $(SRAM_ANTENNA_LEF)
+views: $(SRAM_LIB) $(SRAM_LIB:.lib=_fast.lib) $(SRAM_LIB:.lib=_typ.lib) $(SRAM_ABSTRACT_LEF) $(SRAM_ANTENNA_LEF)
 
 synth: views
 	flow/stamp.sh check $(RESULTS)/1_2_yosys.v $(SYNTH_INPUTS)

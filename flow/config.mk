@@ -10,11 +10,11 @@ export VERILOG_FILES ?= $(addprefix $(ROOT)/,$(shell python3 -c "import json; pr
 export SDC_FILE = $(ROOT)/constraints/func.sdc
 export DESIGN_SDC = $(SDC_FILE)
 
-# macros, the liberty copy is made by the top makefile
+# macros, the liberty and abstract copies are made by the top makefile
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 export SRAM_LIB = $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_LEFS = $(BUILD)/views/$(SRAM)_abstract.lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 
