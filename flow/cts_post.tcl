@@ -23,6 +23,49 @@ foreach iterm $apb_loads {
   $iterm connect $apb_root
 }
 
+# test_mode tree
+# test_mode is held by case analysis in both modes, so no repair buffers it:
+# its input buffer drove twelve gates across the die with 6.9 ns of slew at
+# ss (runs/r20). It gets a tree as the scan enable has (scan_stitch.tcl),
+# built here since the clock-gate clones that it may reach exist only after
+# the trunk: leaves of up to four loads within 400 um, a root at the input
+# buffer, and repeaters every 500 um along each link.
+set test_net [input_net [port_net $block test_mode]]
+set test_points {}
+foreach iterm [$test_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend test_points [concat [location [$iterm getInst]] [list $iterm]]
+  }
+}
+if {[llength $test_points] == 0} {
+  error "test_mode: no loads on [$test_net getName]"
+}
+set ::enable_repeaters 0
+set test_leaves {}
+set index 0
+foreach group [place_groups $test_points 4 [expr {400 * $dbu}]] {
+  set buffer [enable_buffer sky130_fd_sc_hd__buf_4 test_mode_leaf_$index {*}[centre $group]]
+  foreach point $group {
+    enable_link $buffer [lindex $point 2] test_mode_repeater
+  }
+  lappend test_leaves [$buffer findITerm A]
+  incr index
+}
+set test_driver [net_driver $test_net]
+if {$test_driver ne ""} {
+  lassign [location [$test_driver getInst]] root_x root_y
+} else {
+  set pin_box [[$block findBTerm test_mode] getBBox]
+  set root_x [$pin_box xMin]
+  set root_y [$pin_box yMin]
+}
+set test_root [enable_buffer sky130_fd_sc_hd__buf_16 test_mode_buffer $root_x $root_y]
+[$test_root findITerm A] connect $test_net
+foreach leaf $test_leaves {
+  enable_link $test_root $leaf test_mode_repeater
+}
+puts "test_mode: [llength $test_points] pins, $index leaves, $::enable_repeaters repeaters"
+
 # slew and capacitance after the tree, for the enable buffers and the scan
 # enable leaves that the gate clones joined; this runs ahead of sta::clear_sta,
 # since in a session that had built the tree, repair_design after clear_sta

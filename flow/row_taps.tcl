@@ -94,10 +94,13 @@ foreach row $segment_rows {
   set x1 [$box xMax]
   set y [$box yMin]
   set pitch [$row getSpacing]
+  # only a tap inside the segment counts: across the blockage that ends it
+  # no cell or filler stands, so a tap beyond its end lies on another well
+  # (r20: nine cells in the north strip's windows untapped)
   set centres {}
   if {[dict exists $taps_by_y $y]} {
     foreach centre [dict get $taps_by_y $y] {
-      if {$centre >= $x0 - $reach && $centre <= $x1 + $reach} {
+      if {$centre >= $x0 && $centre <= $x1} {
         lappend centres $centre
       }
     }

@@ -367,7 +367,7 @@ proc enable_buffer {master name x y} {
 # a load farther than the reach from its driver gets repeaters along the way,
 # since the placement estimate runs on met1 and a long branch alone breaks the
 # slew limit at ss
-proc enable_link {driver load} {
+proc enable_link {driver load {prefix scan_en_repeater}} {
   set reach [expr {500 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   lassign [location $driver] x0 y0
   lassign [location [$load getInst]] x1 y1
@@ -377,7 +377,7 @@ proc enable_link {driver load} {
     set fraction [expr {double($step) / ($steps + 1)}]
     set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
     set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
-    set repeater [enable_buffer sky130_fd_sc_hd__buf_8 scan_en_repeater_[incr ::enable_repeaters] $x $y]
+    set repeater [enable_buffer sky130_fd_sc_hd__buf_8 ${prefix}_[incr ::enable_repeaters] $x $y]
     [$repeater findITerm A] connect $net
     set net [[$repeater findITerm X] getNet]
   }
