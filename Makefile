@@ -99,7 +99,7 @@ CTS_INPUTS = constraints/func.sdc constraints/func_scan.sdc flow/cts.mk flow/cts
 # file's date may be moved back, unlike the database's
 SHIFT_HOLD_INPUTS = $(RESULTS)/4_1_cts.odb.sha1 constraints/shift.sdc flow/cts.mk flow/shift_hold.tcl
 GRT_INPUTS = flow/grt.mk flow/grt_pre.tcl flow/grt_post.tcl $(SRAM_ANTENNA_LEF)
-ROUTE_INPUTS = flow/drt.mk
+ROUTE_INPUTS = flow/drt.mk flow/drt_post.tcl
 FINAL_INPUTS = flow/drt.mk
 
 .PHONY: cts grt route final

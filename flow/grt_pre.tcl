@@ -29,6 +29,17 @@ if {$count == 0} {
 }
 puts "sram antenna gate area on $count pins"
 
+# the flow's repair_design on the global routes keeps a margin of 20% under
+# the slew and capacitance limits: on the detailed routes of r20 the sign-off
+# found 1,756 pins over the slew limit at ss, most of them SRAM address pins
+# under 1 ns against the 0.75 ns limit, and one output over its capacitance
+# limit by 15%, after a repair that had left none on the global routes
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+# and its repair_timing a setup margin of 0.3 ns: r20's global routes gave
+# -0.160 ns at ss after repair, its detailed routes -0.771 ns
+set ::env(SETUP_SLACK_MARGIN) 0.3
+
 # less capacity on the lower layers, where pin access and the rails take
 # tracks; met1 carried 3.86 m of the 9.96 m of signal wire and met4 only
 # 0.32 m at 0.3 and 0.05 (runs/r15), so met1 and met2 are cut further
