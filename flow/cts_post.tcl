@@ -30,6 +30,7 @@ foreach iterm $apb_loads {
 # built here since the clock-gate clones that it may reach exist only after
 # the trunk: leaves of up to four loads within 400 um, a root at the input
 # buffer, and repeaters every 500 um along each link.
+set dbu [$block getDbUnitsPerMicron]
 set test_net [input_net [port_net $block test_mode]]
 set test_points {}
 foreach iterm [$test_net getITerms] {
