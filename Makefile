@@ -35,7 +35,10 @@ $(SRAM_LIB): $(SRAM_VIEW)
 # the sram lef obstructs met3 and met4 from 0.62 um inside the port 0 data
 # edge, where the layout has only the pins' own columns (review row F-12);
 # the abstract copy takes the obstructions within 5 um of that edge from the
-# layout itself (scripts/sram_abstract.py), and the flow reads that copy
+# layout itself (scripts/sram_abstract.py), and the flow reads that copy.
+# It is no stage's stamped input: the stamps date their inputs back, and a
+# copy older than its script would be made again and, newer than the
+# synthesized database, redo every stage; the flow follows its date instead
 PYTHON_EXE ?= /opt/eda/bin/python3
 SRAM_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
@@ -68,7 +71,7 @@ $(SRAM_LIB:.lib=_fast.lib) $(SRAM_LIB:.lib=_typ.lib): $(SRAM_LIB:.lib=_%.lib): $
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_INPUTS = $(RTL) flow/synth.tcl $(STAGE_SETTINGS)
 FLOORPLAN_INPUTS = constraints/func.sdc $(STAGE_SETTINGS) flow/floorplan.tcl flow/geometry.tcl \
-  flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(SRAM_ABSTRACT_LEF)
+  flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = constraints/func.sdc $(STAGE_SETTINGS) flow/connect.tcl flow/read_registers.tcl flow/row_band.tcl
 
 .PHONY: views synth floorplan place ci-place place-timing
