@@ -339,12 +339,18 @@ revised Floorplan, Power and Clock trees sections before their first run.
        obstructions, and leaves about 100 violations an SRAM (found by run
        r19, not by the review).
      - major
-     - open. Obstructions over the strip made it worse in a one-SRAM case,
-       and a drawn stub with a via outside the edge was either taken as the
-       whole route or ignored (runs/r19). Candidates: the stubs drawn and
-       the rest of each net routed to the stub's via as its terminal, or the
-       SRAMs in R0.
-     - router violations of r19 and r20
+     - fixed in the abstract. The SRAM's layout has no met4 within 6 um of
+       that edge but the pin columns, and no met3 closer than its supply
+       rings at 1.36 um, which are pins: the kit abstract's obstructions
+       there are 5 um coarser than the metal. The flow reads a run-time copy
+       (``scripts/sram_abstract.py``) whose met3 and met4 obstructions within
+       5 um of the edge are the layout's own shapes less the pins, and that
+       stops if any shape there is left uncovered. In the one-SRAM case cut
+       from this pass's placement the router ended with no violation after
+       four iterations (12, 1, 2, 0), where the kit abstract left 95 after
+       eight (runs/r19). Obstructions over the strip had made it worse, and a
+       drawn stub was either taken as the whole route or ignored (runs/r19).
+     - one-SRAM case (runs/r21); the whole layout in r21
 
 Weaknesses found later
 ----------------------

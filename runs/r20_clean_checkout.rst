@@ -76,3 +76,10 @@ kernel stopped that one. In the order the checks ended:
      - 8 shorts between a turned SRAM's ``din0`` and the neighbouring
        ``dout0``'s read-register net; VDD in three pieces at the untapped
        cells north of the SRAM row
+
+The machine that held r20 was replaced while its sign-off was still running
+ir, routing, drc, goals, record and the project's own checks, and its build
+folder went with it: those checks were never judged, there is no verdict
+and no ``runs/signoff.csv``. The figures above are the ones read from the
+sign-off's report while it ran.
+
