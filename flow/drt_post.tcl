@@ -2,8 +2,9 @@
 # Global routing repairs antennas with a ratio margin of 30%, and detailed
 # routing still left 432 nets over a ratio (r19) with no repair after it. Here
 # the nets that the detailed routes break get diodes and are routed again,
-# once or twice. The flow's own loop (SKIP_ANTENNA_REPAIR_POST_DRT) routes
-# again whatever the router left: while router violations stand that it can't
+# once, since each pass reruns the router's first iterations over the whole
+# block. The flow's own loop (SKIP_ANTENNA_REPAIR_POST_DRT) routes again
+# whatever the router left: while router violations stand that it can't
 # mend, every pass would run all its iterations, so this one runs only when
 # the routes are nearly clean and says so when it does not.
 proc route_violations {report} {
@@ -26,7 +27,7 @@ set violations [route_violations $report]
 set nets [check_antennas]
 puts "antenna repair: $nets nets over a ratio, $violations router violations"
 set limit 100
-for {set pass 1} {$pass <= 2 && $nets > 0} {incr pass} {
+for {set pass 1} {$pass <= 1 && $nets > 0} {incr pass} {
   if {$violations > $limit} {
     puts "antenna repair: skipped, $violations router violations stand (limit $limit)"
     break
