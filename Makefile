@@ -32,9 +32,9 @@ $(SRAM_LIB): $(SRAM_VIEW)
 	! grep -q 'max_transition *: *0\.04' $@.tmp
 	mv $@.tmp $@
 
-# the sram lef obstructs met3 and met4 from 0.62 um inside the port 0 data
-# edge, where the layout has only the pins' own columns (review row F-12);
-# the abstract copy takes the obstructions within 5 um of that edge from the
+# the sram lef obstructs met3 and met4 from 0.62 um inside both long edges,
+# where the layout has only the pins' own columns (review row F-12); the
+# abstract copy takes the obstructions within 5 um of either edge from the
 # layout itself (scripts/sram_abstract.py), and the flow reads that copy.
 # It is no stage's stamped input: the stamps date their inputs back, and a
 # copy older than its script would be made again and, newer than the

@@ -2,15 +2,16 @@
 
 Usage: sram_abstract.py KIT_LEF KIT_GDS OUT_LEF [DEPTH_UM]
 
-The kit's abstract obstructs met3 and met4 from 0.62 um inside the port 0
-data edge (the edge at y = 0), 0.6 um beside each data pin, while the layout
-has no met4 there but the pin columns and, on met3, only the supply rings,
-which are pins. Turned a quarter in the one-row floorplan, those
-obstructions sit 0.25 um from the router's way onto the pins (review row
-F-12). This copy replaces the obstructions of met3 and met4 within DEPTH_UM
-of that edge by the layout's own shapes there, less the abstract's pins: an
-obstruction drawn from the metal itself, so every shape still lies under an
-obstruction or a pin. Everything else is copied as it stands. The copy is
+The kit's abstract obstructs met3 and met4 from 0.62 um inside both long
+edges (y = 0, port 0 data; the top, port 1), 0.6 um beside each pin there,
+while the layout has no met4 there but the pin columns and, on met3, only
+the supply rings, which are pins. Turned a quarter in the one-row floorplan,
+those obstructions sit 0.25 um from the router's way onto the pins (review
+row F-12). This copy replaces the obstructions of met3 and met4 within
+DEPTH_UM of either long edge by the layout's own shapes there, less the
+abstract's pins: an obstruction drawn from the metal itself, so every shape
+still lies under an obstruction or a pin. Everything else is copied as it
+stands. The copy is
 written at build time outside the repository and never committed.
 
 The script stops with an error if the layout has no cell of the macro's
@@ -94,13 +95,16 @@ def main():
         region.merge()
         return region
 
+    top = size[1] - depth
     window = db.Region(db.DBox(0, 0, size[0], depth).to_itype(dbu))
+    window.insert(db.DBox(0, top, size[0], size[1]).to_itype(dbu))
     new_obs = []
     added = {}
     for layer_name, box in obs:
-        if layer_name in LAYERS and box[1] < depth:
-            if box[3] > depth:
-                new_obs.append((layer_name, (box[0], depth, box[2], box[3])))
+        if layer_name in LAYERS and (box[1] < depth or box[3] > top):
+            low, high = max(box[1], depth), min(box[3], top)
+            if high > low:
+                new_obs.append((layer_name, (box[0], low, box[2], high)))
         else:
             new_obs.append((layer_name, box))
     for layer_name, (number, datatype) in LAYERS.items():
@@ -134,8 +138,8 @@ def main():
     out = lines[:obs_start] + body + lines[obs_end:]
     with open(out_path, "w") as handle:
         handle.write("\n".join(out))
-    removed = sum(1 for name, box in obs if name in LAYERS and box[1] < depth)
-    print(f"sram_abstract: {macro}, window {depth} um deep on the y = 0 edge: "
+    removed = sum(1 for name, box in obs if name in LAYERS and (box[1] < depth or box[3] > top))
+    print(f"sram_abstract: {macro}, windows {depth} um deep on both long edges: "
           f"{removed} obstruction rectangles removed or cut, "
           + ", ".join(f"{count} {name} rectangles from the layout" for name, count in added.items()))
 
