@@ -269,3 +269,16 @@ something is in this folder.
      - 991 router violations at the turned SRAMs' data pins
      - not read
      - r20_clean_checkout.rst
+   * - r21
+     - a3555f7 to placement, 72d0b81 tree, 267f4f6 global routing,
+       df47c30 detailed routing
+     - GDS; sign-off as two ``--only`` runs, structure and equiv judged at
+       landing (SRAM abstract from its layout, new machine)
+     - +0.164 (func, ss, global-route parasitics)
+     - not read
+     - +0.051 (func and shift, ss, global-route parasitics)
+     - none
+     - 42 router violations (21 before the antenna pass), all at the SRAMs'
+       port 1 tie nets; DRC not judged
+     - not read
+     - r21_sram_abstract.rst
