@@ -129,8 +129,8 @@ A whole ``make signoff`` would not have ended inside the session, so the
 final layout was judged by two ``--only`` runs side by side, started at
 16:34: drc alone (2 jobs), and placement, routing, antenna, lvs,
 electrical, slack, clocks, parasitics, corners, grid, macros, ir, power,
-equiv, rtl and structure (8 jobs). At landing, 31 minutes in, they had
-judged three checks:
+equiv, rtl and structure (8 jobs). At landing, 37 minutes in, they had
+judged five checks:
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +146,15 @@ judged three checks:
      - open: 45 nets break a rule, the same count as the flow's own check,
        such as ``_051588_`` on met3 at ``place52518/A`` (689.94 against
        400), ``_006701_`` on met1 (509.31) and ``_006570_`` on met2 (469.20)
+
+   * - placement
+     - open: 8 cells on wells without a tap, all on the first row above
+       the SRAMs (y = 1,678.24 um) in the north strip's windows over the
+       gaps, such as ``wire58909`` at x = 1,100.78 um and ``ANTENNA_2578``
+       at 2,062.64 um (r20: 9 at the same height); counting only the taps
+       inside a segment (d097aa3) did not reach the cause
+   * - grid
+     - passes
 
 The rest, drc and lvs among them, had not ended; the project's own checks
 did not run on r21.
