@@ -350,7 +350,10 @@ revised Floorplan, Power and Clock trees sections before their first run.
        four iterations (12, 1, 2, 0), where the kit abstract left 95 after
        eight (runs/r19). Obstructions over the strip had made it worse, and a
        drawn stub was either taken as the whole route or ignored (runs/r19).
-     - one-SRAM case (runs/r21); the whole layout in r21
+     - one-SRAM case (runs/r21); in r21 the port 0 edges routed clean and
+       21 violations stood at the port 1 edge's tie nets, where r21's copy
+       kept the kit's obstructions; commit 7d110bb redraws that edge too,
+       not yet in a run
 
 Weaknesses found later
 ----------------------
