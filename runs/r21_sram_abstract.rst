@@ -129,8 +129,8 @@ A whole ``make signoff`` would not have ended inside the session, so the
 final layout was judged by two ``--only`` runs side by side, started at
 16:34: drc alone (2 jobs), and placement, routing, antenna, lvs,
 electrical, slack, clocks, parasitics, corners, grid, macros, ir, power,
-equiv, rtl and structure (8 jobs). At landing, 37 minutes in, they had
-judged five checks:
+equiv, rtl and structure (8 jobs). At landing, 47 minutes in, they had
+judged seven checks:
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +155,10 @@ judged five checks:
        inside a segment (d097aa3) did not reach the cause
    * - grid
      - passes
+   * - power
+     - passes
+   * - rtl
+     - passes: the final netlist matches the RTL
 
 The rest, drc and lvs among them, had not ended; the project's own checks
 did not run on r21.
