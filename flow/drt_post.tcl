@@ -32,7 +32,24 @@ for {set pass 1} {$pass <= 1 && $nets > 0} {incr pass} {
     puts "antenna repair: skipped, $violations router violations stand (limit $limit)"
     break
   }
-  repair_antennas -iterations 3
+  # the diodes go into free sites beside their gates, every placed cell held:
+  # in r21 the legaliser made room by moving cells up to 500 sites, and the
+  # route after the pass began with 15,429 violations, met1 shorts among the
+  # moved cells. The router's wires are the source, for which the tool asks
+  # one iteration (GRT-0121); a ratio margin of 20% leaves room for the new
+  # routes, since 45 nets of r21's pass were still over after it.
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  repair_antennas -iterations 1 -ratio_margin 20
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "antenna repair: [llength $held] placed cells held while the diodes were placed"
   detailed_route {*}$::all_args
   set violations [route_violations $report]
   set nets [check_antennas]
