@@ -15,16 +15,24 @@ set gate_leaves [llength $leaves]
 lappend leaves {*}[leaf_buffers $free clk_port]
 puts "clock: clk_port [llength $gates] gates in $gate_leaves copies, [expr {[llength $leaves] - $gate_leaves}] free leaf buffers"
 
-# a root at the pin for each half of the band drives a half buffer in the
-# middle of its four slices, which drives the slice taps; the taps of a half
-# lie 0.5 and 1.5 slices either side of it, so both halves see the same wire
+# a root at the pin for each half of the band drives two side buffers in the
+# middle of its four slices, one for the taps of the two slices west of it
+# and one for the two east of it; the taps lie 0.5 and 1.5 slices from the
+# middle, so every tap sees the same wire. One buffer for all four slices
+# drove the 23 taps of the crowded west half over 2,087 um of met3 (r21):
+# 0.905 ns of slew at ss on the global routes against the 0.75 ns limit,
+# and no repair touches a clock net.
 set pin_box [[$block findBTerm clk_port] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set band_y [expr {$y0 + $::env(SOUTH_BAND) / 2.0}]
-set half_nets [dict create]
+set side_nets [dict create]
 foreach half {0 1} {
   set root_net [clock_stage clk_port_root_$half $pin_x [expr {$y0 + 5}] $port_net]
-  dict set half_nets $half [clock_stage clk_port_half_$half [expr {$x0 + (4 * $half + 2) * $slice}] $band_y $root_net]
+  set middle [expr {$x0 + (4 * $half + 2) * $slice}]
+  foreach side {0 1} {
+    dict set side_nets [expr {2 * $half + $side}] \
+      [clock_stage clk_port_half_${half}_$side [expr {$middle + 6 * $side - 3}] $band_y $root_net]
+  }
 }
 
 # leaves by slice, in clusters of up to 12 within 300 um; a leaf far from the
@@ -66,7 +74,7 @@ dict for {column members} $columns {
   }
   # a tap for every six clusters, the clusters shared evenly, since the most
   # crowded slice holds several times the clusters of the lightest
-  set half_net [dict get $half_nets [expr {$column / 4}]]
+  set half_net [dict get $side_nets [expr {$column / 2}]]
   set tap_x [expr {$x0 + ($column + 0.5) * $slice}]
   set tap_count [expr {([llength $groups] + 5) / 6}]
   foreach part [bisect $groups [expr {max(1, ([llength $groups] + $tap_count - 1) / $tap_count)}] 100000] {
