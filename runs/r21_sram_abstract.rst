@@ -163,3 +163,91 @@ judged seven checks:
 The rest, drc and lvs among them, had not ended; the project's own checks
 did not run on r21.
 
+The rest of the sign-off, a session later
+-----------------------------------------
+
+The machine and r21's build folder outlived the stop, so the checks that
+had not ended ran again on the same final layout (build clone at df47c30),
+as one ``--only`` run of parasitics, slack, electrical, clocks, corners,
+macros, routing, ir and lvs (6 jobs, out ``r21-rest``), then drc alone
+(4 jobs, out ``r21-drc2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r21
+   * - macros
+     - passes
+   * - lvs
+     - open: no shorts (r20: 8, at the SRAMs' din0 pins); VDD in 4 pieces,
+       the smallest at ``wire58909/VPB`` (1,103.54, 1,679.60), the nwell of
+       an untapped row segment (see placement above)
+   * - electrical
+     - open: slew over 0.75 ns at 758 pins at ss, 37 at tt and 1 at ff in
+       both modes (r20: 1,756, 124 and 58); worst ``scan_out[5]`` at
+       3.524 ns (ss), 2.446 (tt) and 1.715 (ff); one pin over its
+       capacitance limit at ss (``place41305/X``, 221.2 fF against 198.7)
+   * - parasitics
+     - passes
+   * - slack
+     - open: functional setup -0.667 ns at ss, 48 of 59,370 endpoints,
+       -12.57 ns in all (r20: -0.771); every other mode and corner, and hold
+       everywhere, pass
+   * - corners
+     - passes
+   * - clocks
+     - open: in func at ss, clk_core's port registers spread 0.648 ns
+       against 0.5 (``u_host_port/ev_tx_frame`` at 4.697 ns, mean 4.049); in
+       shift at ss 1.238 ns against 1.2 (``g_port[6].u_rmii_tx/txd[0]`` at
+       2.650, mean 3.888), one register over in each (r20: 12 over in shift)
+   * - ir
+     - passes (static, feed points at the 36 points of ``power.sources``)
+
+The own checks of ``make signoff`` ran by hand on the same layout and the
+sign-off's parasitics: ``scan_shift.sh`` passes (chains of 3,297 and 3,296
+flops, 9 lockup latches, two PRBS31 runs matched at every ``scan_out``) and
+``reset_xcheck.sh`` passes (5,154 flops with a reset all known at release).
+
+Why the slews are over
+~~~~~~~~~~~~~~~~~~~~~~
+
+A session on r21's global-route database (``5_1_grt.odb``, the ss library,
+parasitics estimated from the global routes) found 469 pins over the slew
+limit after the flow's repairs, 351 of them diodes, 19 the inputs of
+clk_port's slice taps and ``scan_out[5]`` the worst (2.265 ns). The flow's
+``repair_design`` had found 906 misses and left none, but the antenna repair
+ran after it and added 13,401 diodes and 1,723 jumpers. ``repair_design``
+run again in that session took 35 s and left 25 pins; with
+``-max_wire_length 1000`` as well it left only the 4 diodes on clk_port's
+west half net, with 681 buffers. ``scan_out[5]`` is 4.3 mm of wire from one
+``buf_16`` (3,504 um, 536 um) to the west edge, mostly met1 and met2: the
+driver's own slew was 0.087 ns and the far end's 1.93 ns, so only a cut of
+the wire mends it. clk_port's west half buffer drove 23 slice taps over
+2,087 um of met3 and gave 0.905 ns of slew; the east one drove 4. Commit
+9835e2e puts a second repair after the antenna repair and gives each half
+of clk_port two side buffers.
+
+Why setup is missed
+~~~~~~~~~~~~~~~~~~~
+
+The worst path, ``u_registers/head_index[4]`` to
+``u_registers/stage_pending[5]``, has 12.92 ns of data path at ss, most of
+it in buffers on 80 to 320 fF nets. It runs four legs of about 2.2 mm
+between the east end and the middle of the die: the register's first
+buffer stands at x = 4,735 um, its first gate at 2,550, the next at 4,767,
+the next at 2,514 and the endpoint's last buffer at 4,514. Global
+routing's repair had left +0.164 ns under a 0.3 ns margin, so the routed
+parasitics cost this path about 0.83 ns. Timing-driven placement is on; the
+placement of this cone is the cause, and no change for it was made.
+
+Why the routing check takes long
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's routing check reads the nets back and runs the router's
+check in strips. Its reports show, besides the met4 markers at the port 1
+tie nets, li1 "Metal Spacing" markers inside ``sdfxtp_1`` cells on the nets
+of the scan enable leaves, 0.17 x 0.04 um at 2.475 um, 0.595 um from the
+cell's origin: where the ``L1M1_PR_MR`` via onto the ``SCE`` pin meets the
+pin's 0.02 um strip. The flow's own router report has none of them.
+
