@@ -61,7 +61,11 @@ estimate_parasitics -global_routing
 # 1,000 um as well.
 set start [clock seconds]
 puts "second repair: before, [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
+# the incremental mode leaves the parasitics stale for the repair
+# (EST-0104, which stopped r22's first global route), so they are estimated
+# again inside it, as the shift repair above does
 global_route -start_incremental
+estimate_parasitics -global_routing
 repair_design -verbose -max_wire_length 1000 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt

@@ -272,13 +272,14 @@ something is in this folder.
    * - r21
      - a3555f7 to placement, 72d0b81 tree, 267f4f6 global routing,
        df47c30 detailed routing
-     - GDS; sign-off as two ``--only`` runs, structure and equiv judged at
-       landing (SRAM abstract from its layout, new machine)
-     - +0.164 (func, ss, global-route parasitics)
-     - not read
-     - +0.051 (func and shift, ss, global-route parasitics)
+     - GDS; sign-off as ``--only`` runs over two sessions, every check but
+       drc judged, own checks by hand (SRAM abstract from its layout, new
+       machine)
+     - -0.667 (func, ss; +0.164 on the global routes)
+     - -12.57 (func, ss)
+     - met in both modes at the three corners
      - none
      - 42 router violations (21 before the antenna pass), all at the SRAMs'
-       port 1 tie nets; DRC not judged
-     - not read
+       port 1 tie nets; the sign-off's routing check 21; DRC not judged
+     - 1.601 (standard cells, own hold-area check)
      - r21_sram_abstract.rst
