@@ -415,6 +415,48 @@ carry one clock, and each pin's model gets the insertion of all three trees
 together. The chip level must not take port timing, hold above all, from
 these models.
 
+The views were built again from r21's final layout and the sign-off's
+parasitics of it, and the check ran at ss alone: 377 (func) and 359 (shift)
+of 464 port checks lie outside their tolerance, with differences up to 0.50
+and 0.55 ns. A session on the flat block timed a few ports with the block's
+derates and again with every derate at 1.0 (ss, func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port check
+     - Model (wrapper)
+     - Flat, derated
+     - Flat, no derate
+   * - ``host_rx_data[4]`` hold
+     - 0.683
+     - 0.228
+     - 0.692
+   * - ``host_rx_data[4]`` setup
+     - 5.087
+     - 5.031
+     - 5.528
+   * - ``host_tx_data[4]`` hold
+     - 2.726
+     - 2.919
+     - 3.060
+   * - ``host_tx_data[4]`` setup
+     - 3.511
+     - 3.319
+     - 3.492
+
+An input's hold check in the model equals the block's timing without its
+derates: ``write_timing_model`` does not fold the 5% early and late derates
+into the hold constraint arcs, and a top's ``set_timing_derate`` does not
+reach a constraint arc. The input hold slacks of the models are therefore
+optimistic by about 5% of the data path plus the clock insertion at that
+register (0.46 ns on ``host_rx_data[4]`` at ss). That accounts for the hold
+differences at the inputs (+0.16 to +0.50 ns at ss), not for the setup and
+output differences, whose cause is not found. Holding the model cell at a
+derate of 1.0 in the wrapper (the model's delay arcs then not derated again)
+was tried and made the output checks worse (410 of 464 outside in func, up
+to 0.63 ns), so the check keeps the global derates on the model.
+
 Hold
 ----
 
