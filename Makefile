@@ -101,7 +101,7 @@ CTS_INPUTS = constraints/func.sdc constraints/func_scan.sdc flow/cts.mk flow/cts
 # so a new placement under unchanged tree scripts redoes it too; the digest
 # file's date may be moved back, unlike the database's
 SHIFT_HOLD_INPUTS = $(RESULTS)/4_1_cts.odb.sha1 constraints/shift.sdc flow/cts.mk flow/shift_hold.tcl
-GRT_INPUTS = flow/grt.mk flow/grt_pre.tcl flow/grt_post.tcl $(SRAM_ANTENNA_LEF)
+GRT_INPUTS = flow/grt.mk flow/grt_pre.tcl flow/grt_post.tcl flow/grt_repair.tcl $(SRAM_ANTENNA_LEF)
 ROUTE_INPUTS = flow/drt.mk flow/drt_post.tcl
 FINAL_INPUTS = flow/drt.mk
 
@@ -120,9 +120,21 @@ cts: place
 	flow/stamp.sh record $(RESULTS)/4_2_shift_hold.odb $(SHIFT_HOLD_INPUTS)
 	cmp -s $(RESULTS)/4_2_shift_hold.odb $(RESULTS)/4_cts.odb || cp $(RESULTS)/4_2_shift_hold.odb $(RESULTS)/4_cts.odb
 
+# the flow's global route writes 5_1_grt.odb; the second repair
+# (flow/grt_repair.tcl) reads a copy of it, 5_1_grt_flow.odb, and writes 5_1_grt.odb
+# again for the route. A digest of the repaired database tells whether the
+# one there is already repaired or new from the flow.
 grt: cts
 	flow/stamp.sh check $(RESULTS)/5_1_grt.odb $(GRT_INPUTS)
 	$(ORFS) grt
+	test -e $(RESULTS)/5_1_grt.odb
+	if ! sha1sum < $(RESULTS)/5_1_grt.odb | cmp -s - $(RESULTS)/5_1_grt.odb.repaired; then \
+	  cp -p $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_flow.odb && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair && \
+	  test -s $(RESULTS)/5_1_grt.odb && \
+	  sha1sum < $(RESULTS)/5_1_grt.odb > $(RESULTS)/5_1_grt.odb.repaired; \
+	fi
+	test -e $(RESULTS)/5_1_grt.odb
 	flow/stamp.sh record $(RESULTS)/5_1_grt.odb $(GRT_INPUTS)
 
 route: grt
