@@ -3,10 +3,12 @@
 # antenna repair, whose 13,401 diodes and 1,723 jumpers (r21) left 469 pins
 # over the slew limit at ss on those routes; the sign-off found 758 on the
 # detailed ones. In a session on r21's global-route database, repair_design
-# left 25, and with long wires cut at 1,000 um only the four diodes of
-# clk_port's west half net (port_tree.tcl): scan_out[5] had 4.3 mm of wire,
-# mostly met1 and met2, behind one buf_16, whose own slew met the limit
-# while the far end's was 1.93 ns.
+# left 25 (clk_port's west half net, see port_tree.tcl, and scan_out[5]) and
+# setup went from -0.001 to +0.161 ns at ss. With long wires cut at 1,000 um
+# as well it left 24, but its 681 buffers on long wires took setup to
+# -0.751 ns (TNS -3.859), so no wire length is set: scan_out[5], 4.3 mm of
+# wire behind one buf_16, whose own slew meets the limit while the far
+# end's is 1.93 ns, stays over.
 # The repair runs in a session of its own on the written database, as that
 # session did: run inside grt_post.tcl, after the antenna repair, it stopped
 # r22's global route twice with EST-0104 (inconsistent parasitics state).
@@ -37,7 +39,7 @@ report_worst_slack -min -digits 3
 
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -verbose -max_wire_length 1000 -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_design -verbose -slew_margin 20 -cap_margin 20 -match_cell_footprint
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
