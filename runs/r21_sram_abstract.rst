@@ -226,7 +226,12 @@ driver's own slew was 0.087 ns and the far end's 1.93 ns, so only a cut of
 the wire mends it. clk_port's west half buffer drove 23 slice taps over
 2,087 um of met3 and gave 0.905 ns of slew; the east one drove 4. Commit
 9835e2e puts a second repair after the antenna repair and gives each half
-of clk_port two side buffers.
+of clk_port two side buffers. Run through the flow's run target on the same
+database, the plain second repair took setup at ss from -0.001 to
++0.161 ns; with the 1,000 um wire limit its 681 buffers took it to
+-0.751 ns (TNS -3.859), so 0e169f0 drops the limit and ``scan_out[5]``
+stays over. Inside ``grt_post.tcl`` the repair stopped the stage with
+EST-0104, so it is a step of its own (``flow/grt_repair.tcl``, 53782fa).
 
 Why setup is missed
 ~~~~~~~~~~~~~~~~~~~
