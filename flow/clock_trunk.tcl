@@ -282,8 +282,13 @@ set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set middle_y [dict get $geometry logic_middle]
 set root_y [expr {[lindex [dict get $geometry row] 1] - 20}]
 set slice_nets {}
+# a buffer at the pin drives the channel: the port's driver (the SDC's
+# buf_4) took 0.58 ns into the channel's 132 fF at ss (r22's placement),
+# and the roots' slow input edge slowed them too; with the pin buffer every
+# leaf input came 0.30 ns earlier at ss on the same placement
+set pin_net [clock_stage clk_core_pin $pin_x [expr {$y1 - 5}] $port_net]
 foreach side {west east} half_x [list [expr {$x0 + 2 * $slice}] [expr {$x0 + 6 * $slice}]] {
-  set root_net [clock_stage clk_core_${side}_root $pin_x $root_y $port_net]
+  set root_net [clock_stage clk_core_${side}_root $pin_x $root_y $pin_net]
   foreach pair {{-1.5 0.5} {-0.5 1.5}} name {a b} {
     set half_net [clock_stage clk_core_${side}_$name $half_x $middle_y $root_net]
     foreach offset $pair {
