@@ -170,7 +170,7 @@ The machine and r21's build folder outlived the stop, so the checks that
 had not ended ran again on the same final layout (build clone at df47c30),
 as one ``--only`` run of parasitics, slack, electrical, clocks, corners,
 macros, routing, ir and lvs (6 jobs, out ``r21-rest``), then drc alone
-(4 jobs, out ``r21-drc2``):
+(4 jobs, out ``r21-drc2``, which ran the routing check's strips again first):
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +203,13 @@ macros, routing, ir and lvs (6 jobs, out ``r21-rest``), then drc alone
        2.650, mean 3.888), one register over in each (r20: 12 over in shift)
    * - ir
      - passes (static, feed points at the 36 points of ``power.sources``)
+   * - drc
+     - open after 106 minutes: 18 markers, all of rule m4.1 (met4 width
+       0.3 um) at the port 1 tie nets, such as (3,023.99, 1,648.65), where
+       the router left its met4 markers; every other rule of the kit's deck
+       passes, the GDS holds every shape and cell of the database, and the
+       SRAMs are black boxes. Density was not checked: the configuration
+       does not ask for it, and the flow adds no metal fill
 
 The own checks of ``make signoff`` ran by hand on the same layout and the
 sign-off's parasitics: ``scan_shift.sh`` passes (chains of 3,297 and 3,296
