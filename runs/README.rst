@@ -283,3 +283,17 @@ something is in this folder.
        port 1 tie nets; the sign-off's routing check 21; DRC not judged
      - 1.601 (standard cells, own hold-area check)
      - r21_sram_abstract.rst
+   * - r22
+     - acf13d5 to placement, 9835e2e tree, 0e169f0 global routing and
+       after
+     - global routing, detailed routing running at this commit (taps of
+       every row, both SRAM edges redrawn, slew repaired after the antennas,
+       diodes placed without moving cells)
+     - +0.130 (func, ss, global-route parasitics)
+     - not read
+     - +0.048 (func, ss, global-route parasitics)
+     - none
+     - not yet routed
+     - not read
+     - r22_taps_slew.rst
+

@@ -1,0 +1,115 @@
+r22: taps, both SRAM edges, slew after the antennas, diodes in place
+=====================================================================
+
+r22 is the flow to a GDS again, from the floorplan, with the fixes that
+r21's sign-off pointed at, each at its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - r21's miss
+   * - 7d110bb
+     - the SRAM abstract copy redraws the obstructions of both long edges
+       from the layout, port 1's too
+     - 21 router markers (42 after the antenna pass) and 18 m4.1 DRC
+       markers at the port 1 tie nets
+   * - acf13d5
+     - every row is walked for taps, not only those the tree stage cuts
+     - 8 untapped cells, VDD in 4 pieces in LVS
+   * - 91c0543
+     - the antenna pass after detailed routing holds every placed cell while
+       it places the diodes, one iteration, 20% ratio margin
+     - 45 nets over a ratio; the reroute began at 15,429 violations among
+       cells the legaliser had moved
+   * - 9835e2e, 53782fa, 0e169f0
+     - clk_port's half buffers split in two side buffers; a second
+       ``repair_design`` after the antenna repair of global routing, as a
+       step of its own (``flow/grt_repair.tcl``)
+     - 758 slew misses at ss, most on diodes that the antenna repair added
+       after the flow's repair; clk_port's west half net at 0.905 ns
+
+The build clone is a fresh clone of the commit that each stage names, with
+its own build folder. Synthesis ran again (the copied results were older
+than the fresh clone's clock period file); its netlist equals r21's but for
+the source path in one attribute.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Commit
+     - Result
+   * - floorplan, placement
+     - acf13d5
+     - 46.11% at the floorplan; placement 30 minutes
+   * - tree
+     - 9835e2e
+     - 1,431 taps added in 1,399 rows (r21: 1,427), the four windows above
+       the SRAM row among them; test_mode 12 pins, 5 leaves, 33 repeaters;
+       clk_port 26 slice taps; +0.047 ns setup and +0.050 ns hold at ss on
+       placement parasitics; 10 minutes
+   * - global route, first
+     - 9835e2e
+     - stopped after 44 minutes with EST-0104 at the second repair inside
+       ``grt_post.tcl``
+   * - global route, second
+     - ad56e1d
+     - stopped again with EST-0104 at the same place, with the parasitics
+       estimated again inside the incremental route
+   * - global route, third
+     - 0e169f0
+     - no overflow after the extra iterations; 13.38 m of wire; the flow's
+       ``repair_design`` found 985 misses under its margins (395 buffers),
+       ``repair_timing`` 327 setup endpoints under the 0.3 ns margin (32
+       buffers) and 3 hold (3 buffers); shift hold -0.065 to +0.050 ns (4
+       buffers); antennas 2,023 nets to 0 (12,589 diodes, 1,740 jumpers);
+       40 minutes
+   * - second repair (``flow/grt_repair.tcl``)
+     - 0e169f0
+     - 388 pins over the slew limit at ss before, 1 after (71 buffers, 391
+       cells resized), setup +0.071 to +0.130 ns and hold +0.048 ns at ss
+       on the global routes; 5 antenna nets after it, 1 after 26 diodes; 8
+       minutes
+
+Tried on r22's placement for the next tree
+------------------------------------------
+
+clk_core's trunk was measured in sessions on r22's ``3_place.odb`` with the
+ss library and placement parasitics, the trunk built by
+``flow/clock_trunk.tcl`` alone (the tree builder's subtrees of large gated
+nets left out), at the inputs of the 6,695 leaf buffers and gate copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk
+     - Latest (ns)
+     - Earliest
+     - Mean
+   * - as in r22
+     - 4.507
+     - 3.688
+     - 3.896
+   * - a repeater between each root and its half buffers
+     - 4.714
+     - 3.899
+     - 4.105
+   * - a ``clkbuf_16`` at the pin ahead of the roots
+     - 4.210
+     - 3.391
+     - 3.599
+
+The port's driver (the SDC's ``buf_4``) took 0.58 ns into the channel's
+132 fF, and the roots, with that slow edge, 0.92 ns; with the pin buffer the
+roots see 0.05 ns at the pin and take 0.73. The repeater made the root stage
+faster (0.72 ns) but added 0.56 ns and left the half stage as it was. The
+pin buffer is in commit 9458500, after r22's tree, and has not been in a
+run. clk_port's side buffers (9835e2e) bring its port registers 0.35 to
+0.38 ns earlier at ss on the tree's estimate (RMII transmit registers mean
+2.721 ns against r21's 3.100), which widens the shift window between
+clk_port's and clk_core's port registers unless clk_core comes earlier too.
