@@ -113,3 +113,9 @@ run. clk_port's side buffers (9835e2e) bring its port registers 0.35 to
 0.38 ns earlier at ss on the tree's estimate (RMII transmit registers mean
 2.721 ns against r21's 3.100), which widens the shift window between
 clk_port's and clk_core's port registers unless clk_core comes earlier too.
+The same pin buffer put into r22's built tree (``4_cts.odb``, shift
+constraints, ss, placement parasitics) moves clk_core's port registers in
+``u_host_port`` from 4.090 to 4.665 ns (mean 4.335) to 3.792 to 4.366 ns
+(mean 4.037), and leaves clk_port's RMII registers at 2.491 to 3.177 ns, so
+it narrows the shift window that the side buffers widened.
+
