@@ -76,6 +76,22 @@ Stages
        on the global routes; 5 antenna nets after it, 1 after 26 diodes; 8
        minutes
 
+Detailed routing
+----------------
+
+Detailed routing (12 threads, from 21:48) reached no violations at its
+eighth iteration, the first time on this design; the port 1 tie nets that
+held all of r21's markers routed clean with both long edges of the SRAM
+abstract copy drawn from the layout::
+
+    iteration   0       1      2      3     4    5   6  7  8
+    r22         101261  34758  30652  3021  165  12  4  4  0
+    r21         100159  34615  30235  2707  246  68  41 41 21
+
+The antenna pass of ``flow/drt_post.tcl`` then found 434 nets over a ratio
+(r21: 448) and placed 1,659 diodes with every one of the 151,210 placed
+cells held, no placement failure.
+
 Tried on r22's placement for the next tree
 ------------------------------------------
 
