@@ -91,8 +91,8 @@ abstract copy drawn from the layout::
 The antenna pass of ``flow/drt_post.tcl`` then found 434 nets over a ratio
 (r21: 448) and placed 1,659 diodes with every one of the 151,210 placed
 cells held, no placement failure. The route after it began with more
-violations than r21's (20,496 against 15,429), since no cell moved but the
-diodes' neighbourhoods were full, and ended clean at its eighth iteration;
+violations than r21's (20,496 against 15,429), although no cell moved; why
+was not read. It ended clean at its eighth iteration;
 42 nets were still over a ratio (r21: 45)::
 
     iteration   0      1     2     3    4   5  6  7
