@@ -101,6 +101,20 @@ was not read. It ended clean at its eighth iteration;
 
 The route stage took 89 minutes on 12 threads, 11.7 GB at its peak.
 
+Sign-off
+--------
+
+``make signoff`` (the whole sign-off with ``--record`` on 6 jobs, then the
+own checks) started at 23:31 on the final layout. At 23:55 it had judged:
+lock, design, size, structure, equiv, bench and coverage pass; placement
+finds every cell on tapped wells and every item passes, and fails only on
+the pending row that says otherwise (removed after this run); antenna is
+open with 42 nets, such as ``net7072`` on met2 at
+``u_frame_buffer/u_buf_ram3/rdata[0]``'s ``SCD`` (674.69 against 400) and
+nets into the SRAMs' ``din0`` pins on met4 (``net45817``, 8,830 against
+4,869). ``scan_shift.sh`` and ``reset_xcheck.sh`` ran by hand on r22's final
+netlist and pass.
+
 Tried on r22's placement for the next tree
 ------------------------------------------
 
