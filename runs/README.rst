@@ -286,12 +286,12 @@ something is in this folder.
    * - r22
      - acf13d5 to placement, 9835e2e tree, 0e169f0 global routing and
        after
-     - detailed routing and its antenna pass; finish and sign-off running
-       at this commit (taps of every row, both SRAM edges redrawn, slew
-       repaired after the antennas, diodes placed without moving cells)
-     - +0.130 (func, ss, global-route parasitics)
-     - not read
-     - +0.048 (func, ss, global-route parasitics)
+     - GDS; ``make signoff`` running at this commit, LVS clean (taps of
+       every row, both SRAM edges redrawn, slew repaired after the
+       antennas, diodes placed without moving cells)
+     - -0.639 (func, ss)
+     - -6.93 (func, ss)
+     - met in both modes at the three corners
      - none
      - no router violations, before and after the antenna pass (42
        antenna nets left); DRC not judged at this commit

@@ -115,6 +115,63 @@ nets into the SRAMs' ``din0`` pins on met4 (``net45817``, 8,830 against
 4,869). ``scan_shift.sh`` and ``reset_xcheck.sh`` ran by hand on r22's final
 netlist and pass.
 
+At 00:45 it had also judged (the time is each check's end from the start):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r22
+   * - gatesim, crossings, grid, macros, mutants, rtl, power, corners,
+       parasitics
+     - pass
+   * - lvs
+     - every item passes: no shorts, no opens, VDD in one piece (r21: four
+       pieces at its untapped row segments); fails only on its pending row,
+       removed after this run (57 min)
+   * - electrical
+     - open: 98 pins over the slew limit at ss, 1 at tt, 1 at ff in both
+       modes (r21: 758, 37, 1), none over its capacitance limit; the worst,
+       and the only one at tt and ff, ``scan_out[5]``, 4.22 ns at ss
+   * - slack
+     - open: functional setup -0.639 ns at ss, 23 of 59,416 endpoints,
+       -6.93 ns in all (r21: -0.667, 48, -12.57), worst
+       ``u_registers/ct_marker[17]`` to the clock-gate enable
+       ``_146671_/GATE``; hold met in both modes at the three corners
+
+The project's own clock and hold checks ran by hand on the sign-off's
+parasitics of r22 (``scripts/physical_checks.sh``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, at ss
+     - Insertion (ns)
+     - Skew (ns)
+     - r21
+   * - clk_core
+     - 4.859
+     - 0.856
+     - 4.938, 1.143
+   * - clk_port
+     - 2.997
+     - 0.750
+     - 3.306, 0.762
+   * - clk_apb
+     - 3.372
+     - 0.197
+     - 3.374, 0.193
+   * - test clock, shift
+     - 4.859
+     - 2.612
+     - 4.938, 2.508
+
+At tt clk_core takes 2.692 ns (skew 0.459) and at ff 1.719 (0.284); the
+clock limits of 3.5 and 0.6 ns fail for clk_core's insertion and skew at
+ss, clk_port's skew at ss and the test clock's skew at every corner. Hold
+passes in both modes at the three corners, with 1,166 hold cells, 0.73% of
+the standard-cell area. Outline, chains and gray skew pass.
+
 Tried on r22's placement for the next tree
 ------------------------------------------
 
