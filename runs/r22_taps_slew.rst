@@ -139,6 +139,13 @@ At 00:45 it had also judged (the time is each check's end from the start):
        ``u_registers/ct_marker[17]`` to the clock-gate enable
        ``_146671_/GATE``; hold met in both modes at the three corners
 
+By 01:00 also: ir, sdc, constrained and exceptions pass; clocks is open
+on one item: in shift at ss the port registers spread 1.636 ns against 1.2,
+59 of 352 over (``g_port[6].u_rmii_tx/txd[0]`` at 2.268 ns, mean 3.905;
+r21: 1.238, one over), since clk_port's side buffers brought its registers
+earlier; every functional window passes (r21: clk_core 0.648 ns against
+0.5 in func). Routing and drc had not ended when this record was written.
+
 The project's own clock and hold checks ran by hand on the sign-off's
 parasitics of r22 (``scripts/physical_checks.sh``):
 
