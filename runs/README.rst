@@ -286,15 +286,16 @@ something is in this folder.
    * - r22
      - acf13d5 to placement, 9835e2e tree, 0e169f0 global routing and
        after
-     - GDS; ``make signoff`` running at this commit, LVS clean (taps of
-       every row, both SRAM edges redrawn, slew repaired after the
-       antennas, diodes placed without moving cells)
+     - GDS and whole sign-off (``make signoff``, ``--record``): SIGNOFF
+       FAIL, routing, drc and lvs clean, open antenna, slack, clocks and
+       electrical (taps of every row, both SRAM edges redrawn, slew
+       repaired after the antennas, diodes placed without moving cells)
      - -0.639 (func, ss)
      - -6.93 (func, ss)
      - met in both modes at the three corners
      - none
      - no router violations, before and after the antenna pass (42
-       antenna nets left); DRC not judged at this commit
+       antenna nets left); DRC clean (density not checked)
      - not read
      - r22_taps_slew.rst
 

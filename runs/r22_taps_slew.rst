@@ -144,7 +144,14 @@ on one item: in shift at ss the port registers spread 1.636 ns against 1.2,
 59 of 352 over (``g_port[6].u_rmii_tx/txd[0]`` at 2.268 ns, mean 3.905;
 r21: 1.238, one over), since clk_port's side buffers brought its registers
 earlier; every functional window passes (r21: clk_core 0.648 ns against
-0.5 in func). Routing and drc had not ended when this record was written.
+0.5 in func). The run ended at 01:27 with SIGNOFF FAIL: routing (92 min)
+and drc (106 min) pass every item of their own, with no router marker and
+no deck marker (density not checked), and fail only on their pending rows,
+as placement and lvs do; 21 checks pass, antenna, slack, clocks and
+electrical are open. ``runs/signoff.csv`` is that run's record. The own
+checks that ``make signoff`` runs after the sign-off had not ended when
+this record was written; their figures below come from the same scripts
+run by hand.
 
 The project's own clock and hold checks ran by hand on the sign-off's
 parasitics of r22 (``scripts/physical_checks.sh``):
