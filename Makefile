@@ -155,6 +155,7 @@ final: route
 # database is unchanged. Only the parasitics of that run are needed, not its
 # verdict, so its status is replaced by a test of the three files.
 ECO_RESULTS = $(BUILD)/results/sky130hd/washboard_tts/eco
+SIGNED = $(ECO_RESULTS)
 ECO_SPEF_DIR = $(SIGNOFF_OUT)/pre_eco/parasitics
 ECO_SPEF = $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ECO_SPEF_DIR)/$(corner).spef)
 ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/eco.mk ECO_SPEF_DIR=$(ECO_SPEF_DIR)
@@ -166,7 +167,7 @@ ECO_ROUTE_INPUTS = $(ECO_RESULTS)/6_0_eco.odb flow/eco.mk flow/eco_route.tcl flo
 eco: final
 	flow/stamp.sh check $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(RESULTS)/6_final.odb.sha1
 	test -e $(ECO_SPEF_DIR)/ss_100C_1v60.spef || \
-	  signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pre_eco || true
+	  signoff run $(SIGNOFF_CONFIG) -D stage=$(VARIANT) --only parasitics -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pre_eco || true
 	for spef in $(ECO_SPEF); do test -s $$spef || { echo "eco: no $$spef"; exit 1; }; done
 	flow/stamp.sh record $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(RESULTS)/6_final.odb.sha1
 	flow/stamp.sh check $(ECO_RESULTS)/6_0_eco.odb $(ECO_INPUTS)
@@ -282,13 +283,13 @@ power-sources: floorplan
 
 # the whole sign-off of the final layout and the project's own checks
 .PHONY: signoff
-signoff: final power-sources
+signoff: eco power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/full || status=1; \
-	scripts/physical_checks.sh --odb $(RESULTS)/6_final.odb \
+	scripts/physical_checks.sh --odb $(SIGNED)/6_final.odb \
 	  --spef-dir $(SIGNOFF_OUT)/full/parasitics --out $(BUILD)/checks/physical || status=1; \
-	scripts/scan_shift.sh $(RESULTS)/6_final.v || status=1; \
-	scripts/reset_xcheck.sh $(RESULTS)/6_final.v || status=1; \
+	scripts/scan_shift.sh $(SIGNED)/6_final.v || status=1; \
+	scripts/reset_xcheck.sh $(SIGNED)/6_final.v || status=1; \
 	exit $$status
 
 # hand-off views: GDS, netlists, abstract, a timing model of each corner and
@@ -307,7 +308,7 @@ handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/model
 	for corner in $(CORNERS); do test -s $(SIGNOFF_OUT)/full/parasitics/$$corner.spef || exit 1; done
-	FINAL_ODB=$(RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" \
+	FINAL_ODB=$(SIGNED)/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" \
 	  $(OPENROAD) flow/handoff_abstract.tcl > $(HANDOFF)/model/abstract.log 2>&1
 	test -s $(HANDOFF)/washboard_tts.lef && test -s $(HANDOFF)/washboard_tts.v && test -s $(HANDOFF)/washboard_tts.pwr.v
 	for mode in func shift; do \
@@ -319,7 +320,7 @@ handoff:
 	  for mode in func shift; do \
 	    sdc="$(HANDOFF)/model/$$mode.sdc"; test $$mode = func && sdc="$$sdc $(HANDOFF)/model/func_scan.sdc"; \
 	    lib=$(HANDOFF)/washboard_tts_$${mode}_$$corner.lib; \
-	    FINAL_ODB=$(RESULTS)/6_final.odb HANDOFF_LIB=$$lib HANDOFF_SDC="$$sdc" \
+	    FINAL_ODB=$(SIGNED)/6_final.odb HANDOFF_LIB=$$lib HANDOFF_SDC="$$sdc" \
 	      HANDOFF_LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
 	      HANDOFF_SPEF=$(SIGNOFF_OUT)/full/parasitics/$$corner.spef \
 	      $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/model/$${mode}_$$corner.log 2>&1 || exit 1; \
@@ -327,7 +328,7 @@ handoff:
 	  done; \
 	  cp $(SIGNOFF_OUT)/full/parasitics/$$corner.spef $(HANDOFF)/washboard_tts_$$corner.spef; \
 	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/washboard_tts.gds
+	cp $(SIGNED)/6_final.gds $(HANDOFF)/washboard_tts.gds
 	cp constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
 
@@ -336,7 +337,7 @@ handoff:
 SELFTEST ?= 0
 .PHONY: views-check
 views-check:
-	python3 scripts/check_views.py --views $(HANDOFF) --odb $(RESULTS)/6_final.odb \
+	python3 scripts/check_views.py --views $(HANDOFF) --odb $(SIGNED)/6_final.odb \
 	  --spef-dir $(SIGNOFF_OUT)/full/parasitics --sram-lib $(SRAM_LIB) \
 	  --out $(BUILD)/checks/views --threads $(NUM_CORES) $(if $(filter 1,$(SELFTEST)),--selftest)
 
@@ -346,14 +347,14 @@ RUN ?= r19
 # hold by corner and mode with the hold cells, written to doc/hold_report.rst
 .PHONY: hold-report
 hold-report:
-	python3 scripts/hold_report.py --odb $(RESULTS)/6_final.odb --spef-dir $(SIGNOFF_OUT)/full/parasitics \
+	python3 scripts/hold_report.py --odb $(SIGNED)/6_final.odb --spef-dir $(SIGNOFF_OUT)/full/parasitics \
 	  --sram-lib $(SRAM_LIB) --out $(BUILD)/checks/hold_report --rst doc/hold_report.rst \
 	  --run $(RUN) --threads $(NUM_CORES)
 
 # the pin table of doc/integration.rst, from the final database
 .PHONY: pin-table
 pin-table:
-	PINS_ODB=$(RESULTS)/6_final.odb PINS_RST=doc/pins.rst PINS_RUN=$(RUN) $(OPENROAD) scripts/pin_table.tcl
+	PINS_ODB=$(SIGNED)/6_final.odb PINS_RST=doc/pins.rst PINS_RUN=$(RUN) $(OPENROAD) scripts/pin_table.tcl
 	test -s doc/pins.rst
 
 # the pictures of the readme from the final database, and the congestion
@@ -365,7 +366,7 @@ PICTURE = python3 scripts/layout_picture.py --dump $(PICTURE_DUMP) --run $(RUN)
 .PHONY: picture pictures picture-dump
 picture-dump: final
 	mkdir -p $(dir $(PICTURE_DUMP))
-	LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_DUMP=$(PICTURE_DUMP) $(OPENROAD) scripts/layout_picture.tcl
+	LAYOUT_ODB=$(SIGNED)/6_final.odb LAYOUT_DUMP=$(PICTURE_DUMP) $(OPENROAD) scripts/layout_picture.tcl
 
 picture: picture-dump
 	$(PICTURE) layout --out doc/layout.png

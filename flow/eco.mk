@@ -9,5 +9,10 @@ export FUNC_SDC = $(FLOW_SDC)
 # rerouted nets are judged again on their own wires after routing
 export ECO_ANTENNA_MARGIN = 0
 export ECO_ANTENNA_ITERATIONS = 1
-export ECO_ANTENNA_ROUNDS ?= 1
+export ECO_ANTENNA_ROUNDS ?= 2
 export ECO_ROUTE_RETRIES ?= 2
+
+# setup margin over the sign-off, since split and new nets have no parasitics
+# until the layout is extracted again
+export ECO_SETUP_MARGIN ?= 0.1
+export ECO_REPEATER_SPACING ?= 1000

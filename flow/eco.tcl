@@ -24,6 +24,29 @@ proc read_parasitics {} {
 
 step_done "read"
 
+# record of placement and connectivity
+set block [ord::get_db_block]
+remove_fillers
+set placed_before [placement_state]
+set pins_before [net_connections]
+step_done "snapshot"
+
+# clock pins
+# clk_core's port driver took 0.45 ns into the 132 fF of its channel at ss,
+# and the roots a slow edge from it, so a buffer at the pin drives the
+# channel. A weak buffer at clk_port's pin delays its tree by about 0.4 ns,
+# since in shift its port registers came 1.6 ns before the mean of all port
+# registers, against the 1.2 ns allowed.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach {port master edge} {clk_core sky130_fd_sc_hd__clkbuf_16 top clk_port sky130_fd_sc_hd__clkbuf_1 bottom} {
+  set pin_box [[$block findBTerm $port] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {$edge eq "top" ? [$core yMax] / $dbu - 5 : [$core yMin] / $dbu + 5}]
+  clock_pin_buffer $port $master $x $y
+}
+step_done "clock pins"
+
 # modes
 # clear_sta drops the parasitics with the constraints, so a change of mode
 # reads them again; nets that the repairs split or added then go without.
@@ -73,13 +96,6 @@ set antenna_before [check_antennas]
 puts "eco: antenna nets before $antenna_before"
 step_done "antennas before"
 
-# snapshot of placement and connectivity
-set block [ord::get_db_block]
-remove_fillers
-
-set placed_before [placement_state]
-set pins_before [net_connections]
-step_done "snapshot"
 
 # repairs, both modes' hold on top of the limits
 # the adjustments of the route stage (grt_pre.tcl)
@@ -94,6 +110,10 @@ repair_design -verbose
 report_limits after
 step_done "repair_design"
 
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+report_slack setup
+step_done "setup func"
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 step_done "hold func"
 
@@ -106,6 +126,17 @@ read_mode func
 report_slack after
 report_limits after
 step_done "timing after"
+
+# long output nets
+# no repair cuts a wire by its length, since a length limit cost 0.75 ns of
+# setup on the whole layout, so only output ports far from their driver get
+# repeaters
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    port_repeaters [$bterm getName] $::env(ECO_REPEATER_SPACING) sky130_fd_sc_hd__buf_12
+  }
+}
+step_done "port repeaters"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize $placed_before

@@ -98,3 +98,75 @@ proc legalize {placed} {
   }
   check_placement -verbose
 }
+
+# a buffer between a clock port and its tree; the port moves to a short net
+# of its own, so that the routed net keeps its name and the sign-off's
+# parasitics, now behind the buffer
+proc clock_pin_buffer {port master x y} {
+  set block [ord::get_db_block]
+  set name ${port}_pin_buffer
+  if {[$block findInst $name] ne "NULL"} {
+    puts "eco: $name is in place"
+    return
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set tree [$bterm getNet]
+  set input [odb::dbNet_create $block ${port}_pin_input]
+  $input setSigType CLOCK
+  $bterm disconnect
+  $bterm connect $input
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $tree
+  puts "eco: $name ($master) at [format {%.1f %.1f} $x $y] drives [$tree getName]"
+}
+
+# repeaters on an output port's net, evenly along the line from its driver
+# to the pin; the net keeps the port and the last repeater
+proc port_repeaters {port spacing master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[$block findBTerm $port] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [llength [$net getITerms]] != 1} {
+    puts "eco: $port has no single driver, left as it is"
+    return
+  }
+  lassign [[$driver getInst] getLocation] from_x from_y
+  set box [[$block findBTerm $port] getBBox]
+  set to_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set to_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+  set count [expr {int($length / $spacing) - 1}]
+  if {$count < 1} {
+    return
+  }
+  set base [string map {[ _ ] {}} $port]
+  set previous [odb::dbNet_create $block ${base}_repeated_0]
+  $driver disconnect
+  $driver connect $previous
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {$index / double($count + 1)}]
+    set x [expr {round($from_x + $share * ($to_x - $from_x))}]
+    set y [expr {round($from_y + $share * ($to_y - $from_y))}]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${base}_repeater_$index]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $previous
+    if {$index == $count} {
+      [$repeater findITerm X] connect $net
+    } else {
+      set previous [odb::dbNet_create $block ${base}_repeated_$index]
+      [$repeater findITerm X] connect $previous
+    }
+  }
+  puts [format "eco: %s %.0f um from its driver, %d repeaters (%s)" $port $length $count $master]
+}

@@ -2,10 +2,15 @@ include = ["signoff/washboard_tts.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# the layout after the eco round; its extraction reads the routed layout
+# before it with -D stage=base
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/flow/results/sky130hd/washboard_tts/base/1_synth.v"
-odb = "build/flow/results/sky130hd/washboard_tts/base/6_final.odb"
-gds = "build/flow/results/sky130hd/washboard_tts/base/6_final.gds"
+odb = "build/flow/results/sky130hd/washboard_tts/$stage/6_final.odb"
+gds = "build/flow/results/sky130hd/washboard_tts/$stage/6_final.gds"
 
 [[mode]]
 name = "func"
