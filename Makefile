@@ -158,7 +158,7 @@ ECO_RESULTS = $(BUILD)/results/sky130hd/washboard_tts/eco
 SIGNED = $(ECO_RESULTS)
 ECO_SPEF_DIR = $(SIGNOFF_OUT)/pre_eco/parasitics
 ECO_SPEF = $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ECO_SPEF_DIR)/$(corner).spef)
-ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/eco.mk ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco DESIGN_CONFIG=$(CURDIR)/flow/eco.mk ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 ECO_INPUTS = $(RESULTS)/6_final.odb.sha1 $(ECO_SPEF) flow/eco.mk flow/eco.tcl flow/eco_util.tcl \
   constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc
 ECO_ROUTE_INPUTS = $(ECO_RESULTS)/6_0_eco.odb flow/eco.mk flow/eco_route.tcl flow/eco_util.tcl
