@@ -63,6 +63,7 @@ proc read_mode {mode} {
   foreach sdc $::env([string toupper $mode]_SDC) {
     read_sdc $sdc
   }
+  clock_pin_loads $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
   set ::mode $mode
 }
 

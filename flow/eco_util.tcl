@@ -170,3 +170,24 @@ proc port_repeaters {port spacing master} {
   }
   puts [format "eco: %s %.0f um from its driver, %d repeaters (%s)" $port $length $count $master]
 }
+
+# the sign-off's parasitics name the port as the driver of a net that a pin
+# buffer now drives, so the timer drops that net's wire; its capacitance
+# goes back on as a load, read from the file's total for the net
+proc clock_pin_loads {spef} {
+  set block [ord::get_db_block]
+  foreach port {clk_core clk_port} {
+    if {[$block findNet ${port}_pin_input] eq "NULL"} {
+      continue
+    }
+    set net [[[$block findInst ${port}_pin_buffer] findITerm X] getNet]
+    set name [$net getName]
+    if {[catch {exec grep -m1 -E "^\\*\[0-9\]+ $name\$" $spef} entry]
+        || [catch {exec grep -m1 -F "*D_NET [lindex $entry 0] " $spef} line]} {
+      error "no net $name in $spef"
+    }
+    set capacitance [lindex $line 2]
+    set_load $capacitance [get_nets $name]
+    puts "eco: $name wire $capacitance pF as a load behind ${port}_pin_buffer"
+  }
+}
