@@ -161,10 +161,12 @@ ECO_SPEF = $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ECO_SPEF_DI
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco DESIGN_CONFIG=$(CURDIR)/flow/eco.mk ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 ECO_INPUTS = $(RESULTS)/6_final.odb.sha1 $(ECO_SPEF) flow/eco.mk flow/eco.tcl flow/eco_util.tcl \
   constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc
-ECO_ROUTE_INPUTS = $(ECO_RESULTS)/6_0_eco.odb flow/eco.mk flow/eco_route.tcl flow/eco_util.tcl
+ECO_ROUTE_INPUTS = $(ECO_RESULTS)/6_0_eco.odb flow/eco.mk flow/eco_route.tcl flow/eco_util.tcl \
+  flow/metal_fill.tcl $(FILL_RULES)
+include flow/fill_lyt.mk
 
 .PHONY: eco
-eco: final
+eco: final $(FILL_LYT) $(FILL_RULES)
 	flow/stamp.sh check $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(RESULTS)/6_final.odb.sha1
 	test -e $(ECO_SPEF_DIR)/ss_100C_1v60.spef || \
 	  signoff run $(SIGNOFF_CONFIG) -D stage=$(VARIANT) --only parasitics -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pre_eco || true
@@ -179,7 +181,7 @@ eco: final
 	  rm -f $(ECO_RESULTS)/6_final.*; \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route; }
 	flow/stamp.sh record $(ECO_RESULTS)/6_1_fill.odb $(ECO_ROUTE_INPUTS)
-	test -e $(ECO_RESULTS)/6_final.gds || $(ECO_ORFS) do-6_report do-gds
+	test -e $(ECO_RESULTS)/6_final.gds || $(ECO_ORFS) do-6_report do-gds KLAYOUT_TECH_FILE=$(FILL_LYT)
 	test -s $(ECO_RESULTS)/6_final.gds -a -s $(ECO_RESULTS)/6_final.v
 
 # checks of the placed database, all run before the verdict

@@ -16,3 +16,4 @@ export ECO_ROUTE_RETRIES ?= 2
 # until the layout is extracted again
 export ECO_SETUP_MARGIN ?= 0.1
 export ECO_REPEATER_SPACING ?= 1000
+export METAL_FILL_RULES = $(BUILD)/views/sky130hd_fill.json

@@ -114,5 +114,7 @@ step_done "check"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+source [file join [file dirname [info script]] metal_fill.tcl]
+step_done "metal fill"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 step_done "write"

@@ -12,6 +12,9 @@ synth = "build/flow/results/sky130hd/washboard_tts/base/1_synth.v"
 odb = "build/flow/results/sky130hd/washboard_tts/$stage/6_final.odb"
 gds = "build/flow/results/sky130hd/washboard_tts/$stage/6_final.gds"
 
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc", "constraints/func_scan.sdc"]
