@@ -10,33 +10,208 @@ read_db $::env(FINAL_ODB)
 # registers' mean clock arrival
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
+
+# input edges of the block's own constraints, printed by a session of its own
+# since a driving cell cannot be taken back once set
+if {[info exists ::env(HANDOFF_EDGES)]} {
+  foreach sdc $::env(HANDOFF_EDGES) {
+    read_sdc $sdc
+  }
+  sta::find_delays
+  foreach port [all_inputs] {
+    puts [format "edge %s %.6f %.6f" [get_full_name $port] \
+      [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+  }
+  exit
+}
+
+# write_timing_model leaves every derate out, so the constraints' derates are
+# recorded here instead of set and go into the delays themselves below
+set derates [dict create]
+proc record_derate {args} {
+  set words [lsearch -all -inline -not -regexp $args {^-}]
+  set flags [lsearch -all -inline -regexp $args {^-}]
+  set side [lsearch -inline -regexp $flags {^-(early|late)$}]
+  set kind [lsearch -inline -regexp $flags {^-(cell|net)_delay$}]
+  if {[llength $flags] != 2 || $side eq "" || $kind eq "" || [llength $words] ni {1 2}} {
+    error "set_timing_derate $args: only -early or -late with -cell_delay or -net_delay goes into the model"
+  }
+  set side [string range $side 1 end]
+  set kind [lindex [split [string range $kind 1 end] _] 0]
+  if {[llength $words] == 1} {
+    dict set ::derates $kind * $side [lindex $words 0]
+    return
+  }
+  foreach object [lindex $words 1] {
+    if {$kind ne "cell" || [sta::object_type $object] ne "LibertyCell"} {
+      error "set_timing_derate $args: only library cells go into the model"
+    }
+    dict set ::derates cell [get_name $object] $side [lindex $words 0]
+  }
+}
+proc ::sta::set_timing_derate {args} { record_derate {*}$args }
+proc ::set_timing_derate {args} { record_derate {*}$args }
 foreach sdc $::env(HANDOFF_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+puts "handoff: derates $derates"
 
 # the model's arcs start at the block's pins, the source latency is the top's
 set_clock_latency -source 0 [all_clocks]
+
+# the copies have no driving cell, whose delay the model would count into
+# every arc; each input takes the edge of that driver instead, as its scalar
+# arcs hold for one edge and the clock pins' edges move the whole tree
+set root [file dirname [file dirname [file normalize [info script]]]]
+set ::env(HANDOFF_EDGES) [lmap sdc $::env(HANDOFF_SDC) {file join $root constraints [file tail $sdc]}]
+set edges [dict create]
+foreach line [split [exec [info nameofexecutable] -no_init -exit -threads 1 [info script] 2>@1] "\n"] {
+  if {[regexp {^edge (\S+) (\S+) (\S+)$} $line -> name rise fall]} {
+    dict set edges $name [list $rise $fall]
+  }
+}
+unset ::env(HANDOFF_EDGES)
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {![dict exists $edges $name]} {
+    error "no edge for the input $name"
+  }
+  lassign [dict get $edges $name] rise fall
+  set_input_transition -rise $rise $port
+  set_input_transition -fall $fall $port
+}
+puts "handoff: [dict size $edges] input edges"
+
+# delays of every arc with their derate, the early ones in the min slot and
+# the late ones in the max; the checks keep the library's values
+proc derate {kind cell side} {
+  foreach key [list $cell *] {
+    if {[dict exists $::derates $kind $key $side]} {
+      return [dict get $::derates $kind $key $side]
+    }
+  }
+  return 1.0
+}
+
+# one copy with both slots, one with the early delays in both
+proc derate_sdf {from derated early} {
+  set in [open $from]
+  set both [open $derated w]
+  set first [open $early w]
+  set cell ""
+  set check 0
+  while {[gets $in line] >= 0} {
+    regexp {^\s*\(CELLTYPE "([^"]+)"\)} $line -> cell
+    if {[regexp {^\s*\(TIMINGCHECK} $line]} {
+      set check 1
+    }
+    if {$check} {
+      set check [expr {![regexp {^\s*\)\s*$} $line]}]
+      continue
+    }
+    set line_both $line
+    set line_early $line
+    if {[regexp {^\s*\((INTERCONNECT|IOPATH|COND)} $line -> what]} {
+      set kind [expr {$what eq "INTERCONNECT" ? "net" : "cell"}]
+      set early_factor [derate $kind $cell early]
+      set late_factor [derate $kind $cell late]
+      set line_both ""
+      set line_early ""
+      while {[regexp -indices {\((-?[0-9.]+)::(-?[0-9.]+)\)} $line all low high]} {
+        set head [string range $line 0 [lindex $all 0]-1]
+        set min [expr {[string range $line {*}$low] * $early_factor}]
+        set max [expr {[string range $line {*}$high] * $late_factor}]
+        append line_both $head [format "(%.6f::%.6f)" $min $max]
+        append line_early $head [format "(%.6f::%.6f)" $min $min]
+        set line [string range $line [lindex $all 1]+1 end]
+      }
+      append line_both $line
+      append line_early $line
+    }
+    puts $both $line_both
+    puts $first $line_early
+  }
+  close $in
+  close $both
+  close $first
+}
+
 set name [file rootname [file tail $::env(HANDOFF_LIB)]]
+set work [file join [file dirname $::env(HANDOFF_LIB)] model]
+file mkdir $work
+set plain [file join $work $name.sdf]
+write_sdf -digits 6 -no_timestamp $plain
+derate_sdf $plain $plain.derated $plain.early
+read_sdf $plain.derated
+report_annotated_delay -cell -net
+
+# the model of the late and the early delays; write_timing_model takes the
+# clock-to-output arcs from the late paths alone, so the early model is the
+# same but for the outputs, which come from a session of early delays only
 write_timing_model -library_name $name -cell_name washboard_tts $::env(HANDOFF_LIB)
+read_sdf $plain.early
+set early_lib [file rootname $::env(HANDOFF_LIB)]_early.lib
+write_timing_model -library_name ${name}_early -cell_name washboard_tts $early_lib.outputs
+file delete $plain $plain.derated $plain.early
+
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# start, end and name of each pin group, last first
+proc pin_groups {text} {
+  set groups {}
+  foreach {all indent pin} [regexp -all -indices -inline {\n( *)pin\("([^"]+)"\) \{} $text] {
+    set start [expr {[lindex $all 0] + 1}]
+    set close "\n[string range $text {*}$indent]\}"
+    set end [expr {[string first $close $text $start] + [string length $close] - 1}]
+    lappend groups [list $start $end [string range $text {*}$pin]]
+  }
+  return [lsort -integer -decreasing -index 0 $groups]
+}
+
+set text [read_text $::env(HANDOFF_LIB)]
+set outputs [read_text $early_lib.outputs]
+set early_groups [dict create]
+foreach group [pin_groups $outputs] {
+  dict set early_groups [lindex $group 2] [string range $outputs {*}[lrange $group 0 1]]
+}
+set replaced 0
+foreach group [pin_groups $text] {
+  lassign $group start end pin
+  if {[string match "*direction : output;*" [string range $text $start $end]]} {
+    set text [string replace $text $start $end [dict get $early_groups $pin]]
+    incr replaced
+  }
+}
+regsub {library \(\S+\)} $text "library (${name}_early)" text
+set file [open $early_lib w]
+puts -nonewline $file $text
+close $file
+file delete $early_lib.outputs
+puts "handoff: $replaced outputs of the early model from the early delays"
 
 # the model gives the supply pins as plain inputs, the top wants them as
 # supply pins at the corner's voltage
-set file [open $::env(HANDOFF_LIB)]
-set text [read $file]
-close $file
-if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
-  error "no nominal voltage in the model"
-}
-foreach {net type} {VDD primary_power VSS primary_ground} {
-  set group "pin(\"$net\") {\n      direction : input;\n      capacitance : 0.0000;\n    }"
-  set supply "pg_pin(\"$net\") {\n      pg_type : $type;\n      voltage_name : \"$net\";\n    }"
-  if {[string first $group $text] < 0} {
-    error "no plain input $net in the model"
+foreach model [list $::env(HANDOFF_LIB) $early_lib] {
+  set text [read_text $model]
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
+    error "no nominal voltage in the model"
   }
-  set text [string map [list $group $supply] $text]
+  foreach {net type} {VDD primary_power VSS primary_ground} {
+    set group "pin(\"$net\") {\n      direction : input;\n      capacitance : 0.0000;\n    }"
+    set supply "pg_pin(\"$net\") {\n      pg_type : $type;\n      voltage_name : \"$net\";\n    }"
+    if {[string first $group $text] < 0} {
+      error "no plain input $net in the model"
+    }
+    set text [string map [list $group $supply] $text]
+  }
+  regsub {(nom_voltage\s*:\s*[0-9.]+\s*;)} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text
+  set file [open $model w]
+  puts -nonewline $file $text
+  close $file
 }
-regsub {(nom_voltage\s*:\s*[0-9.]+\s*;)} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text
-set file [open $::env(HANDOFF_LIB) w]
-puts -nonewline $file $text
-close $file

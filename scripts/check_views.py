@@ -353,15 +353,18 @@ def wrapper_sdc(path, flat, limits, mode):
         lines.append(f"create_clock -name {clock} -period {entry['period']} [get_ports {{{' '.join(entry['sources'])}}}]")
         lines.append(f"set_clock_uncertainty -setup {setup} [get_clocks {clock}]")
         lines.append(f"set_clock_uncertainty -hold {hold} [get_clocks {clock}]")
-    # the model adds its insertion delay from its clock tree arcs, which
-    # count only on a propagated clock, and the block's global derates apply
-    # to the model as a top's would
+    # the drivers' delay into the clock pins counts only on a propagated clock
     lines.append("set_propagated_clock [all_clocks]")
+
+    # the top's drivers take the block's global derates, the models carry
+    # the block's own and take none
     derates = [line for line in (root / f"constraints/{mode}.sdc").read_text().splitlines()
                if re.match(r"^set_timing_derate -(early|late) -(cell|net)_delay [0-9.]+$", line)]
     if len(derates) != 4:
         fail(f"constraints/{mode}.sdc has {len(derates)} global derates, not 4")
     lines += derates
+    lines.append("set_timing_derate -early -cell_delay 1.0 [get_lib_cells */washboard_tts]")
+    lines.append("set_timing_derate -late -cell_delay 1.0 [get_lib_cells */washboard_tts]")
     clock_ports = {source for entry in flat["clocks"].values() for source in entry["sources"]}
     lines.append("set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X "
                  f"[get_ports -filter \"direction == input\"]")
@@ -457,10 +460,13 @@ for corner in args.corners:
     for mode in args.modes:
         label = f"{mode} {corner}"
         model = views / f"washboard_tts_{mode}_{corner}.lib"
-        if not model.is_file():
-            fail(f"no model {model.name}")
+        early = views / f"washboard_tts_{mode}_{corner}_early.lib"
+        missing = [path.name for path in (model, early) if not path.is_file()]
+        if missing:
+            fail(f"no model {' '.join(missing)}")
             continue
         compare_ports(model.name, liberty_ports(model), lef)
+        compare_ports(early.name, liberty_ports(early), lef)
         sdc = "constraints/func.sdc constraints/func_scan.sdc" if mode == "func" else "constraints/shift.sdc"
         flat_log = out / f"flat_{mode}_{corner}.log"
         if args.reuse_flat and flat_log.is_file():
@@ -476,7 +482,7 @@ for corner in args.corners:
         result = session(out / f"model_{mode}_{corner}.log", {
             "VIEWS_SESSION": "model", "VIEWS_LEFS": f"{tech_lef} {views / 'washboard_tts.lef'}",
             "VIEWS_NETLIST": str(wrapper), "VIEWS_SDC": str(top_sdc),
-            "VIEWS_LIB_FILES": f"{cell_libs}/sky130_fd_sc_hd__{corner}.lib {model}"})
+            "VIEWS_LIB_FILES": f"{cell_libs}/sky130_fd_sc_hd__{corner}.lib", "VIEWS_MODELS": f"{model} {early}"})
         if result is None:
             continue
         compare_timing(label, flat, result)
@@ -489,6 +495,10 @@ if args.selftest:
     case_out.mkdir(parents=True, exist_ok=True)
     flat_log = out / "flat_func_ss_100C_1v60.log"
     built = subprocess.run([sys.executable, str(root / "tests/cases/bad_views.py"), str(views), str(case)])
+    early = case / "washboard_tts_func_ss_100C_1v60_early.lib"
+    if built.returncode == 0:
+        early.unlink(missing_ok=True)
+        early.symlink_to((views / early.name).resolve())
     if built.returncode != 0 or not flat_log.is_file():
         fail("selftest: the bad views could not be built")
     else:

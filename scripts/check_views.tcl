@@ -22,13 +22,18 @@ if {$::env(VIEWS_SESSION) eq "flat"} {
     read_sdc $sdc
   }
 } else {
-  need {VIEWS_LEFS VIEWS_NETLIST VIEWS_SDC}
+  need {VIEWS_LEFS VIEWS_NETLIST VIEWS_SDC VIEWS_MODELS}
   foreach lef $::env(VIEWS_LEFS) {
     read_lef $lef
   }
   foreach lib $::env(VIEWS_LIB_FILES) {
     read_liberty $lib
   }
+
+  # the late model for setup, the early one for hold
+  lassign $::env(VIEWS_MODELS) late early
+  read_liberty -max $late
+  read_liberty -min $early
   read_verilog $::env(VIEWS_NETLIST)
   link_design washboard_tts_top
   set block [ord::get_db_block]
