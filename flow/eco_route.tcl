@@ -111,6 +111,7 @@ puts "eco: router violations $markers"
 step_done "check"
 
 # fill and supplies
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
