@@ -61,8 +61,16 @@ proc route {label} {
     }
     foreach pin $pins {
       set split [string last / $pin]
-      set name [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]
-      set inst [[ord::get_db_block] findInst $name]
+      set printed [string range $pin 0 [expr {$split - 1}]]
+      # the router escapes the hierarchy's slashes, the database keeps the
+      # brackets' escapes
+      set inst NULL
+      foreach name [list [string map {\\/ /} $printed] [string map {\\ {}} $printed] $printed] {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL"} {
+          break
+        }
+      }
       if {$inst eq "NULL"} {
         error "eco: no instance for pin $pin"
       }

@@ -26,7 +26,10 @@ if {[info exists ::env(HANDOFF_EDGES)]} {
 }
 
 # write_timing_model leaves every derate out, so the constraints' derates are
-# recorded here instead of set and go into the delays themselves below
+# recorded here instead of set and go into the delays themselves below. It
+# counts the session's output load into every output arc, and the top counts
+# its own again, so the constraints' loads are dropped; a load set after the
+# budgets' first timing would not reach the parasitics' reduction.
 set derates [dict create]
 proc record_derate {args} {
   set words [lsearch -all -inline -not -regexp $args {^-}]
@@ -49,13 +52,36 @@ proc record_derate {args} {
     dict set ::derates cell [get_name $object] $side [lindex $words 0]
   }
 }
+proc drop_load {args} {
+  if {[llength $args] != 2 || [llength [lindex $args 1]] != [llength [all_outputs]]} {
+    error "set_load $args: only a load on all outputs is left out of the model"
+  }
+}
 proc ::sta::set_timing_derate {args} { record_derate {*}$args }
 proc ::set_timing_derate {args} { record_derate {*}$args }
+proc ::sta::set_load {args} { drop_load {*}$args }
+proc ::set_load {args} { drop_load {*}$args }
 foreach sdc $::env(HANDOFF_SDC) {
   read_sdc $sdc
 }
-set_propagated_clock [all_clocks]
 puts "handoff: derates $derates"
+
+# write_timing_model relates each arc to every pin of its clock, so the test
+# clock of shift, on three pins, becomes one clock a pin
+foreach clock [all_clocks] {
+  set sources [get_property $clock sources]
+  if {[llength $sources] > 1} {
+    set name [get_name $clock]
+    set period [get_property $clock period]
+    set waveform [lmap edge [$clock waveform] {format %.4f [sta::time_sta_ui $edge]}]
+    create_clock -name $name -period $period -waveform $waveform [lindex $sources 0]
+    foreach source [lrange $sources 1 end] {
+      create_clock -name ${name}_[get_full_name $source] -period $period -waveform $waveform $source
+    }
+    puts "handoff: $name split over [llength $sources] pins"
+  }
+}
+set_propagated_clock [all_clocks]
 
 # the model's arcs start at the block's pins, the source latency is the top's
 set_clock_latency -source 0 [all_clocks]
