@@ -34,7 +34,9 @@ step_done "snapshot"
 # clock pins
 # clk_core's port driver took 0.45 ns into the 132 fF of its channel at ss,
 # and the roots a slow edge from it, so a buffer at the pin drives the
-# channel. A weak buffer at clk_port's pin delays its tree by about 0.4 ns,
+# channel. The tree stage places that buffer since 9458500 (the trunk's
+# clk_core_pin_buffer), and clock_pin_buffer then leaves it; it is added
+# here only on a layout built before. A weak buffer at clk_port's pin delays its tree by about 0.4 ns,
 # since in shift its port registers came 1.6 ns before the mean of all port
 # registers, against the 1.2 ns allowed.
 set dbu [$block getDbUnitsPerMicron]

@@ -299,3 +299,25 @@ something is in this folder.
      - not read
      - r22_taps_slew.rst
 
+   * - r23
+     - r22's routed database; ECO stage of dfbad69 to a04748b
+     - ECO round: repair session done, route session cut off by the
+       machine's replacement (no routed result)
+     - +0.113 (func, ss, the round's estimate; -0.585 before it)
+     - -6.438 before the round
+     - +0.053 (func and shift, ff, estimate)
+     - not read
+     - first route stopped by DRT-1231 at 40% of iteration 0
+     - +908.4 um\ :sup:`2` in 307 cells
+     - r23_eco_round.rst
+   * - r24
+     - a04748b, clean checkout
+     - ``make signoff NUM_CORES=12`` from a clean checkout, the ECO round
+       included: running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r24_clean_checkout_eco.rst
