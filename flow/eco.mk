@@ -10,7 +10,9 @@ export FUNC_SDC = $(FLOW_SDC)
 export ECO_ANTENNA_MARGIN = 0
 export ECO_ANTENNA_ITERATIONS = 1
 export ECO_ANTENNA_ROUNDS ?= 2
-export ECO_ROUTE_RETRIES ?= 2
+# the router stops at the first pin without access point (DRT-1231), so each
+# such pin costs a restart of about ten minutes
+export ECO_ROUTE_RETRIES ?= 5
 
 # setup margin over the sign-off, since split and new nets have no parasitics
 # until the layout is extracted again
