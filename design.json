@@ -51,7 +51,8 @@
       "+test=schedule +phase_ps=28300",
       "+test=policing +phase_ps=34900",
       "+test=settings +phase_ps=13500",
-      "+test=horizon +phase_ps=5300"
+      "+test=horizon +phase_ps=5300",
+      "+test=scan_reset +phase_ps=17300"
     ]
   },
   "spec": "doc/plan.rst",

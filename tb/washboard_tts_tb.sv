@@ -2237,6 +2237,142 @@ module washboard_tts_tb;
       scoreboard.error($sformatf("%0d TT frames sent on widened windows, expected 4", scoreboard.tt_frames_sent));
   endtask
 
+
+  // rising clk_core edges since the start, read at falling edges, where they are settled
+  longint core_edges = 0;
+
+  always @(posedge clk_core)
+    core_edges++;
+
+  task automatic wait_edges(longint count);
+    while (core_edges < count)
+      @(negedge clk_core);
+  endtask
+
+  // the rising clk_core edge at which host_irq is first seen high, or 0 when it is not within the limit
+  task automatic wait_irq(longint limit, output longint seen);
+    seen = 0;
+    while (host_irq !== 1'b1 && core_edges < limit)
+      @(negedge clk_core);
+    if (host_irq === 1'b1)
+      seen = core_edges;
+  endtask
+
+  // a guardian threshold of 1 and every port enabled, as after a core reset
+  task automatic arm_guardian();
+    set_register(REG_GUARD_THRESHOLD, 32'd1);
+    enable_switch(0);
+  endtask
+
+  // a frame of a flow that no entry serves on the trigger port, and the same on the target port 60 port cycles
+  // (90 core cycles) later, so that both cross into the core alike and their block events lie a fixed number of
+  // core cycles apart
+  task automatic violate_pair(int trigger, int target);
+    longint start;
+    start = port_cycle + 4;
+    send(trigger, make_frame(trigger, CLASS_RC_LOW, 'h0E55, 60), start, 1);
+    send(target, make_frame(target, CLASS_RC_LOW, 'h0E55, 60), start + 60, 1);
+  endtask
+
+  // with test_mode high the core reset bypasses its synchronizer, so a pulse shorter than a clk_core cycle resets
+  // every core register: none of the block events around it may be left in IRQ_STATUS or BLOCKED. The pulses are
+  // aimed from the rise of host_irq for the trigger port's block event, at the cycle before, of and after the
+  // target port's.
+  task automatic test_scan_reset();
+    logic [31:0] value;
+    longint limit;
+    longint trigger_edge;
+    longint target_edge;
+    longint distance;
+    realtime reset_start;
+    int trigger;
+    bit [7:0] receiving;
+
+    check_reset_values();
+    set_flow('h055, 32'h0, 32'h0);
+
+    // test_mode rises with every reset released, so no reset moves
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    arm_guardian();
+    for (int target = 0; target < 8; target++) begin
+      trigger = (target + 4) % 8;
+
+      // the distance between the two block events, from host_irq with the trigger's interrupt enabled, then the
+      // target's
+      reg_write(REG_IRQ_ENABLE, 32'(1 << trigger));
+      limit = core_edges + 2000;
+      violate_pair(trigger, target);
+      wait_irq(limit, trigger_edge);
+      reg_write(REG_IRQ_ENABLE, 32'(1 << target));
+      while (host_irq !== 1'b0 && core_edges < limit)
+        @(negedge clk_core);
+      wait_irq(limit, target_edge);
+      if (trigger_edge == 0 || target_edge == 0 || target_edge >= limit) begin
+        scoreboard.error($sformatf("no interrupt for the block events on ports %0d and %0d", trigger, target));
+        return;
+      end
+      distance = target_edge - trigger_edge;
+      $display("ports %0d and %0d: block events %0d core cycles apart", trigger, target, distance);
+      if (distance < 4) begin
+        scoreboard.error($sformatf("block events on ports %0d and %0d only %0d cycles apart, too close to aim at",
+                                   trigger, target, distance));
+        return;
+      end
+      reg_expect(REG_BLOCKED, 32'(1 << trigger | 1 << target), "BLOCKED after a violation on two ports");
+      wait_senders();
+      reg_write(REG_BLOCKED, 32'(1 << trigger | 1 << target));
+      model.blocked[trigger] = 0;
+      model.violations[trigger] = 0;
+      model.blocked[target] = 0;
+      model.violations[target] = 0;
+      reg_write(REG_IRQ_STATUS, 32'h0007_FFFF);
+
+      for (int aim = -1; aim <= 1; aim++) begin
+        reg_write(REG_IRQ_ENABLE, 32'(1 << trigger));
+        limit = core_edges + 2000;
+        violate_pair(trigger, target);
+        wait_irq(limit, trigger_edge);
+        if (trigger_edge == 0) begin
+          scoreboard.error($sformatf("no interrupt for the block event on port %0d", trigger));
+          return;
+        end
+
+        // host_irq rises two edges after the block event, one into IRQ_STATUS and one into host_irq; the pulse
+        // falls in the cycle after the edge aimed at
+        wait_edges(trigger_edge + distance - 2 + aim);
+        receiving = '0;
+        for (int port = 0; port < 8; port++)
+          receiving[port] = sending[port] != null;
+        reset_start = $realtime;
+        rst_core_n = 1'b0;
+        #(core_period / 4.0);
+        rst_core_n = 1'b1;
+        scoreboard.reset_window(reset_start, $realtime);
+        scoreboard.reset_hit(1, 9'h1FF);
+        model.reset_core();
+        host_receiver_clear();
+        scoreboard.restart_points();
+        wait_cycles(4);
+        if (host_irq !== 1'b0)
+          scoreboard.error("host_irq is high after a core reset");
+        reg_read(REG_IRQ_STATUS, value);
+        if (value[7:0] != 0 || value[18:16] != 0 || (value[15:8] & ~receiving) != 0)
+          scoreboard.error($sformatf("IRQ_STATUS %08h after a core reset of %0.3f ns %0d cycles from %s %0d",
+                                     value, core_period / 4.0, aim, "the block event on port", target));
+        reg_expect(REG_BLOCKED, 32'h0, "BLOCKED after a core reset");
+        reg_expect(REG_GUARD_THRESHOLD, 32'h4, "GUARD_THRESHOLD after a core reset");
+        reg_write(REG_IRQ_STATUS, 32'h0007_FFFF);
+        arm_guardian();
+        wait_senders();
+        wait_cycles(600);
+      end
+    end
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    finish_run(0);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2276,7 +2412,7 @@ module washboard_tts_tb;
     join_none
     start_up();
     if (!(test_name inside {"workload", "resets", "rc", "tt_windows", "tt_multicast", "buffer", "pcf", "schedule",
-                            "policing", "settings", "horizon"})) begin
+                            "policing", "settings", "horizon", "scan_reset"})) begin
       scoreboard.error($sformatf("no test named %s", test_name));
       report();
     end
@@ -2368,6 +2504,14 @@ module washboard_tts_tb;
     wait (started);
     if (test_name == "horizon") begin
       test_horizon();
+      report();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "scan_reset") begin
+      test_scan_reset();
       report();
     end
   end
