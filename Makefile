@@ -252,6 +252,13 @@ fifo-depth:
 unit:
 	scripts/unit.sh
 
+# mutants made by hand for the survivors of the mutants check: each case of
+# tests/cases/bench_mutants.json is caught by its bench run, which passes on
+# the RTL (scripts/bench_mutants.py)
+.PHONY: mutant-cases
+mutant-cases:
+	python3 scripts/bench_mutants.py
+
 CI_TARGETS = function unit fifo-depth ci-place early
 ci:
 	rm -rf $(CI_OUT)
