@@ -254,10 +254,15 @@ unit:
 
 # mutants made by hand for the survivors of the mutants check: each case of
 # tests/cases/bench_mutants.json is caught by its bench run, which passes on
-# the RTL (scripts/bench_mutants.py)
+# the RTL (scripts/bench_mutants.py), and each case of
+# tests/cases/dispatcher_mutants.json gets its expected verdict from an
+# induction proof or a counterexample (tests/formal/dispatcher_mutants.py)
 .PHONY: mutant-cases
 mutant-cases:
-	python3 scripts/bench_mutants.py
+	status=0; \
+	python3 scripts/bench_mutants.py || status=1; \
+	python3 tests/formal/dispatcher_mutants.py || status=1; \
+	exit $$status
 
 CI_TARGETS = function unit fifo-depth ci-place early
 ci:
