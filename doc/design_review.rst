@@ -408,9 +408,11 @@ checks. The state column names the run that covers each fixed case.
 Mutants that survive
 --------------------
 
-The mutants check passes its bars (29 of 30 over all modules, 17 of 20 in
-control logic). Each survivor below is either shown equivalent by reading
-the RTL or kept as a listed miss.
+The mutants check passes its bars (r25: 30 of 30 over all modules, 17 of 20
+in control logic). Each mutant below is answered by a bench run that catches
+it, by a proof outside the check, by reading the RTL, or kept as a listed
+miss; ``make mutant-cases`` repeats the bench mutant and the proofs
+(runs/r25).
 
 .. list-table::
    :header-rows: 1
@@ -421,12 +423,16 @@ the RTL or kept as a listed miss.
      - State
    * - 13
      - ``u_guardian.ev_block`` is never reset.
-     - listed miss. In functional mode the reset synchronizer holds
-       ``core_rst_n`` low over at least one edge, at which ``ev_block`` loads
-       0 since ``viol_valid`` is in reset, so no output can differ. With
-       ``test_mode`` high the synchronizer is bypassed, and a reset pulse
-       shorter than a cycle in the cycle of a block event would leave
-       IRQ_STATUS set. No bench run drives the core with ``test_mode`` high.
+     - caught by the bench run ``+test=scan_reset`` (r25). In functional mode
+       the reset synchronizer holds ``core_rst_n`` low over at least one
+       edge, at which ``ev_block`` loads 0, so only ``test_mode`` shows it.
+       The run sets ``test_mode`` and gives reset pulses of a quarter cycle
+       in the cycle before, of and after a block event on each of the eight
+       ports, and expects IRQ_STATUS, BLOCKED and GUARD_THRESHOLD at their
+       reset values after each. ``signoff run signoff/washboard_tts.toml
+       --only lock,design,bench,mutants -j 3`` counts 13 as caught by that
+       run; ``scripts/bench_mutants.py`` shows the run passing on the RTL and
+       failing on a copy with the reset taken off.
    * - 21
      - ``rx_port.frame_mask`` is never reset.
      - the check's time-limited equivalence proof decided it equivalent in
@@ -442,14 +448,33 @@ the RTL or kept as a listed miss.
        1.
    * - 104
      - ``dispatcher.sv`` line 925 (919 before the constant bit 0 of the
-       span), ``read_state == READ_WRITE`` inverted.
-     - equivalent by reading. The fields of the transmit word are then loaded
-       in every other cycle instead of at the write, and their inputs cannot
-       change on the edge into the write state, so the FIFO samples the same
-       value.
+       span), ``read_state == READ_WRITE`` inverted in the logic of
+       ``txf_wr_data``'s first, last and nbytes.
+     - proved equivalent outside the check (r25). The fields of the transmit
+       word are then loaded in every other cycle instead of at the write,
+       and their inputs cannot change on the edge into the write state, so
+       the FIFO samples the same value. ``tests/formal/dispatcher_mutants.py``
+       proves it by Yosys's ``sat -tempinduct`` on a miter of the dispatcher
+       and the mutated copy, with free inputs and every register at 0: no
+       output differs, ``txf_wr_data`` compared while ``txf_wr_en`` is high.
+       The induction closes at length 1 with the invariants of
+       ``tests/cases/dispatcher_mutants.json``, proved with it: the mutant's
+       fields hold the values due while ``read_state`` is READ_WRITE, and no
+       sweep and no permanence start runs beside a read. The control, the
+       whole block's condition inverted, gets a counterexample.
+       Comparing ``txf_wr_data`` only at writes rests on the FIFO loading an
+       entry only at a write, which holds with ``scan_en`` low, as the check
+       holds it.
    * - 107
-     - ``dispatcher.sv`` line 549 (543 before), the sweep start condition.
-     - equivalent by reading. The check proved it equivalent in the run of
-       r17 and left it a survivor in the function run of the RTL with the
-       constant bit 0 of the span, whose proof is time-limited. The sweep can start only in a cycle where the permanence branch
-       is taken anyway, and the values it loads are reloaded before use.
+     - ``dispatcher.sv`` line 549 (543 before), ``permanence_wanted`` stuck
+       at 0 in the sweep start condition.
+     - proved equivalent outside the check (r25). The check proved it
+       equivalent in r17 and left it a survivor in r25's run, its proof
+       being time-limited. The changed sweep start falls only in a
+       cycle where the permanence branch is taken, and it loads only
+       ``room``, ``room_none`` and ``room_far``, which are loaded again
+       before a sweep or TT_CHECK reads them. The same script proves it, its
+       induction closing at length 1 with the invariant that the room
+       registers differ only outside MAIN_SWEEP and TT_CHECK. The control,
+       ``permanence_wanted`` stuck at 0 in the idle state's permanence
+       branch, gets a counterexample.
