@@ -11,9 +11,14 @@ read_db $::env(FINAL_ODB)
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 
-# input edges of the block's own constraints, printed by a session of its own
-# since a driving cell cannot be taken back once set
+# the block's own port timing, printed by a session of its own since a
+# driving cell cannot be taken back once set: each input's edge, and each
+# output's arrivals at the constraints' load or, with HANDOFF_NO_LOAD, at none
 if {[info exists ::env(HANDOFF_EDGES)]} {
+  if {[info exists ::env(HANDOFF_NO_LOAD)]} {
+    proc ::sta::set_load {args} {}
+    proc ::set_load {args} {}
+  }
   foreach sdc $::env(HANDOFF_EDGES) {
     read_sdc $sdc
   }
@@ -21,6 +26,17 @@ if {[info exists ::env(HANDOFF_EDGES)]} {
   foreach port [all_inputs] {
     puts [format "edge %s %.6f %.6f" [get_full_name $port] \
       [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+  }
+  foreach port [all_outputs] {
+    foreach delay {max min} {
+      foreach edge {rise fall} {
+        set ends [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends]} {
+          puts [format "arrival %s %s %s %.6f" [get_full_name $port] $delay $edge \
+            [expr {[[[lindex $ends 0] path] arrival] * 1e9}]]
+        }
+      }
+    }
   }
   exit
 }
@@ -56,6 +72,7 @@ proc drop_load {args} {
   if {[llength $args] != 2 || [llength [lindex $args 1]] != [llength [all_outputs]]} {
     error "set_load $args: only a load on all outputs is left out of the model"
   }
+  set ::load [lindex $args 0]
 }
 proc ::sta::set_timing_derate {args} { record_derate {*}$args }
 proc ::set_timing_derate {args} { record_derate {*}$args }
@@ -86,24 +103,51 @@ set_propagated_clock [all_clocks]
 # the model's arcs start at the block's pins, the source latency is the top's
 set_clock_latency -source 0 [all_clocks]
 
+# the block's own port timing with and without the output load, from two
+# sessions at once whose logs stay in the model folder
+if {![info exists load]} {
+  error "the constraints set no output load"
+}
+set name [file rootname [file tail $::env(HANDOFF_LIB)]]
+set work [file join [file dirname $::env(HANDOFF_LIB)] model]
+file mkdir $work
+set root [file dirname [file dirname [file normalize [info script]]]]
+set ::env(HANDOFF_EDGES) [lmap sdc $::env(HANDOFF_SDC) {file join $root constraints [file tail $sdc]}]
+set block [list [info nameofexecutable] -no_init -exit -threads 1 [file normalize [info script]]]
+set loaded [file join $work ${name}_block.log]
+set unloaded [file join $work ${name}_block_unloaded.log]
+exec sh -c "$block > $loaded 2>&1 & HANDOFF_NO_LOAD=1 $block > $unloaded 2>&1 || exit 1; wait \$! || exit 1"
+unset ::env(HANDOFF_EDGES)
+
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+set edges [dict create]
+set arrivals [dict create]
+foreach {log value} [list $unloaded 0 $loaded $load] {
+  foreach line [split [read_text $log] "\n"] {
+    if {[regexp {^edge (\S+) (\S+) (\S+)$} $line -> port rise fall]} {
+      dict set edges $port [list $rise $fall]
+    } elseif {[regexp {^arrival (\S+) (max|min) (rise|fall) (\S+)$} $line -> port delay edge time]} {
+      dict set arrivals $port $delay $edge $value $time
+    }
+  }
+}
+puts "handoff: [dict size $arrivals] outputs timed with no load and with $load pF"
+
 # the copies have no driving cell, whose delay the model would count into
 # every arc; each input takes the edge of that driver instead, as its scalar
 # arcs hold for one edge and the clock pins' edges move the whole tree
-set root [file dirname [file dirname [file normalize [info script]]]]
-set ::env(HANDOFF_EDGES) [lmap sdc $::env(HANDOFF_SDC) {file join $root constraints [file tail $sdc]}]
-set edges [dict create]
-foreach line [split [exec [info nameofexecutable] -no_init -exit -threads 1 [info script] 2>@1] "\n"] {
-  if {[regexp {^edge (\S+) (\S+) (\S+)$} $line -> name rise fall]} {
-    dict set edges $name [list $rise $fall]
-  }
-}
-unset ::env(HANDOFF_EDGES)
 foreach port [all_inputs] {
-  set name [get_full_name $port]
-  if {![dict exists $edges $name]} {
-    error "no edge for the input $name"
+  set input [get_full_name $port]
+  if {![dict exists $edges $input]} {
+    error "no edge for the input $input"
   }
-  lassign [dict get $edges $name] rise fall
+  lassign [dict get $edges $input] rise fall
   set_input_transition -rise $rise $port
   set_input_transition -fall $fall $port
 }
@@ -163,30 +207,11 @@ proc derate_sdf {from derated early} {
   close $first
 }
 
-set name [file rootname [file tail $::env(HANDOFF_LIB)]]
-set work [file join [file dirname $::env(HANDOFF_LIB)] model]
-file mkdir $work
 set plain [file join $work $name.sdf]
 write_sdf -digits 6 -no_timestamp $plain
 derate_sdf $plain $plain.derated $plain.early
 read_sdf $plain.derated
 report_annotated_delay -cell -net
-
-# the model of the late and the early delays; write_timing_model takes the
-# clock-to-output arcs from the late paths alone, so the early model is the
-# same but for the outputs, which come from a session of early delays only
-write_timing_model -library_name $name -cell_name washboard_tts $::env(HANDOFF_LIB)
-read_sdf $plain.early
-set early_lib [file rootname $::env(HANDOFF_LIB)]_early.lib
-write_timing_model -library_name ${name}_early -cell_name washboard_tts $early_lib.outputs
-file delete $plain $plain.derated $plain.early
-
-proc read_text {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  return $text
-}
 
 # start, end and name of each pin group, last first
 proc pin_groups {text} {
@@ -199,6 +224,77 @@ proc pin_groups {text} {
   }
   return [lsort -integer -decreasing -index 0 $groups]
 }
+
+# a table's value as the top reads it, linear between its points and
+# beyond its ends
+proc interpolate {axis values x} {
+  set last [expr {[llength $axis] - 2}]
+  for {set i 0} {$i < $last && $x > [lindex $axis $i+1]} {incr i} {}
+  lassign [lrange $axis $i $i+1] x0 x1
+  lassign [lrange $values $i $i+1] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# write_timing_model lets an output's delay follow the load through the
+# driver's own table alone, from the pin's capacitance on. The block's
+# arrival also moves with the wire between driver and pin, through whose
+# resistance the top's load is charged (2.3 mm and 0.045 ns for 10 fF on
+# scan_out[3] at ss). Each delay table is therefore tilted about the pin's
+# capacitance until it moves from no load to the constraints' load as the
+# block's own arrival does. The transition tables stay the driver's, without
+# the wire's slope at the pin.
+proc fit_outputs {path delay} {
+  set text [read_text $path]
+  set tables 0
+  set largest 0.0
+  foreach group [pin_groups $text] {
+    lassign $group start end pin
+    set body [string range $text $start $end]
+    if {![string match "*direction : output;*" $body]} {
+      continue
+    }
+    if {![regexp {capacitance : ([0-9.]+);} $body -> own]} {
+      error "the output $pin has no capacitance in the model"
+    }
+    set fitted ""
+    while {[regexp -indices {cell_(rise|fall)\(\w+\) \{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\);} \
+              $body -> edge axis values]} {
+      set edge [string range $body {*}$edge]
+      foreach value [list 0 $::load] {
+        if {![dict exists $::arrivals $pin $delay $edge $value]} {
+          error "the output $pin has a $edge arc in the model but no $delay arrival in the block"
+        }
+      }
+      set loads [split [string map {" " ""} [string range $body {*}$axis]] ,]
+      set table [split [string map {" " ""} [string range $body {*}$values]] ,]
+      set block_change [expr {[dict get $::arrivals $pin $delay $edge $::load] - [dict get $::arrivals $pin $delay $edge 0]}]
+      set model_change [expr {[interpolate $loads $table [expr {$own + $::load}]] - [interpolate $loads $table $own]}]
+      set slope [expr {($block_change - $model_change) / $::load}]
+      set largest [expr {max($largest, abs($block_change - $model_change))}]
+      set table [lmap x $loads y $table {format %.5f [expr {$y + $slope * ($x - $own)}]}]
+      append fitted [string range $body 0 [lindex $values 0]-1] [join $table ,]
+      set body [string range $body [lindex $values 1]+1 end]
+      incr tables
+    }
+    append fitted $body
+    set text [string replace $text $start $end $fitted]
+  }
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+  puts [format "handoff: %d %s output tables fitted, by up to %.4f ns at %s pF" $tables $delay $largest $::load]
+}
+
+# the model of the late and the early delays; write_timing_model takes the
+# clock-to-output arcs from the late paths alone, so the early model is the
+# same but for the outputs, which come from a session of early delays only
+write_timing_model -library_name $name -cell_name washboard_tts $::env(HANDOFF_LIB)
+fit_outputs $::env(HANDOFF_LIB) max
+read_sdf $plain.early
+set early_lib [file rootname $::env(HANDOFF_LIB)]_early.lib
+write_timing_model -library_name ${name}_early -cell_name washboard_tts $early_lib.outputs
+fit_outputs $early_lib.outputs min
+file delete $plain $plain.derated $plain.early
 
 set text [read_text $::env(HANDOFF_LIB)]
 set outputs [read_text $early_lib.outputs]
