@@ -34,6 +34,44 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set route_args [concat -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log $route_args -verbose 1]
 
+# New and moved cells stand where wires of untouched nets crossed empty
+# sites on met1, and the router does not take those wires up: on r24 the
+# first route stopped at 3,165 violations, shorts between the kept wires and
+# the new cells' pins or nets. The nets in the router's report lose their
+# wires and are routed again.
+proc violating_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set nets $name 1
+      }
+    }
+  }
+  close $report
+  set destroyed 0
+  foreach name [dict keys $nets] {
+    set net NULL
+    foreach candidate [list $name [string map {\\/ /} $name] [string map {\\ {}} $name]] {
+      set net [$block findNet $candidate]
+      if {$net ne "NULL"} {
+        break
+      }
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $name in the router's report"
+    }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: [dict size $nets] nets in the router's violations, wires of $destroyed destroyed"
+  return $destroyed
+}
+
 # A pin without access point (DRT-1231) stops the router, also on nets that
 # the round did not touch. The nets of the pins that it names lose their
 # wires, keep their guides, and routing starts again, a bounded number of
@@ -41,10 +79,15 @@ set route_args [concat -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
 proc route {label} {
   global route_args
   set log $::env(LOG_DIR)/6_0_eco_route_attempt.log
+  set reroutes 0
   for {set attempt 1} {1} {incr attempt} {
+    file delete $::env(REPORTS_DIR)/eco_route_drc.rpt
     if {![catch {tee -file $log [concat detailed_route $route_args]} message]} {
-      step_done "$label"
-      return
+      step_done "$label, attempt $attempt"
+      if {[violating_nets] == 0 || [incr reroutes] > 2} {
+        return
+      }
+      continue
     }
     puts "eco: detailed_route stopped, attempt $attempt: $message"
     set pins {}
