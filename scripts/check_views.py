@@ -488,17 +488,14 @@ for corner in args.corners:
         compare_timing(label, flat, result)
 
 # the bad views reuse the flat timing of the slow corner; the setup arc moved
-# by 0.5 ns must show as a difference of that size
+# by 0.5 ns must show as a difference of that size, and the late model read
+# for hold as outputs' hold slacks too large
 if args.selftest:
     case = out / "cases"
     case_out = case / "check"
     case_out.mkdir(parents=True, exist_ok=True)
     flat_log = out / "flat_func_ss_100C_1v60.log"
     built = subprocess.run([sys.executable, str(root / "tests/cases/bad_views.py"), str(views), str(case)])
-    early = case / "washboard_tts_func_ss_100C_1v60_early.lib"
-    if built.returncode == 0:
-        early.unlink(missing_ok=True)
-        early.symlink_to((views / early.name).resolve())
     if built.returncode != 0 or not flat_log.is_file():
         fail("selftest: the bad views could not be built")
     else:
@@ -511,7 +508,8 @@ if args.selftest:
         for pattern in [r"lef pin scan_in\[0\] is on the south edge",
                         r"lef input apb_pwrite has no ANTENNAGATEAREA",
                         r"lef pin scan_in\[0\] has no gds label on \['met2'\]",
-                        r"func ss_100C_1v60: apb_psel setup slack .* -0\.[45]\d\d ns,"]:
+                        r"func ss_100C_1v60: apb_psel setup slack .* -0\.[45]\d\d ns,",
+                        r"func ss_100C_1v60: host_tx_valid hold slack .* \+0\.\d\d\d ns,"]:
             found = re.search(f"^FAIL .*{pattern}.*$", result.stdout, re.MULTILINE)
             if result.returncode == 0 or found is None:
                 fail(f"selftest: the bad views passed without a line matching '{pattern}'")

@@ -33,4 +33,15 @@ end = text.index('")', start)
 value = float(text[start:end])
 text = text[:start] + f"{value + 0.5:.5f}" + text[end:]
 (case / model).write_text(text)
-print(f"bad_views: scan_in[0] moved south, apb_pwrite without antenna area, apb_psel setup {value} -> {value + 0.5:.5f} ns")
+
+# an early model that is the late one, so the outputs' hold takes late delays
+late = (views / model).read_text()
+early, renamed = re.subn(r"^library \((\S+)\)", r"library (\1_early)", late, count=1, flags=re.MULTILINE)
+if renamed != 1:
+    sys.exit("bad_views: the model has no library name")
+# the case folder may hold links into the views, which must not be written through
+early_path = case / model.replace(".lib", "_early.lib")
+early_path.unlink(missing_ok=True)
+early_path.write_text(early)
+print(f"bad_views: scan_in[0] moved south, apb_pwrite without antenna area, apb_psel setup {value} -> {value + 0.5:.5f} ns, "
+      "late clock-to-output in the early model")
