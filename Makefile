@@ -264,7 +264,7 @@ mutant-cases:
 	python3 tests/formal/dispatcher_mutants.py || status=1; \
 	exit $$status
 
-CI_TARGETS = function unit fifo-depth ci-place early
+CI_TARGETS = function unit fifo-depth mutant-cases ci-place early
 ci:
 	rm -rf $(CI_OUT)
 	mkdir -p $(CI_OUT)
@@ -279,7 +279,7 @@ ci:
 	  done; \
 	}; \
 	lane "NUM_CORES=$(FLOW_CORES) VARIANT=ci" ci-place early & \
-	lane "NUM_CORES=$(BENCH_CORES)" function unit fifo-depth & \
+	lane "NUM_CORES=$(BENCH_CORES)" function unit fifo-depth mutant-cases & \
 	wait; \
 	for target in $(CI_TARGETS); do echo "== $$target"; cat $(CI_OUT)/$$target.log; done; \
 	cat $(CI_OUT)/*.result; \
