@@ -238,11 +238,11 @@ proc interpolate {axis values x} {
 # write_timing_model lets an output's delay follow the load through the
 # driver's own table alone, from the pin's capacitance on. The block's
 # arrival also moves with the wire between driver and pin, through whose
-# resistance the top's load is charged (2.3 mm and 0.045 ns for 10 fF on
-# scan_out[3] at ss). Each delay table is therefore tilted about the pin's
-# capacitance until it moves from no load to the constraints' load as the
-# block's own arrival does. The transition tables stay the driver's, without
-# the wire's slope at the pin.
+# resistance the top's load is charged (0.045 ns for 10 fF at ss behind the
+# 0.39 pF wire of scan_out[3]). Each delay table is therefore tilted about
+# the pin's capacitance until it moves from no load to the constraints' load
+# as the block's own arrival does. The transition tables stay the driver's,
+# without the wire's slope at the pin.
 proc fit_outputs {path delay} {
   set text [read_text $path]
   set tables 0
