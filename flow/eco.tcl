@@ -113,6 +113,10 @@ repair_design -verbose
 report_limits after
 step_done "repair_design"
 
+upsize_slew_drivers 3
+report_limits after
+step_done "upsize"
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 report_slack setup
 step_done "setup func"

@@ -151,7 +151,7 @@ proc port_repeaters {port spacing master} {
   set to_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set to_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
-  set count [expr {int($length / $spacing) - 1}]
+  set count [expr {int(ceil($length / $spacing)) - 1}]
   if {$count < 1} {
     return
   }
@@ -195,5 +195,73 @@ proc clock_pin_loads {spef} {
     set capacitance [lindex $line 2]
     set_load $capacitance [get_nets $name]
     puts "eco: $name wire $capacitance pF as a load behind ${port}_pin_buffer"
+  }
+}
+
+# drivers of nets over the slew limit, one size up in their family a round;
+# the nets keep their wires and the sign-off's parasitics, which
+# repair_design's buffering, timed on estimates, does not use
+proc upsize_slew_drivers {rounds} {
+  set db [ord::get_db]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 3
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {![string match "*VIOLATED*" $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        error "eco: upsize unparsed line: $line"
+      }
+      set pins [get_pins -quiet $name]
+      if {[llength $pins]} {
+        set net [[sta::sta_to_db_pin $pins] getNet]
+      } else {
+        set net [[sta::sta_to_db_port [get_ports $name]] getNet]
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [lsearch -exact $drivers [$iterm getInst]] < 0} {
+          lappend drivers [$iterm getInst]
+        }
+      }
+    }
+    set resized 0
+    set kept {}
+    foreach inst $drivers {
+      set master [[$inst getMaster] getName]
+      set best ""
+      if {[regexp {^(.*)_([0-9]+)$} $master -> base size]} {
+        foreach cell [get_lib_cells -quiet ${base}_*] {
+          set candidate [get_name $cell]
+          set allowed 1
+          foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $candidate]} {
+              set allowed 0
+            }
+          }
+          if {$allowed && [regexp {_([0-9]+)$} $candidate -> other] && "${base}_$other" eq $candidate
+              && $other > $size && ($best eq "" || $other < $best_size)} {
+            set best $candidate
+            set best_size $other
+          }
+        }
+      }
+      if {$best eq ""} {
+        lappend kept "[$inst getName] ($master)"
+        continue
+      }
+      $inst swapMaster [$db findMaster $best]
+      incr resized
+    }
+    puts "eco: upsize round $round, [llength $drivers] drivers, $resized resized, kept [llength $kept]: [lrange $kept 0 9]"
+    puts "eco: upsize slew violations [sta::max_slew_violation_count]"
+    if {$resized == 0} {
+      break
+    }
   }
 }
