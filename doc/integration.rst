@@ -9,11 +9,12 @@ holds ten SRAMs.
 The block is laid out on the one-row floorplan at its fixed outline of
 5,115.20 x 1,719.04 um since run r19. The pin table below is written from
 the r19 layout database by ``make pin-table``, and the hold report in
-``doc/hold_report.rst`` and the views of ``make handoff`` come from r19 and
-its sign-off's parasitics; both are generated and never edited by hand.
-Insertion figures in the clock section are r19's. Figures marked r15 come
-from the first full layout on the old 40% floorplan and are kept until they
-are measured again. The layout is not signed off: r19 has router violations
+``doc/hold_report.rst`` comes from r19 and its sign-off's parasitics; both
+are generated and never edited by hand. The timing models were last built
+and checked on r24's routed layout before its ECO round (see Checking the
+views). Insertion figures in the clock section are r19's. Figures marked
+r15 come from the first full layout on the old 40% floorplan and are kept
+until they are measured again. The layout is not signed off: r19 has router violations
 and shorts at the SRAMs' data pins (see the README).
 
 Outline and pins
@@ -305,8 +306,11 @@ parasitics are the sign-off's own extraction.
    * - ``washboard_tts.lef``
      - the abstract, with pins, obstructions and antenna areas
    * - ``washboard_tts_func_CORNER.lib``, ``washboard_tts_shift_CORNER.lib``
-     - a timing model of each mode at ss_100C_1v60, tt_025C_1v80 and
-       ff_n40C_1v95
+     - the late timing model of each mode at ss_100C_1v60, tt_025C_1v80 and
+       ff_n40C_1v95, for setup
+   * - ``washboard_tts_func_CORNER_early.lib``,
+       ``washboard_tts_shift_CORNER_early.lib``
+     - the early timing model of each mode and corner, for hold
    * - ``washboard_tts_CORNER.spef``
      - the extracted parasitics of each corner
    * - ``func.sdc``, ``func_scan.sdc``, ``shift.sdc``
@@ -318,11 +322,40 @@ slow corner's clock-to-output. The session reads the sign-off's parasitics
 ahead of the constraints, and the constraints from a copy without
 ``set_driving_cell``, because ``write_timing_model`` counts the input
 driver's delay into every arc and the chip counts its own driver again. The
-model carries the block's insertion delay in clock tree arcs, which count
-only on a propagated clock. Its clock-to-output arcs came within 0.06 ns of
-the flat block at ss (r15) only with the block's derates applied to the
-model as well, as a chip's global ``set_timing_derate`` does. The supply pins are ``pg_pin`` entries at
-the corner's voltage.
+output load of the constraints is left out for the same reason.
+
+``write_timing_model`` takes no derate into the model. The session records
+the constraints' derates instead of setting them, writes the block's delays
+to SDF, scales each cell and net delay by its early and late derate (0.95
+and 1.05, the SRAMs 0.85 and 1.15) and reads the scaled delays back before
+the model is written. The library's setup and hold times are not scaled.
+The model is written twice. The late model has the late delays and is meant
+for setup. The early model has the same input arcs and clock-to-output arcs
+from the early delays, and is meant for hold. A chip reads them with
+``read_liberty -max`` and ``read_liberty -min``. Because the model already
+carries the block's derates, the chip must hold the model cell at a derate
+of 1.0 (``set_timing_derate -early -cell_delay 1.0`` and ``-late`` on
+``*/washboard_tts``) while its global derates apply to its own cells.
+
+Two further sessions time the block with its own constraints, one with the
+10 fF output load and one without, and their port timing goes into the
+model:
+
+- Each input of the model session takes the rising and falling edge that
+  its ``buf_4`` gives it in the block, since the model's input arcs are
+  scalars that hold for one edge.
+- Each output's delay tables are tilted about the pin's own capacitance so
+  that the delay moves from no load to 10 fF as the block's arrival does.
+  ``write_timing_model`` lets the delay follow the load through the
+  driver's table alone, which leaves out the resistance of the wire between
+  the driver and the pin. The transition tables stay the driver's.
+
+In shift one test clock drives the three clock pins. ``write_timing_model``
+relates each arc to every pin of its clock, so the session splits the test
+clock into one clock a pin with the same waveform, and each arc is related
+to the pin whose tree it uses. The model carries the block's insertion delay
+in clock tree arcs, which count only on a propagated clock. The supply pins
+are ``pg_pin`` entries at the corner's voltage.
 
 The abstract is written by ``flow/handoff_abstract.tcl`` with
 ``write_abstract_lef -bloat_occupied_layers``, which gives the pins and a
@@ -367,26 +400,32 @@ the same directions.
 
 Each model is then read beside the abstract at a small top level, a wrapper
 that instantiates ``washboard_tts`` and brings every port out, and timed in
-OpenSTA. The flat block is timed with the sign-off's parasitics of the same
-corner and the same constraints. For each port the worst setup and hold
-slack of the flat block is compared with that of the wrapper. The wrapper's
-clocks have the block's periods and uncertainties and are propagated, its
-inputs have the same driver and its outputs the same load, and each port
-delay is the one that puts the port at the same time from the clock edge as
-in the flat block, where the budget counts from the registers' mean clock
-arrival. The block's global derates are applied as a top would.
+OpenSTA with the late model for max and the early model for min. The flat
+block is timed with the sign-off's parasitics of the same corner and the
+same constraints. For each port the worst setup and hold slack of the flat
+block is compared with that of the wrapper. The wrapper's clocks have the
+block's periods and uncertainties and are propagated, its inputs have the
+same driver and its outputs the same load, and each port delay is the one
+that puts the port at the same time from the clock edge as in the flat
+block, where the budget counts from the registers' mean clock arrival. The
+block's global derates apply to the wrapper's drivers, and the model cell is
+held at 1.0 as a chip must hold it.
 
-The model's input arcs are scalars taken with an ideal edge at the pin,
-while in the flat block the first cell inside sees the edge of the
-``buf_4`` through the pin's wire. At ss that edge is 0.13 ns into 0.024 pF
-and 0.40 ns into 0.089 pF, the range of the models' input capacitances
-(``test_mode`` aside), and a sky130hd cell's delay moves by 0.33 to 0.48 of
-its input transition at ss. An input's slacks must therefore agree within
-0.02 ns plus half of the port's transition in the flat block. The 0.02 ns
-covers the interpolation of the output tables between their load points of
-4.4 and 13 fF, the rounding of the model's values and the pin's wire taken
-as one load. An output's slacks must agree within 0.02 ns. A larger
-difference means that the model does not stand for the block.
+An output's slacks must agree within 0.02 ns, which covers the
+interpolation of the model's tables between their load points, the rounding
+of the model's values and the pin's wire taken as one load. An input's
+slacks must agree within 0.02 ns plus half of the port's transition in the
+flat block. That allowance was derived for input arcs taken with an ideal
+edge at the pin, since a sky130hd cell's delay moves by 0.33 to 0.48 of its
+input transition at ss. The arcs now hold for the block's own edge, and what
+is left at an input is the port's wire, which the two timings treat
+differently. The flat block, with the ``buf_4`` as the port's driving cell,
+times the driver into the net and shows no delay on the wire behind it. The
+model session sets the edge at the pin and times the wire
+from there, with its RC delay, and the wrapper's ``buf_4`` then drives the
+model pin's capacitance as one load. An allowance of its own for this
+difference has not been derived, and the allowance for the ideal edge is
+kept. A larger difference means that the model does not stand for the block.
 
 Ports without a path in a mode (the reset inputs in functional use, the test
 inputs held by case analysis, and the unread inputs) and the reset inputs'
@@ -397,65 +436,87 @@ The abstract's obstructions and antenna areas, the SPEF files and the
 copied constraints are not compared with anything else, the GDS is not run
 through DRC or LVS here (it is the file that the sign-off judges), and the
 models' transition and capacitance limits and their clock tree arcs are
-judged only through the slacks.
+judged only through the slacks. No port check depends on an output's
+transition, so the output transition tables are not judged.
 
-On r19 the check of the abstract, the GDS and the netlists passes: 244
-signal pins on the outline of 5,115.2 x 1,719.04 um, 18 met5 straps a net,
-obstructions on every layer, 246 pin labels and the ten SRAMs merged. The
-models fail it, as on r15. Of the 464 port checks of each mode and corner,
-350 (func) and 359 (shift) at ss, 313 and 361 at tt and 291 at ff (func)
-lie outside their tolerance, with differences up to 0.51 and 0.55 ns at ss,
-0.24 and 0.29 ns at tt and 0.14 ns at ff (func). On r15 the largest were
-0.70, 0.33 and 0.17 ns in func; the narrower r19 trees (``clk_port``
-registers within 0.82 ns at ss against 4.0 ns) shrink the differences but do
-not remove them. A model gives only an earliest and a latest insertion
-delay for each clock pin, which cannot stand for a spread of registers, and
-the remaining cause was not traced further. In shift the three clock pins
-carry one clock, and each pin's model gets the insertion of all three trees
-together. The chip level must not take port timing, hold above all, from
-these models.
+The check's self-test (``SELFTEST=1``) runs it again on the bad views of
+``tests/cases/bad_views.py`` at ss in func, and every one of these must
+fail:
 
-The views were built again from r21's final layout and the sign-off's
-parasitics of it, and the check ran at ss alone: 377 (func) and 359 (shift)
-of 464 port checks lie outside their tolerance, with differences up to 0.50
-and 0.55 ns. A session on the flat block timed a few ports with the block's
-derates and again with every derate at 1.0 (ss, func):
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bad view
+     - Failure expected
+   * - ``scan_in[0]`` moved to the south edge on met2
+     - the pin's edge, and no GDS label on met2
+   * - ``apb_pwrite`` without ``ANTENNAGATEAREA``
+     - the missing antenna area
+   * - 0.5 ns added to the setup arc of ``apb_psel``
+     - its setup slack, about 0.5 ns below the flat block's
+   * - the late model given as the early one
+     - the hold slack of ``host_tx_valid``, among every output's
+
+Results on r24
+~~~~~~~~~~~~~~
+
+The views and models were built from r24's routed layout before its ECO
+round (``6_final.odb`` and ``6_final.gds`` of the base variant) with the
+sign-off's extraction of that layout, and checked at every corner in both
+modes. The layout is not the signed one, so the figures stand for r24
+before its ECO round alone. The check of the abstract, the GDS and the
+netlists passes: 244 signal pins on the outline of 5,115.2 x 1,719.04 um, 18
+met5 straps a net, obstructions on every layer, 246 pin labels and the ten
+SRAMs merged. Every model passes:
 
 .. list-table::
    :header-rows: 1
 
-   * - Port check
-     - Model (wrapper)
-     - Flat, derated
-     - Flat, no derate
-   * - ``host_rx_data[4]`` hold
-     - 0.683
-     - 0.228
-     - 0.692
-   * - ``host_rx_data[4]`` setup
-     - 5.087
-     - 5.031
-     - 5.528
-   * - ``host_tx_data[4]`` hold
-     - 2.726
-     - 2.919
-     - 3.060
-   * - ``host_tx_data[4]`` setup
-     - 3.511
-     - 3.319
-     - 3.492
+   * - Corner
+     - Outside of 464, func and shift
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs
+   * - ss_100C_1v60
+     - 0 and 0
+     - -0.132 ns
+     - +0.108 ns
+     - within 0.002 ns
+   * - tt_025C_1v80
+     - 0 and 0
+     - -0.080 ns
+     - +0.057 ns
+     - within 0.001 ns
+   * - ff_n40C_1v95
+     - 0 and 0
+     - -0.042 ns
+     - +0.038 ns
+     - within 0.001 ns
 
-An input's hold check in the model equals the block's timing without its
-derates: ``write_timing_model`` does not fold the 5% early and late derates
-into the hold constraint arcs, and a top's ``set_timing_derate`` does not
-reach a constraint arc. The input hold slacks of the models are therefore
-optimistic by about 5% of the data path plus the clock insertion at that
-register (0.46 ns on ``host_rx_data[4]`` at ss). That accounts for the hold
-differences at the inputs (+0.16 to +0.50 ns at ss), not for the setup and
-output differences, whose cause is not found. Holding the model cell at a
-derate of 1.0 in the wrapper (the model's delay arcs then not derated again)
-was tried and made the output checks worse (410 of 464 outside in func, up
-to 0.63 ns), so the check keeps the global derates on the model.
+Each difference is the largest of its kind, the model's slack less the flat
+block's, and both modes give the same figures.
+
+The largest input differences are on the longest port wires
+(``apb_paddr[4]`` with 0.165 pF and an edge of 0.717 ns at ss,
+``rmii_rxd[10]`` with 0.149 pF). There the model is pessimistic for setup
+and optimistic for hold by up to 0.20 of the port's transition. In the flat
+block the wire from ``apb_paddr[4]`` to its first cell shows 0.000 ns behind
+the driver's 0.576 ns, while timed from an ideal edge at the pin it takes
+0.129 ns, and the wrapper's driver into the lumped 0.165 pF takes 0.539 ns.
+
+As first built by the rework, without the output tables fitted, the setup
+and hold of ``scan_out[3]`` and ``scan_out[5]`` lay outside at ss in both
+modes, 4 of 464 port checks, by 0.032 to 0.044 ns. Their drivers stand 2.3
+and 3.5 mm east of the pins, with 0.39 and 0.73 pF of wire, through whose
+resistance the top's load is charged, and the driver's own table does not
+show that resistance. On r19 and r21, before the rework, 291 to 377 of the
+464 checks lay outside, by up to 0.55 ns. The models then had no derate in
+their check arcs, one model served setup and hold, and the test clock's
+three pins shared every arc of shift.
+
+The models of the signed layout must be built and checked again before the
+chip takes port timing from them.
 
 Hold
 ----
