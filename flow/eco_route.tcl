@@ -2,10 +2,12 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] eco_util.tcl]
 
 # detailed routing of the eco round
-# The repair session (eco.tcl) destroyed the wires of every net whose pins
-# changed or moved, after the incremental global route gave those nets new
-# guides. The router keeps the wires of every other net and routes the nets
-# without wires, as on a partly routed layout.
+# The repair session (eco.tcl) gave the changed nets new guides. A route
+# that kept the wires of every other net stalled on r24 at 3,165
+# violations, shorts between the kept wires and the new cells and nets,
+# from its fourth iteration to its twentieth, and again after the nets in
+# its report were routed anew. Every signal net is therefore routed again
+# from its guides, as after global routing.
 read_db $::env(RESULTS_DIR)/6_0_eco.odb
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -20,6 +22,14 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: nets without wires $unrouted"
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets destroyed"
 
 # the flow's route settings; the power grid's vias were repaired in the
 # route stage, so that repair is left out
@@ -84,7 +94,7 @@ proc route {label} {
     file delete $::env(REPORTS_DIR)/eco_route_drc.rpt
     if {![catch {tee -file $log [concat detailed_route $route_args]} message]} {
       step_done "$label, attempt $attempt"
-      if {[violating_nets] == 0 || [incr reroutes] > 2} {
+      if {[violating_nets] == 0 || [incr reroutes] > 1} {
         return
       }
       continue
@@ -133,18 +143,24 @@ proc route {label} {
 
 route "detailed_route"
 
-# diodes for nets still over the limit, each round routed again
+# diodes for nets still over the limit, on the router's wires with every
+# placed cell held, as in the route stage's antenna pass; each round routed
+# again
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  set placed [placement_state]
-  set pins [net_connections]
-  global_route -start_incremental
-  if {![repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN) -iterations 1]} {
-    global_route -end_incremental -allow_congestion
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set repaired [repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN) -iterations 1]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$repaired} {
     break
   }
-  legalize $placed
-  global_route -end_incremental -allow_congestion
-  destroy_changed_wires $placed $pins
   route "antenna round $round"
 }
 
