@@ -5,13 +5,15 @@ r26 is the first run of the reworked timing models (``flow/handoff.tcl``
 and ``scripts/check_views.py`` as of b6ef0cb and a04748b). It read r24's
 routed database and GDS of the base variant, before the ECO round, with the
 sign-off's extraction of that layout (``signoff/pre_eco/parasitics``) and
-r24's SRAM views. None of it is the signed layout. The recipe of ``make
-handoff`` was followed by hand with every output in a scratch folder, one
-model session for each corner and mode at one thread (about 3.5 minutes
-each, the two sessions of the block's own timing included), then
-``scripts/check_views.py`` at every corner and mode with ``--selftest``.
-The GDS was linked into the views instead of copied, and the SPEF copies of
-the recipe were left out.
+r24's SRAM views. None of it is the signed layout. The models were first
+built by the recipe of ``make handoff`` followed by hand, one session for
+each corner and mode at one thread (about 3.5 minutes each, the two
+sessions of the block's own timing included), with every output in a
+scratch folder, and checked by ``scripts/check_views.py`` with
+``--selftest``. After the fix, ``make handoff`` itself ran with ``BUILD``,
+``SIGNED``, ``SIGNOFF_OUT`` and ``HANDOFF`` pointed at r24 and the scratch
+folder and ``NUM_CORES=3`` (20 minutes), and its twelve models were the same
+files, byte for byte, as those built by hand.
 
 First run
 ---------
@@ -116,5 +118,7 @@ Not checked
   chip cell behind ``scan_out[3]`` or ``scan_out[5]`` is timed with too fast
   an edge.
 - The models before the fit were checked at ss only.
-- ``make handoff`` and ``make views-check`` themselves were not run, only
-  their recipes, and the views of the signed layout remain to be built.
+- ``make views-check`` was not run, since it writes its results under
+  ``BUILD``. Its script ran by hand on the views of ``make handoff``, with
+  the same result.
+- The views of the signed layout remain to be built and checked.
