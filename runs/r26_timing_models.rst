@@ -12,7 +12,7 @@ sessions of the block's own timing included), with every output in a
 scratch folder, and checked by ``scripts/check_views.py`` with
 ``--selftest``. After the fix, ``make handoff`` itself ran with ``BUILD``,
 ``SIGNED``, ``SIGNOFF_OUT`` and ``HANDOFF`` pointed at r24 and the scratch
-folder and ``NUM_CORES=3`` (20 minutes), and its twelve models were the same
+folder and ``NUM_CORES=3`` (19 minutes), and its twelve models were the same
 files, byte for byte, as those built by hand.
 
 First run
