@@ -321,3 +321,25 @@ something is in this folder.
      - 
      - 
      - r24_clean_checkout_eco.rst
+   * - r25
+     - f96ab5a, f73c533
+     - mutants check (``--only lock,design,bench,mutants``) before and
+       after the bench run ``scan_reset``; induction proofs of mutants 104
+       and 107
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - r25_mutant_tests.rst
+   * - r26
+     - b6ef0cb to 24f9b4e, on r24's base layout
+     - hand-off views and their check, the three corners, both modes
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - r26_timing_models.rst

@@ -1,0 +1,107 @@
+r24: make signoff from a clean checkout, with the ECO round
+==========================================================
+
+r24 is ``make signoff NUM_CORES=12`` in a fresh clone of a04748b with an
+empty build folder, on a new machine: synthesis to the routed and filled
+base layout, the sign-off's extraction of it, and the ECO round. It is the
+first run whose tree has clk_core's pin buffer (9458500), and the first in
+which the ECO round's route session ran to its end.
+
+The clone was brought forward three times while the ECO round ran, each
+time between two of its sessions, so that the base stages ran on a04748b
+and the round on later commits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - Commit
+   * - synthesis to the base GDS, the pre-ECO extraction
+     - a04748b
+   * - first repair session; route sessions one and two
+     - f73c533 and 933b45a (the route's restarts, a bench run)
+   * - second repair session and route session three
+     - e7695d8
+
+Each ``make`` that ran after a pull found every base stage's inputs
+unchanged by content and went on from the round; ORFS merged the base GDS
+again once on its own timestamps, with the same database.
+
+Base flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis, floorplan
+     - 2.6 and 0.6 minutes; 46.11% at the floorplan (3,987,393 um\ :sup:`2`
+       of cells and SRAMs in a core of 5,094.96 x 1,697.28 um)
+   * - placement
+     - global placement 14.8 minutes, 22 minutes in all
+   * - tree
+     - 1,431 taps in 1,399 rows; clk_core 1,031 gates in 5,630 copies, 955
+       free leaf buffers, 224 region taps, 947 cluster buffers; clk_port 112
+       gates in 613 copies, 26 slice taps; 87 hold buffers; setup +0.069 ns
+       and hold +0.050 ns at ss on placement parasitics; 4.5 minutes
+   * - shift hold
+     - -0.928 ns before, 940 hold buffers on 391 endpoints (r21: 928 from
+       -0.707)
+   * - global route
+     - no overflow after 12 extra iterations (met1 53.9%, met4 13.1%),
+       13.37 m; antennas 2,080 nets to 2 (12,677 diodes, 1,676 jumpers); the
+       second repair 454 slew misses to 4 pins, setup -0.000 and hold +0.048
+       ns at ss on the global routes; 17 minutes and 2 for the repair
+   * - detailed route
+     - no violations at the eighth iteration (100,768, 34,990, 30,942,
+       2,659, 125, 25, 3, 3, 0); antenna pass 397 nets, 1,526 diodes with
+       151,329 cells held, routed clean again (18,609 at iteration 0), 61
+       nets still over a ratio (r22: 42); 36 minutes in all
+
+The route stage took 36 minutes (r22: 89) on the same 12 threads.
+
+Before the round
+----------------
+
+The repair session reads the sign-off's parasitics of the base layout
+(``signoff run --only parasitics -D stage=base``). At ss with them,
+functional setup is -0.736 ns (TNS -9.433), shift hold -0.048 ns at ss
+(+0.035 at tt, +0.014 at ff), functional hold +0.086, +0.041 and +0.014 ns,
+and 82 pins are over the slew limit. The worst slews are the scan outputs
+(``scan_out[5]`` 3.996 ns, ``scan_out[3]`` 2.126, ``[4]`` 1.130, ``[2]``
+1.044), the inputs of clk_core's two west half buffers (1.017 ns, on the
+root net across half the die), four clock-gate enable buffers of one gate
+(up to 0.895 ns), and nets behind ``buf_16`` wire buffers, among them SRAM
+data inputs (up to 0.79 ns).
+
+The round's route, kept wires
+-----------------------------
+
+The first route session (route sessions one and two were the same script)
+kept every untouched net's wires. It stopped three times on DRT-1231, each
+time on a pin of an untouched reset net, and its restart routed the pin's
+net again::
+
+    [ERROR DRT-1231] Pin u_registers\/pending\[83\]$_DFF_PN0_/RESET_B does not have access point
+    [ERROR DRT-1231] Pin g_port\[7\].u_dispatcher\/g_queue\[1\].write_index\[0\]$_DFFE_PN0P_/RESET_B does not have access point
+
+The third start ran its 20 iterations and stalled from the fourth on::
+
+    iteration   0     1     2     3     4     5 ... 20
+    violations  5698  3459  3342  3178  3165  3165 ... 3165
+
+2,790 of the 3,165 were shorts, on met1 to met3 between x = 400 and 2,600 um
+and y = 600 and 1,000 um, many at new diodes and at the repeaters of
+``scan_out[5]``. With the 927 nets named in the report routed again from
+their guides, the next route began at 12,851 and ended at 3,165 again. The
+route session was stopped there. Every net has guides after the round's
+incremental global route (139,080 of 139,080), so the route session now
+routes every signal net from its guides, and its antenna rounds place
+diodes on the router's wires with every cell held and route again, as the
+route stage's antenna pass does (e7695d8).
+
+The repair session ran again on e7695d8 with the drivers of slew misses
+sized up (d362e50): repair_design left 54 of the 82 slew misses on the
+session's estimate, sizing 25 of 34 drivers up left 18; the 9 drivers left
+are ``buf_16`` and ``clkbuf_16`` on long wires.
