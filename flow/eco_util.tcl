@@ -105,9 +105,8 @@ proc legalize {placed} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 }
 
-# a buffer between a clock port and its tree; the port moves to a short net
-# of its own, so that the routed net keeps its name and the sign-off's
-# parasitics, now behind the buffer
+# a buffer between a clock port and its tree; the port keeps its net, whose
+# name the netlist gives the port, and the tree's pins move to a new net
 proc clock_pin_buffer {port master x y} {
   set block [ord::get_db_block]
   set name ${port}_pin_buffer
@@ -116,12 +115,13 @@ proc clock_pin_buffer {port master x y} {
     return
   }
   set dbu [$block getDbUnitsPerMicron]
-  set bterm [$block findBTerm $port]
-  set tree [$bterm getNet]
-  set input [odb::dbNet_create $block ${port}_pin_input]
-  $input setSigType CLOCK
-  $bterm disconnect
-  $bterm connect $input
+  set input [[$block findBTerm $port] getNet]
+  set tree [odb::dbNet_create $block ${port}_pin_tree]
+  $tree setSigType CLOCK
+  foreach iterm [$input getITerms] {
+    $iterm disconnect
+    $iterm connect $tree
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
@@ -177,24 +177,24 @@ proc port_repeaters {port spacing master} {
   puts [format "eco: %s %.0f um from its driver, %d repeaters (%s)" $port $length $count $master]
 }
 
-# the sign-off's parasitics name the port as the driver of a net that a pin
-# buffer now drives, so the timer drops that net's wire; its capacitance
-# goes back on as a load, read from the file's total for the net
+# the sign-off's parasitics hold the port net's wire, which now runs to the
+# buffer's input, and none for the new tree net behind it; the wire's
+# capacitance goes on the tree net as a load too, about 2 fF for clk_port
 proc clock_pin_loads {spef} {
   set block [ord::get_db_block]
   foreach port {clk_core clk_port} {
-    if {[$block findNet ${port}_pin_input] eq "NULL"} {
+    set tree [$block findNet ${port}_pin_tree]
+    if {$tree eq "NULL"} {
       continue
     }
-    set net [[[$block findInst ${port}_pin_buffer] findITerm X] getNet]
-    set name [$net getName]
+    set name [[[$block findBTerm $port] getNet] getName]
     if {[catch {exec grep -m1 -E "^\\*\[0-9\]+ $name\$" $spef} entry]
         || [catch {exec grep -m1 -F "*D_NET [lindex $entry 0] " $spef} line]} {
       error "no net $name in $spef"
     }
     set capacitance [lindex $line 2]
-    set_load $capacitance [get_nets $name]
-    puts "eco: $name wire $capacitance pF as a load behind ${port}_pin_buffer"
+    set_load $capacitance [get_nets [$tree getName]]
+    puts "eco: $name wire $capacitance pF as a load on [$tree getName]"
   }
 }
 
