@@ -105,3 +105,119 @@ The repair session ran again on e7695d8 with the drivers of slew misses
 sized up (d362e50): repair_design left 54 of the 82 slew misses on the
 session's estimate, sizing 25 of 34 drivers up left 18; the 9 drivers left
 are ``buf_16`` and ``clkbuf_16`` on long wires.
+
+The round on e7695d8
+--------------------
+
+The second repair session added 408 cells (1,441.4 um\ :sup:`2`: 370
+``diode_2``, 12 ``buf_12`` port repeaters on ``scan_out[1]`` to
+``scan_out[7]`` and ``host_tx_data[12]``, 19 ``dlygate4sd3_1``, clk_port's
+``clkbuf_1`` and five buffers) and resized 42. Its estimates after the
+repairs, with the split nets unextracted: functional setup +0.005 ns at ss
+(the 0.1 ns margin was not reached, RSZ-0062), hold in func +0.203, +0.095
+and +0.052 ns and in shift +0.069, +0.095 and +0.052 ns at ss, tt and ff,
+21 pins over the slew limit.
+
+The route session destroyed the wires of 138,868 nets and routed them from
+their guides in 33 minutes to no violations; the two antenna rounds placed
+552 and 49 diodes with every cell held and routed clean again, and 5 nets
+were still over a ratio at no margin after them::
+
+    iteration    0       1      2      3     4    5   6   7   8
+    route        101009  36036  31855  3219  294  67  51  51  0
+    antenna 1    10328   1721   1205   116   50   33  33  0
+    antenna 2    640     46     28     0
+
+Fillers (535,455) and metal fill followed: 120,973 shapes on met2, 284,029
+on met3 and 776,598 on met4; ``density_fill`` found no area to fill on met1
+(``Filling 0 areas``).
+
+Sign-off
+--------
+
+``make signoff`` went on to the whole sign-off with ``--record`` on 12 jobs
+at 16:51. The clone lay outside the project's folder, so the sign-off found
+no lock to compare (``lock``: N/A); a later run should run where the lock
+is. In the order the checks ended (time from the start):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r24, the ECO round's layout
+     - r22
+   * - design, size, bench (17 items, ``scan_reset`` among them), equiv,
+       coverage, power, gatesim (24 items), mutants, crossings, rtl,
+       parasitics, corners, grid, macros, ir
+     - pass
+     - pass
+   * - structure
+     - fails 2 of 7 items: ``clk_port_pin_buffer.A`` undriven and two
+       drivers on ``clk_port``: the round moved the port to a new net and
+       left the tree on the net of the port's name, which the netlist gives
+       the port (fixed in e904ef1, not yet in a run)
+     - pass
+   * - placement
+     - pass: every cell on tapped wells after the round (20 min)
+     - pass
+   * - electrical
+     - open: 38 pins over the slew limit at ss in both modes, none at tt
+       and ff, none over a capacitance limit; worst the inputs of
+       clk_core's west half buffers, 1.001 ns (33 min)
+     - 98 at ss, 1 at tt and 1 at ff
+   * - slack
+     - open: functional setup -0.155 ns at ss, 11 of 59,416 endpoints,
+       -0.654 ns in all, worst ``host_tx_ready`` to the clock-gate enable
+       ``clk_core_gate_1944/GATE``; hold met in both modes at the three
+       corners (33 min)
+     - -0.639 ns, 23 endpoints, -6.93 ns
+   * - antenna
+     - open: 5 nets, such as ``net48075`` on met1 at a dispatcher
+       register's D (688.86 against 400) and nets into SRAM ``din0`` pins
+       on met4 (``net58800``, 16,774.53 against 10,459.16) (36 min)
+     - 42 nets
+   * - lvs
+     - pass, with metal fill (43 min)
+     - pass, without fill
+
+The project's clock, hold, outline, chain and gray checks ran by hand on
+the sign-off's parasitics of this layout (``scripts/physical_checks.sh``,
+the command that ``make signoff`` runs after the sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock at ss
+     - Insertion (ns)
+     - Skew (ns)
+     - r22
+   * - clk_core
+     - 4.730
+     - 1.032
+     - 4.859, 0.856
+   * - clk_port
+     - 3.361
+     - 0.825
+     - 2.997, 0.750
+   * - clk_apb
+     - 3.363
+     - 0.194
+     - 3.372, 0.197
+   * - test clock, shift
+     - 4.730
+     - 2.217
+     - 4.859, 2.612
+
+At tt clk_core takes 2.660 ns (skew 0.590) and clk_port 1.881 (0.436), at
+ff 1.717 (0.365) and 1.245 (0.271); the test clock's skew is 1.224 ns at tt
+and 0.748 at ff. clk_core's latest sink is an SRAM clock pin
+(``u_frame_buffer/u_buf_ram2/u_sram/clk0``), its earliest register 3.720
+ns. Hold passes in both modes at the three corners with 1,192 hold cells,
+11,913 um\ :sup:`2`, 0.74% of the standard-cell area. Outline, chains and
+gray skew pass.
+
+The trunk sets clk_core's insertion: at ss its root buffers drive 462 fF
+(west) and 375 fF (east) of wire to the half buffers, whose inputs see
+1.00 ns of slew, and each half buffer takes 1.2 to 1.46 ns into 400 to
+463 fF. The pin buffer brought the trunk 0.13 ns earlier than r22's
+(placement estimate: 0.30 ns).
