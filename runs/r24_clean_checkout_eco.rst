@@ -221,3 +221,10 @@ The trunk sets clk_core's insertion: at ss its root buffers drive 462 fF
 1.00 ns of slew, and each half buffer takes 1.2 to 1.46 ns into 400 to
 463 fF. The pin buffer brought the trunk 0.13 ns earlier than r22's
 (placement estimate: 0.30 ns).
+
+Checks that ended later: exceptions, constrained, sdc and routing pass (the
+routing check after 55 minutes, every item). clocks passes 15 of 16
+items: the shift port window, which r22 missed by 0.436 ns, passes with the
+round's ``clkbuf_1`` at clk_port's pin, and the one miss is clk_core's port
+registers in func at ss, 0.530 ns against 0.5 (``u_host_port/ev_tx_frame``
+at 4.483 ns, mean 3.953).
