@@ -311,15 +311,18 @@ something is in this folder.
      - +908.4 um\ :sup:`2` in 307 cells
      - r23_eco_round.rst
    * - r24
-     - a04748b, clean checkout
-     - ``make signoff NUM_CORES=12`` from a clean checkout, the ECO round
-       included: running
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - a04748b, clean checkout, to the base GDS; ECO round on e7695d8
+     - ``make signoff`` from a clean checkout with the ECO round: GDS with
+       fill, whole sign-off with ``--record`` running at the landing
+       (structure fails on the round's clk_port pin buffer; routing, lvs,
+       placement pass; slack, electrical, antenna and clocks open)
+     - -0.155 (func, ss)
+     - -0.654 (func, ss)
+     - met in both modes at the three corners
+     - none
+     - no router violations; routing and lvs pass; drc not ended at the
+       landing
+     - 1.609 (standard cells, own hold-area check)
      - r24_clean_checkout_eco.rst
    * - r25
      - f96ab5a, f73c533
