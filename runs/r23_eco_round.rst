@@ -1,5 +1,5 @@
 r23: the ECO round on r22's routed layout, cut off in its detailed route
-=======================================================================
+========================================================================
 
 r23 is the first run of the ECO stage of commit dfbad69 and its follow-ups
 (14d485e to a04748b) on r22's routed database, in r22's build clone: the

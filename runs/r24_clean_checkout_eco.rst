@@ -1,5 +1,5 @@
 r24: make signoff from a clean checkout, with the ECO round
-==========================================================
+===========================================================
 
 r24 is ``make signoff NUM_CORES=12`` in a fresh clone of a04748b with an
 empty build folder, on a new machine: synthesis to the routed and filled
