@@ -55,8 +55,9 @@ between them is bounded inside the block. The block's clock trees start at
 its clock pins, so the chip's tree must deliver each clock to the pin early
 by the block's insertion delay, to balance the block's registers against the
 chip's. The insertion delays are those of the timing models, from the pin to
-the earliest and the latest register, rising edge, from the project's clock
-check on run r19 with the sign-off's extracted parasitics.
+the earliest and the latest sink, rising edge, from the project's clock
+check on run r24's layout after its ECO round, with the sign-off's extracted
+parasitics (a layout that is not signed off).
 
 .. list-table::
    :header-rows: 1
@@ -69,25 +70,26 @@ check on run r19 with the sign-off's extracted parasitics.
      - ff_n40C_1v95
    * - ``clk_core``
      - 13.333 ns
-     - 3.88 to 5.03 ns
-     - 2.16 to 2.80 ns
-     - 1.40 to 1.79 ns
+     - 3.72 to 4.73 ns
+     - 2.08 to 2.66 ns
+     - 1.36 to 1.72 ns
    * - ``clk_port``
      - 20 ns
-     - 2.46 to 3.27 ns
-     - 1.40 to 1.84 ns
-     - 0.94 to 1.20 ns
+     - 2.54 to 3.36 ns
+     - 1.45 to 1.88 ns
+     - 0.98 to 1.25 ns
    * - ``clk_apb``
      - 25 ns
-     - 3.20 to 3.39 ns
-     - 1.80 to 1.89 ns
-     - 1.20 to 1.25 ns
+     - 3.17 to 3.36 ns
+     - 1.77 to 1.86 ns
+     - 1.19 to 1.23 ns
 
 The specification's budget is an insertion delay of at most 3.0 ns at ss,
 1.9 ns at tt and 1.4 ns at ff, with a skew within 0.6 ns, against a limit of
-3.5 ns. The r19 trees miss it on ``clk_core`` at ss and tt, and on the
-skew of ``clk_core`` and ``clk_port`` at ss; a top balanced to them would
-change with the next layout.
+3.5 ns. The r24 trees miss it on ``clk_core`` at ss, tt and ff, whose
+latest sink is an SRAM clock pin, on ``clk_port`` and ``clk_apb`` at ss,
+and on the skew of ``clk_core`` and ``clk_port`` at ss; a top balanced to
+them would change with the next layout.
 
 In scan shift one 25 MHz test clock (40 ns) drives all three clock pins
 together, and the block times its shift paths with the three pins in phase.
