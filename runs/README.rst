@@ -313,15 +313,15 @@ something is in this folder.
    * - r24
      - a04748b, clean checkout, to the base GDS; ECO round on e7695d8
      - ``make signoff`` from a clean checkout with the ECO round: GDS with
-       fill, whole sign-off with ``--record`` running at the landing
-       (structure fails on the round's clk_port pin buffer; routing, lvs,
-       placement pass; slack, electrical, antenna and clocks open)
+       fill and whole sign-off with ``--record``: SIGNOFF FAIL, 23 pass,
+       structure fails on the round's clk_port pin buffer, slack,
+       electrical, antenna and clocks open; own scan shift check fails on
+       the same fault
      - -0.155 (func, ss)
      - -0.654 (func, ss)
      - met in both modes at the three corners
      - none
-     - no router violations; routing and lvs pass; drc not ended at the
-       landing
+     - no router violations; routing, drc (with density) and lvs pass
      - 1.609 (standard cells, own hold-area check)
      - r24_clean_checkout_eco.rst
    * - r25

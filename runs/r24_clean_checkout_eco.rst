@@ -136,7 +136,9 @@ Sign-off
 --------
 
 ``make signoff`` went on to the whole sign-off with ``--record`` on 12 jobs
-at 16:51. The clone lay outside the project's folder, so the sign-off found
+at 16:51 and ended at 18:00 with SIGNOFF FAIL: 23 checks pass, structure
+fails, antenna, slack, clocks and electrical are open; ``runs/signoff.csv``
+is its record, copied from the build clone. The clone lay outside the project's folder, so the sign-off found
 no lock to compare (``lock``: N/A); a later run should run where the lock
 is. In the order the checks ended (time from the start):
 
@@ -228,3 +230,19 @@ items: the shift port window, which r22 missed by 0.436 ns, passes with the
 round's ``clkbuf_1`` at clk_port's pin, and the one miss is clk_core's port
 registers in func at ss, 0.530 ns against 0.5 (``u_host_port/ev_tx_frame``
 at 4.483 ns, mean 3.953).
+
+drc ended last, after 69 minutes, and passes every item, the kit's density
+deck among them, on the layout with metal fill.
+
+The own checks that ``make signoff`` runs after the sign-off then ran on
+the final netlist: the physical checks with the figures above, the
+four-state reset check passes (30 output bits known at 3,253 samples, 5,154
+flops with reset known at the release), and the scan shift check fails on
+the same netlist fault as structure::
+
+    FAIL scan shift: net clk_port has two drivers: clk_port and clk_port_pin_buffer
+
+The whole ``make signoff`` took 5 hours 20 minutes from 12:40, of which the
+ECO round's three route sessions and its second repair took about 2 hours;
+run once from one commit with the round as it now stands, r24's stage
+times add up to about 4 hours 50 minutes.
