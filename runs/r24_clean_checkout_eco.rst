@@ -245,4 +245,4 @@ the same netlist fault as structure::
 The whole ``make signoff`` took 5 hours 20 minutes from 12:40, of which the
 ECO round's three route sessions and its second repair took about 2 hours;
 run once from one commit with the round as it now stands, r24's stage
-times add up to about 4 hours 50 minutes.
+times add up to about 4 hours 20 minutes.
