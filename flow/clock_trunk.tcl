@@ -287,10 +287,18 @@ set slice_nets {}
 # and the roots' slow input edge slowed them too; with the pin buffer every
 # leaf input came 0.30 ns earlier at ss on the same placement
 set pin_net [clock_stage clk_core_pin $pin_x [expr {$y1 - 5}] $port_net]
+# a root drove both half buffers over about 1,750 um of wire (375 to 462 fF
+# routed), which gave the half buffers' inputs 1.00 ns of slew at ss and them
+# 1.2 to 1.46 ns of delay (r24), over the 0.75 ns slew limit; a repeater
+# halfway cuts that wire in two. On r24's placement the root nets' estimate
+# fell from 392 to 198 fF, and the latest sink's estimated insertion rose
+# from 4.556 to 4.764 ns, since the estimate saw only 0.6 ns of slew there
 foreach side {west east} half_x [list [expr {$x0 + 2 * $slice}] [expr {$x0 + 6 * $slice}]] {
   set root_net [clock_stage clk_core_${side}_root $pin_x $root_y $pin_net]
+  set mid_net [clock_stage clk_core_${side}_mid [expr {($pin_x + $half_x) / 2.0}] \
+    [expr {($root_y + $middle_y) / 2.0}] $root_net]
   foreach pair {{-1.5 0.5} {-0.5 1.5}} name {a b} {
-    set half_net [clock_stage clk_core_${side}_$name $half_x $middle_y $root_net]
+    set half_net [clock_stage clk_core_${side}_$name $half_x $middle_y $mid_net]
     foreach offset $pair {
       set slice_x [expr {$half_x + $offset * $slice}]
       dict set slice_nets [expr {int(($slice_x - $x0) / $slice)}] [list $slice_x $half_net]

@@ -5,17 +5,21 @@ export FLOW_VARIANT = eco
 export ECO_ODB = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/base/6_final.odb
 export FUNC_SDC = $(FLOW_SDC)
 
-# antennas at no margin on the ratio: the kept wires are final, and the
-# rerouted nets are judged again on their own wires after routing
-export ECO_ANTENNA_MARGIN = 0
+# antennas at a small margin on the ratio, so that a net repaired in one
+# round keeps within the rule on its new wires in the next; r24's two rounds
+# at no margin went from 250 nets to 15 to 5, so four rounds are allowed and
+# the loop ends at the first round with nothing to repair
+export ECO_ANTENNA_MARGIN = 10
 export ECO_ANTENNA_ITERATIONS = 1
-export ECO_ANTENNA_ROUNDS ?= 2
+export ECO_ANTENNA_ROUNDS ?= 4
 # the router stops at the first pin without access point (DRT-1231), so each
 # such pin costs a restart of about ten minutes
 export ECO_ROUTE_RETRIES ?= 5
 
 # setup margin over the sign-off, since split and new nets have no parasitics
-# until the layout is extracted again
-export ECO_SETUP_MARGIN ?= 0.1
+# until the layout is extracted again: r24's round estimated +0.005 ns at
+# a margin of 0.1 and was -0.155 ns once extracted, so the margin is the
+# route stage's 0.3
+export ECO_SETUP_MARGIN ?= 0.3
 export ECO_REPEATER_SPACING ?= 1000
 export METAL_FILL_RULES = $(BUILD)/views/sky130hd_fill.json

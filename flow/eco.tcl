@@ -109,7 +109,9 @@ set_global_routing_layer_adjustment met4 0.05
 global_route -start_incremental
 step_done "grt start"
 
-repair_design -verbose
+# the route stage's margins (grt_repair.tcl): r24's round, without them,
+# left 38 slew misses at ss once its rerouted nets were extracted
+repair_design -verbose -slew_margin 20 -cap_margin 20
 report_limits after
 step_done "repair_design"
 
