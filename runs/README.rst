@@ -346,3 +346,26 @@ something is in this folder.
      - none
      - none
      - r26_timing_models.rst
+   * - r27
+     - f08cc6c, clean checkout under the project's parent folder
+     - ``make signoff``, stopped in global routing after 38 minutes to take
+       9dafe07 into one run
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - r28_trunk_repeater.rst
+   * - r28
+     - 9dafe07's flow/clock_trunk.tcl, on r24's placement
+     - tree stage alone: a repeater on each of clk_core's root nets; root
+       nets 392 to 197 fF, latest sink 4.556 to 4.764 ns on placement
+       parasitics
+     - not read
+     - not read
+     - +0.050 after the tree, placement parasitics
+     - not routed
+     - not routed
+     - not read
+     - r28_trunk_repeater.rst
