@@ -22,4 +22,6 @@ export ECO_ROUTE_RETRIES ?= 5
 # route stage's 0.3
 export ECO_SETUP_MARGIN ?= 0.3
 export ECO_REPEATER_SPACING ?= 1000
+# nets over the slew limit shorter than this to their farthest sink are not cut
+export ECO_SPLIT_SHORTEST ?= 200
 export METAL_FILL_RULES = $(BUILD)/views/sky130hd_fill.json

@@ -119,6 +119,13 @@ upsize_slew_drivers 3
 report_limits after
 step_done "upsize"
 
+# nets still over the limit behind the largest driver of its family (15 in
+# a trial of this round on r24's layout, most behind repair's buf_16 wire
+# buffers) are cut by a repeater
+split_slow_nets sky130_fd_sc_hd__buf_12 $::env(ECO_SPLIT_SHORTEST)
+report_limits split
+step_done "split"
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 report_slack setup
 step_done "setup func"
@@ -135,6 +142,15 @@ read_mode func
 report_slack after
 report_limits after
 step_done "timing after"
+
+# the timing repairs leave a few nets over the limit again (9 in the trial
+# on r24's layout, 4 of them output ports that get repeaters below); the
+# far sinks' data then comes later and the near sinks' a little earlier,
+# which the slack after it shows
+split_slow_nets sky130_fd_sc_hd__buf_12 $::env(ECO_SPLIT_SHORTEST)
+report_slack split
+report_limits split
+step_done "split again"
 
 # long output nets
 # no repair cuts a wire by its length, since a length limit cost 0.75 ns of

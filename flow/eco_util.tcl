@@ -265,3 +265,114 @@ proc upsize_slew_drivers {rounds} {
     }
   }
 }
+
+# the nets over the slew limit, by the func mode's report, without clock nets
+proc slew_violator_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      error "eco: slew report unparsed line: $line"
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins]} {
+      set net [[sta::sta_to_db_pin $pins] getNet]
+    } else {
+      set net [[sta::sta_to_db_port [get_ports $name]] getNet]
+    }
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc iterm_spot {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# a net still over the slew limit once its driver is the largest of its
+# family is cut: a repeater halfway between the driver and the centre of
+# the sinks beyond half the farthest sink's distance drives those sinks.
+# Nets with a port are left to port_repeaters, nets under the shortest
+# length named are left as they are; the new net has no parasitics until
+# the layout is extracted again
+proc split_slow_nets {master shortest} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco: no master $master"
+  }
+  set split 0
+  foreach net [slew_violator_nets] {
+    set name [$net getName]
+    if {[llength [$net getBTerms]]} {
+      puts "eco: split $name has a port, left to the port repeaters"
+      continue
+    }
+    set drivers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks [list {*}[iterm_spot $iterm] $iterm]
+      }
+    }
+    if {[llength $drivers] != 1 || [llength $sinks] == 0} {
+      puts "eco: split $name has [llength $drivers] drivers and [llength $sinks] sinks, left as it is"
+      continue
+    }
+    lassign [iterm_spot [lindex $drivers 0]] from_x from_y
+    set farthest 0
+    foreach sink $sinks {
+      lassign $sink x y
+      set farthest [expr {max($farthest, abs($x - $from_x) + abs($y - $from_y))}]
+    }
+    if {$farthest < $shortest * $dbu} {
+      puts [format "eco: split %s %.0f um to its farthest sink, left as it is" $name [expr {$farthest / double($dbu)}]]
+      continue
+    }
+    set far {}
+    set centre_x 0.0
+    set centre_y 0.0
+    foreach sink $sinks {
+      lassign $sink x y iterm
+      if {abs($x - $from_x) + abs($y - $from_y) > $farthest / 2.0} {
+        lappend far $iterm
+        set centre_x [expr {$centre_x + $x}]
+        set centre_y [expr {$centre_y + $y}]
+      }
+    }
+    set centre_x [expr {$centre_x / [llength $far]}]
+    set centre_y [expr {$centre_y / [llength $far]}]
+    incr split
+    while {[$block findInst eco_split_$split] ne "NULL" || [$block findNet eco_split_net_$split] ne "NULL"} {
+      incr split
+    }
+    set repeater [odb::dbInst_create $block $cell eco_split_$split]
+    $repeater setLocation [expr {round(($from_x + $centre_x) / 2)}] [expr {round(($from_y + $centre_y) / 2)}]
+    $repeater setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block eco_split_net_$split]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $far_net
+    puts [format "eco: split %s %.0f um to its farthest sink, %d of %d sinks behind eco_split_%d (%s)" \
+      $name [expr {$farthest / double($dbu)}] [llength $far] [llength $sinks] $split $master]
+  }
+}
