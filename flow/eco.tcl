@@ -31,6 +31,17 @@ set placed_before [placement_state]
 set pins_before [net_connections]
 step_done "snapshot"
 
+# the incremental global route starts before the first change, so that
+# every net made from here on gets guides; r30's clk_port_pin_tree, made
+# before the start, got none and the route session left it open
+# the adjustments of the route stage (grt_pre.tcl)
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.05
+global_route -start_incremental
+step_done "grt start"
+
 # clock pins
 # clk_core's port driver took 0.45 ns into the 132 fF of its channel at ss,
 # and the roots a slow edge from it, so a buffer at the pin drives the
@@ -101,13 +112,6 @@ step_done "antennas before"
 
 
 # repairs, both modes' hold on top of the limits
-# the adjustments of the route stage (grt_pre.tcl)
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.05
-global_route -start_incremental
-step_done "grt start"
 
 # the route stage's margins (grt_repair.tcl): r24's round, without them,
 # left 38 slew misses at ss once its rerouted nets were extracted

@@ -15,13 +15,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 step_done "read"
 
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
-puts "eco: nets without wires $unrouted"
+puts "eco: nets without wires [llength [unrouted_nets]]"
 set destroyed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -175,6 +169,13 @@ while {[gets $report line] >= 0} {
 }
 close $report
 puts "eco: router violations $markers"
+# the router reports no marker for a net that it never routed: a net
+# without guides stays open (r30's clk_port_pin_tree)
+set open_nets [unrouted_nets]
+puts "eco: nets without wires after the route [llength $open_nets]"
+if {$open_nets ne {}} {
+  error "eco: nets left without wires: [lrange $open_nets 0 19]"
+}
 step_done "check"
 
 # fill and supplies

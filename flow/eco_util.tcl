@@ -81,6 +81,19 @@ proc destroy_changed_wires {placed pins} {
   puts "eco: nets changed [dict size $changed], wires destroyed $destroyed"
 }
 
+# signal nets with two or more terminals and no wire: the route session
+# reads them before its route and must find none after it
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # legalise only what was added or resized
 proc legalize {placed} {
   set locked {}
