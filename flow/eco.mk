@@ -24,4 +24,8 @@ export ECO_SETUP_MARGIN ?= 0.3
 export ECO_REPEATER_SPACING ?= 1000
 # nets over the slew limit shorter than this to their farthest sink are not cut
 export ECO_SPLIT_SHORTEST ?= 200
+# wire capacitance per um of a new net's bounding box (flow/eco_util.tcl,
+# new_net_loads): r30's 0.196 fF/um of routed wire at ss, and a fourth more
+# for the route's length over the box
+export ECO_WIRE_CAP ?= 0.00025
 export METAL_FILL_RULES = $(BUILD)/views/sky130hd_fill.json

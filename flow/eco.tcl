@@ -76,6 +76,7 @@ proc read_mode {mode} {
   foreach sdc $::env([string toupper $mode]_SDC) {
     read_sdc $sdc
   }
+  new_net_loads $::pins_before
   clock_pin_loads $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
   set ::mode $mode
 }
@@ -117,6 +118,8 @@ step_done "antennas before"
 # left 38 slew misses at ss once its rerouted nets were extracted
 repair_design -verbose -slew_margin 20 -cap_margin 20
 report_limits after
+new_net_loads $pins_before
+report_limits loads
 step_done "repair_design"
 
 upsize_slew_drivers 3
@@ -127,10 +130,12 @@ step_done "upsize"
 # a trial of this round on r24's layout, most behind repair's buf_16 wire
 # buffers) are cut by a repeater
 split_slow_nets sky130_fd_sc_hd__buf_12 $::env(ECO_SPLIT_SHORTEST)
+new_net_loads $pins_before
 report_limits split
 step_done "split"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+new_net_loads $pins_before
 report_slack setup
 step_done "setup func"
 
@@ -152,6 +157,7 @@ step_done "timing after"
 # far sinks' data then comes later and the near sinks' a little earlier,
 # which the slack after it shows
 split_slow_nets sky130_fd_sc_hd__buf_12 $::env(ECO_SPLIT_SHORTEST)
+new_net_loads $pins_before
 report_slack split
 report_limits split
 step_done "split again"

@@ -81,6 +81,61 @@ proc destroy_changed_wires {placed pins} {
   puts "eco: nets changed [dict size $changed], wires destroyed $destroyed"
 }
 
+# the session reads the sign-off's parasitics, which hold no net that the
+# repairs made, so a new net weighs only its pins: in r30 repair_design's
+# clkbuf_1 wire buffers drove 700 to 1,200 um to SRAM inputs and
+# clock-gate enables, 4.6 to 6.2 ns of slew at ss once extracted, while the
+# session counted 7 misses. Each new signal net gets a wire load from its
+# pins' bounding box at ECO_WIRE_CAP pF/um (r30's extraction: 2,067 pF on
+# 10.54 m of routed wire at ss, 0.196 fF/um, and routes run longer than the
+# box), so that the upsize and split rounds and the timing repairs see it.
+proc new_net_loads {pins_before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set total 0.0
+  set missing {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $pins_before [$net getName]]
+        || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set load [expr {$span * $::env(ECO_WIRE_CAP)}]
+    set found [get_nets -quiet [$net getName]]
+    if {$found eq ""} {
+      lappend missing [$net getName]
+      continue
+    }
+    set_load $load $found
+    incr count
+    set total [expr {$total + $load}]
+  }
+  puts [format "eco: wire loads on %d new nets, %.3f pF" $count $total]
+  if {$missing ne {}} {
+    error "eco: new nets not found in the timing graph: [lrange $missing 0 9]"
+  }
+}
+
 # signal nets with two or more terminals and no wire: the route session
 # reads them before its route and must find none after it
 proc unrouted_nets {} {
