@@ -369,3 +369,35 @@ something is in this folder.
      - not routed
      - not read
      - r28_trunk_repeater.rst
+   * - r29
+     - 9dafe07, clean checkout; ECO round on 7156f83
+     - detailed route of the base layout; ended by a machine stop in its
+       antenna pass
+     - +0.171 on the global routes
+     - not read
+     - +0.048 on the global routes
+     - none
+     - not read
+     - not read
+     - r29_trunk_repeater_layout.rst
+   * - r30
+     - 7156f83, clean checkout
+     - ``make signoff`` to the end: SIGNOFF FAIL, 21 checks pass;
+       ``clk_port_pin_tree`` open (routing, lvs, parasitics), 961 slew pins
+     - -0.141
+     - -0.940
+     - +0.045 (ff)
+     - none
+     - none (drc passes)
+     - 1.614
+     - r30_clean_checkout_repeater.rst
+   * - r31
+     - c807589, ECO round alone on r30's base layout (copied build folder)
+     - stopped in the route session after 10 minutes to take 28beca2
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - not read
+     - r30_clean_checkout_repeater.rst
