@@ -400,4 +400,16 @@ something is in this folder.
      - not routed
      - not read
      - not read
-     - r30_clean_checkout_repeater.rst
+     - r32_eco_wire_loads.rst
+   * - r32
+     - 28beca2, ECO round and sign-off alone on r30's base layout (copied
+       build folder)
+     - ``make signoff`` to the end: SIGNOFF FAIL, 24 checks pass; routing,
+       lvs and parasitics pass; 77 slew pins at ss, 3 antenna nets
+     - -0.104
+     - -0.524
+     - +0.049 (ff)
+     - none
+     - none (drc passes)
+     - 1.615
+     - r32_eco_wire_loads.rst
