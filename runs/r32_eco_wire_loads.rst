@@ -59,7 +59,8 @@ stale row. Open, under their pending rows:
        ``u_cfg_ram_hi`` ``din0[26]`` (13,892 against 11,668)
      - none
 
-Own checks with the sign-off's parasitics: outline, chains and hold-fix
+Own checks with the sign-off's parasitics: scan shift through every
+chain, the four-state reset check, outline, chains and hold-fix
 area (0.80%, 1,291 cells) pass, hold met in both modes at the three
 corners; clk_core insertion 4.861 ns and skew 0.874 ns at ss (2.705 and
 0.473 at tt, 1.765 and 0.299 at ff), clk_port 3.353 and 0.850 at ss, the
