@@ -8,11 +8,11 @@ holds ten SRAMs.
 
 The block is laid out on the one-row floorplan at its fixed outline of
 5,115.20 x 1,719.04 um since run r19. The pin table below is written from
-the r19 layout database by ``make pin-table``, and the hold report in
-``doc/hold_report.rst`` comes from r19 and its sign-off's parasitics; both
+the r32 layout database by ``make pin-table``, and the hold report in
+``doc/hold_report.rst`` comes from r32 and its sign-off's parasitics; both
 are generated and never edited by hand. The timing models were last built
-and checked on r24's routed layout before its ECO round (see Checking the
-views). Insertion figures in the clock section are r19's. Figures marked
+and checked on r32's layout after its ECO round (see Checking the views).
+Insertion figures in the clock section are r32's. Figures marked
 r15 come from the first full layout on the old 40% floorplan and are kept
 until they are measured again. The layout is not signed off: r19 has router violations
 and shorts at the SRAMs' data pins (see the README).
@@ -56,7 +56,7 @@ its clock pins, so the chip's tree must deliver each clock to the pin early
 by the block's insertion delay, to balance the block's registers against the
 chip's. The insertion delays are those of the timing models, from the pin to
 the earliest and the latest sink, rising edge, from the project's clock
-check on run r24's layout after its ECO round, with the sign-off's extracted
+check on run r32's layout after its ECO round, with the sign-off's extracted
 parasitics (a layout that is not signed off).
 
 .. list-table::
@@ -70,23 +70,23 @@ parasitics (a layout that is not signed off).
      - ff_n40C_1v95
    * - ``clk_core``
      - 13.333 ns
-     - 3.72 to 4.73 ns
-     - 2.08 to 2.66 ns
-     - 1.36 to 1.72 ns
+     - 3.99 to 4.86 ns
+     - 2.25 to 2.71 ns
+     - 1.48 to 1.77 ns
    * - ``clk_port``
      - 20 ns
-     - 2.54 to 3.36 ns
-     - 1.45 to 1.88 ns
-     - 0.98 to 1.25 ns
+     - 2.50 to 3.35 ns
+     - 1.42 to 1.88 ns
+     - 0.96 to 1.25 ns
    * - ``clk_apb``
      - 25 ns
-     - 3.17 to 3.36 ns
-     - 1.77 to 1.86 ns
-     - 1.19 to 1.23 ns
+     - 3.19 to 3.39 ns
+     - 1.79 to 1.88 ns
+     - 1.20 to 1.25 ns
 
 The specification's budget is an insertion delay of at most 3.0 ns at ss,
 1.9 ns at tt and 1.4 ns at ff, with a skew within 0.6 ns, against a limit of
-3.5 ns. The r24 trees miss it on ``clk_core`` at ss, tt and ff, whose
+3.5 ns. The r32 trees, like r24's, miss it on ``clk_core`` at ss, tt and ff, whose
 latest sink is an SRAM clock pin, on ``clk_port`` and ``clk_apb`` at ss,
 and on the skew of ``clk_core`` and ``clk_port`` at ss; a top balanced to
 them would change with the next layout.
@@ -459,6 +459,19 @@ fail:
      - its setup slack, about 0.5 ns below the flat block's
    * - the late model given as the early one
      - the hold slack of ``host_tx_valid``, among every output's
+
+Results on r32
+~~~~~~~~~~~~~~
+
+``make handoff`` and ``make views-check`` ran on r32's layout after its
+ECO round (``runs/r32_eco_wire_loads.rst``), with the sign-off's
+extraction of it; the layout is not signed off. The check of the
+abstract, the GDS and the netlists passes (244 signal pins on the
+outline, 18 met5 straps a net, obstructions on every layer, 246 pin
+labels, the ten SRAMs merged), and every model passes: 464 port checks
+of each mode at each corner, none outside its tolerance, the largest
+difference 0.085 ns at ss, 0.046 ns at tt and 0.029 ns at ff. The
+figures by kind below are r24's and were not written out again for r32.
 
 Results on r24
 ~~~~~~~~~~~~~~
