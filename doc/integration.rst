@@ -14,8 +14,9 @@ are generated and never edited by hand. The timing models were last built
 and checked on r32's layout after its ECO round (see Checking the views).
 Insertion figures in the clock section are r32's. Figures marked
 r15 come from the first full layout on the old 40% floorplan and are kept
-until they are measured again. The layout is not signed off: r19 has router violations
-and shorts at the SRAMs' data pins (see the README).
+until they are measured again. The layout is not signed off: r32's sign-off
+leaves setup, slew, three antenna nets, a shift clock window and clk_core's
+insertion and skew open (see the README).
 
 Outline and pins
 ----------------
