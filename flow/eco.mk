@@ -28,4 +28,11 @@ export ECO_SPLIT_SHORTEST ?= 200
 # new_net_loads): r30's 0.196 fF/um of routed wire at ss, and a fourth more
 # for the route's length over the box
 export ECO_WIRE_CAP ?= 0.00025
+# SRAM inputs farther than this from their driver, on nets that the round
+# made, get a buffer beside the pin (flow/eco_util.tcl, sram_pin_buffers)
+export ECO_SRAM_REACH ?= 50
+# the round's nets are cut until none reaches farther than this from its
+# driver (cap_new_nets); r32's new nets of 680 to 979 um carried 30 to 48
+# diodes each
+export ECO_NEW_NET_LONGEST ?= 500
 export METAL_FILL_RULES = $(BUILD)/views/sky130hd_fill.json

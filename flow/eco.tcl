@@ -134,6 +134,14 @@ new_net_loads $pins_before
 report_limits split
 step_done "split"
 
+# SRAM inputs behind a buffer of their own and the round's long nets cut,
+# before the timing repairs so that they see both
+sram_pin_buffers $pins_before sky130_fd_sc_hd__buf_4 $::env(ECO_SRAM_REACH)
+cap_new_nets $pins_before sky130_fd_sc_hd__buf_8 $::env(ECO_NEW_NET_LONGEST) 3
+new_net_loads $pins_before
+report_limits cap
+step_done "sram pins, long nets"
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 new_net_loads $pins_before
 report_slack setup
@@ -157,6 +165,8 @@ step_done "timing after"
 # far sinks' data then comes later and the near sinks' a little earlier,
 # which the slack after it shows
 split_slow_nets sky130_fd_sc_hd__buf_12 $::env(ECO_SPLIT_SHORTEST)
+sram_pin_buffers $pins_before sky130_fd_sc_hd__buf_4 $::env(ECO_SRAM_REACH)
+cap_new_nets $pins_before sky130_fd_sc_hd__buf_8 $::env(ECO_NEW_NET_LONGEST) 3
 new_net_loads $pins_before
 report_slack split
 report_limits split

@@ -444,3 +444,182 @@ proc split_slow_nets {master shortest} {
       $name [expr {$farthest / double($dbu)}] [llength $far] [llength $sinks] $split $master]
   }
 }
+
+# the sinks of a net with one driver and no port, as {x y iterm}, and the
+# driver's spot; empty when the net has another shape
+proc net_shape {net} {
+  if {[llength [$net getBTerms]]} {
+    return {}
+  }
+  set drivers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks [list {*}[iterm_spot $iterm] $iterm]
+    }
+  }
+  if {[llength $drivers] != 1 || [llength $sinks] == 0} {
+    return {}
+  }
+  return [list [iterm_spot [lindex $drivers 0]] $sinks]
+}
+
+# the signal nets that the round made, without clock nets
+proc new_signal_nets {pins_before} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $pins_before [$net getName]]
+        || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {!$clock} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# an SRAM input on a net that the round made gets a buffer of its own beside
+# the pin when the net's driver is farther than the reach named. In r32 the
+# three nets that broke an antenna rule ran from the round's wire buffers
+# to SRAM din0 pins on met4 (261 to 974 um, 11 to 46 diodes each): the
+# pin's gate area of 0.06 um2 leaves a met4 wire a few tens of um before
+# it needs a diode, and the diodes on such nets took them over the slew
+# limit (din0[19] at 0.967 ns). Behind the buffer the pin's wire is a stub,
+# and the long wire ends on the buffer's gate, where diodes have room.
+proc sram_pin_buffers {pins_before master reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco: no master $master"
+  }
+  set count 0
+  foreach net [new_signal_nets $pins_before] {
+    set shape [net_shape $net]
+    if {$shape eq {}} {
+      continue
+    }
+    lassign $shape driver sinks
+    lassign $driver from_x from_y
+    foreach sink $sinks {
+      lassign $sink x y iterm
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set distance [expr {(abs($x - $from_x) + abs($y - $from_y)) / double($dbu)}]
+      if {$distance <= $reach} {
+        continue
+      }
+      incr count
+      while {[$block findInst eco_sram_$count] ne "NULL" || [$block findNet eco_sram_net_$count] ne "NULL"} {
+        incr count
+      }
+      set buffer [odb::dbInst_create $block $cell eco_sram_$count]
+      # the legaliser takes it from the pin to the nearest free site
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set pin_net [odb::dbNet_create $block eco_sram_net_$count]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $pin_net
+      puts [format "eco: sram pin %s/%s %.0f um from its driver on %s, behind eco_sram_%d (%s)" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $distance [$net getName] $count $master]
+    }
+  }
+  puts "eco: sram pin buffers $count"
+}
+
+# a net that the round made and that reaches farther than the longest named
+# from its driver is cut as split_slow_nets cuts it, until none does. In
+# r32 the round's nets of 680 to 979 um carried 30 to 48 diodes each, and
+# those diodes were 69 of the 77 pins over the slew limit at ss.
+proc cap_new_nets {pins_before master longest rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco: no master $master"
+  }
+  set count 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set cut 0
+    foreach net [new_signal_nets $pins_before] {
+      set shape [net_shape $net]
+      if {$shape eq {}} {
+        continue
+      }
+      lassign $shape driver sinks
+      lassign $driver from_x from_y
+      set farthest 0
+      foreach sink $sinks {
+        lassign $sink x y
+        set farthest [expr {max($farthest, abs($x - $from_x) + abs($y - $from_y))}]
+      }
+      if {$farthest <= $longest * $dbu} {
+        continue
+      }
+      set far {}
+      set centre_x 0.0
+      set centre_y 0.0
+      foreach sink $sinks {
+        lassign $sink x y iterm
+        if {abs($x - $from_x) + abs($y - $from_y) > $farthest / 2.0} {
+          lappend far $iterm
+          set centre_x [expr {$centre_x + $x}]
+          set centre_y [expr {$centre_y + $y}]
+        }
+      }
+      set centre_x [expr {$centre_x / [llength $far]}]
+      set centre_y [expr {$centre_y / [llength $far]}]
+      incr count
+      while {[$block findInst eco_cap_$count] ne "NULL" || [$block findNet eco_cap_net_$count] ne "NULL"} {
+        incr count
+      }
+      set repeater [odb::dbInst_create $block $cell eco_cap_$count]
+      $repeater setLocation [expr {round(($from_x + $centre_x) / 2)}] [expr {round(($from_y + $centre_y) / 2)}]
+      $repeater setPlacementStatus PLACED
+      set far_net [odb::dbNet_create $block eco_cap_net_$count]
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm X] connect $far_net
+      incr cut
+      puts [format "eco: cap %s %.0f um to its farthest sink, %d of %d sinks behind eco_cap_%d (%s)" \
+        [$net getName] [expr {$farthest / double($dbu)}] [llength $far] [llength $sinks] $count $master]
+    }
+    puts "eco: cap round $round, $cut nets cut"
+    if {$cut == 0} {
+      return
+    }
+  }
+  # nets left over the length after the last round
+  set left 0
+  foreach net [new_signal_nets $pins_before] {
+    set shape [net_shape $net]
+    if {$shape eq {}} {
+      continue
+    }
+    lassign $shape driver sinks
+    lassign $driver from_x from_y
+    foreach sink $sinks {
+      lassign $sink x y
+      if {abs($x - $from_x) + abs($y - $from_y) > $longest * $dbu} {
+        incr left
+        break
+      }
+    }
+  }
+  puts "eco: cap nets still longer than $longest um: $left"
+}
