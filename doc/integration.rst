@@ -471,8 +471,36 @@ abstract, the GDS and the netlists passes (244 signal pins on the
 outline, 18 met5 straps a net, obstructions on every layer, 246 pin
 labels, the ten SRAMs merged), and every model passes: 464 port checks
 of each mode at each corner, none outside its tolerance, the largest
-difference 0.085 ns at ss, 0.046 ns at tt and 0.029 ns at ff. The
-figures by kind below are r24's and were not written out again for r32.
+difference 0.085 ns at ss, 0.046 ns at tt and 0.029 ns at ff. By kind,
+as ``scripts/check_views.py`` prints them since the commit that added the
+line, read again from r32's session logs without new sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Outside of 464, func and shift
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs
+   * - ss_100C_1v60
+     - 0 and 0
+     - -0.085 ns
+     - +0.071 ns
+     - within 0.002 ns
+   * - tt_025C_1v80
+     - 0 and 0
+     - -0.045 ns (shift -0.044)
+     - +0.046 ns
+     - within 0.001 ns
+   * - ff_n40C_1v95
+     - 0 and 0
+     - -0.029 ns
+     - +0.029 ns
+     - within 0.001 ns
+
+Each difference is the largest of its kind, the model's slack less the flat
+block's; func and shift give the same figures but for the one named.
 
 Results on r24
 ~~~~~~~~~~~~~~

@@ -383,6 +383,8 @@ def compare_timing(label, flat, model):
     outside = 0
     worst = 0.0
     skipped = {}
+    # the difference of the largest size of each kind, with its sign
+    kinds = {}
     for key, entry in sorted(flat["ports"].items()):
         name, delay = key
         other = model["ports"].get(key)
@@ -402,6 +404,10 @@ def compare_timing(label, flat, model):
         tolerance = TOLERANCE_NS + TRANSITION_SHARE * entry["transition"]
         compared += 1
         worst = max(worst, abs(difference))
+        kind = (f"inputs {'setup' if delay == 'max' else 'hold'}" if entry["direction"] == "input"
+                else f"outputs {'max' if delay == 'max' else 'min'}")
+        if abs(difference) >= abs(kinds.get(kind, 0.0)):
+            kinds[kind] = difference
         if abs(difference) > tolerance:
             outside += 1
             fail(f"{label}: {name} {'setup' if delay == 'max' else 'hold'} slack {other['slack']:.3f} ns "
@@ -409,6 +415,8 @@ def compare_timing(label, flat, model):
                  f"tolerance {tolerance:.3f} ns")
     print(f"{label}: {compared} port checks compared, {outside} outside their tolerance, "
           f"largest difference {worst:.3f} ns")
+    print(f"{label}: largest by kind, the model's slack less the block's: "
+          + ", ".join(f"{kind} {value:+.3f} ns" for kind, value in sorted(kinds.items())))
     for reason, names in sorted(skipped.items()):
         print(f"{label}: not compared, {reason}: {', '.join(sorted(names))}")
 
