@@ -413,3 +413,24 @@ something is in this folder.
      - none (drc passes)
      - 1.615
      - r32_eco_wire_loads.rst
+   * - r32b
+     - 574508e, ECO round alone on r30's base layout (r32's clone)
+     - stopped in its third antenna round once r33 had overtaken it
+     - -0.186 on the round's estimate
+     - -1.821 on the estimate
+     - +0.051 (ff) on the estimate
+     - none
+     - not read
+     - not read
+     - r33_clean_checkout_sram_pins.rst
+   * - r33
+     - 574508e, clean checkout
+     - ``make signoff`` to the end: SIGNOFF OPEN, 25 checks pass; open
+       antenna (1 net), slack, electrical (11 slew pins), clocks
+     - -0.107
+     - -0.471
+     - +0.051 (ff)
+     - none
+     - none (drc passes)
+     - 1.615
+     - r33_clean_checkout_sram_pins.rst
