@@ -88,3 +88,14 @@ Its eco.tcl figures are those above; its route reached no violations
 after 6,695 s and its first two antenna rounds found 265 and 15 nets, as
 r33's did. It was stopped in its third antenna round once r33 had
 overtaken it, and decided only that the round's new steps run.
+
+Hand-off
+--------
+
+After the sign-off, ``make handoff`` and ``make views-check`` ran from the
+main clone at c01f37b (whose hand-off scripts differ from 574508e's only
+in the views check's line by kind) on r33's build folder. The views check
+passes: 464 port checks of each mode at each corner, none outside its
+tolerance; by kind, the model's slack less the block's, inputs setup
+-0.085, -0.044 and -0.029 ns, inputs hold +0.072 (func; shift +0.071),
++0.045 and +0.029 ns, outputs within 0.002 ns at ss, tt and ff.
