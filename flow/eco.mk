@@ -28,11 +28,28 @@ export ECO_SPLIT_SHORTEST ?= 200
 # new_net_loads): r30's 0.196 fF/um of routed wire at ss, and a fourth more
 # for the route's length over the box
 export ECO_WIRE_CAP ?= 0.00025
-# SRAM inputs farther than this from their driver, on nets that the round
-# made, get a buffer beside the pin (flow/eco_util.tcl, sram_pin_buffers)
+# SRAM inputs farther than this from their driver get a buffer beside the
+# pin (flow/eco_util.tcl, sram_pin_buffers)
 export ECO_SRAM_REACH ?= 50
 # the round's nets are cut until none reaches farther than this from its
 # driver (cap_new_nets); r32's new nets of 680 to 979 um carried 30 to 48
 # diodes each
 export ECO_NEW_NET_LONGEST ?= 500
 export METAL_FILL_RULES = $(BUILD)/views/sky130hd_fill.json
+# delay cells at clock pins, shortest first (flow/eco_util.tcl,
+# port_window_cells and useful_skew)
+export ECO_DELAY_CELLS ?= sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+# the test clock's port registers lie within this of their mean in shift
+# (the sign-off's 1.2 ns); those earlier than the mean less it plus the
+# margin get a delay cell
+export ECO_PORT_WINDOW ?= 1.2
+export ECO_PORT_WINDOW_MARGIN ?= 0.25
+# useful skew brings setup misses to this slack in the round's own timing,
+# whose estimate was 0.08 ns worse than the sign-off's in r33 (-0.186
+# against -0.107)
+export ECO_SKEW_TARGET ?= 0.1
+# base nets longer than ECO_NEW_NET_LONGEST whose slowest sink is over this
+# slew at ss are cut too, since the round's route session routes them again
+# (flow/eco_util.tcl, slow_long_nets): on r33's layout 332 nets of 1,449
+# over 500 um, against 173 over 0.6 ns and 11 pins over the limit of 0.75
+export ECO_SLOW_NET_SLEW ?= 0.55

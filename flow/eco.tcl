@@ -102,6 +102,11 @@ proc report_limits {label} {
 # the shift mode is read first, so that func stays loaded for the repairs
 read_mode shift
 report_slack before
+# the test clock's port registers into their window, before the repairs so
+# that hold repair in both modes sees the delay cells
+port_window_cells $::env(ECO_PORT_WINDOW) $::env(ECO_PORT_WINDOW_MARGIN) $::env(ECO_DELAY_CELLS)
+report_slack window
+step_done "port window"
 read_mode func
 report_slack before
 report_limits before
@@ -134,10 +139,13 @@ new_net_loads $pins_before
 report_limits split
 step_done "split"
 
-# SRAM inputs behind a buffer of their own and the round's long nets cut,
-# before the timing repairs so that they see both
-sram_pin_buffers $pins_before sky130_fd_sc_hd__buf_4 $::env(ECO_SRAM_REACH)
-cap_new_nets $pins_before sky130_fd_sc_hd__buf_8 $::env(ECO_NEW_NET_LONGEST) 3
+# SRAM inputs behind a buffer of their own, and the round's long nets and
+# the long base nets near the slew limit cut, before the timing repairs so
+# that they see both; the base nets are chosen while their parasitics
+# still stand
+set slow_long [slow_long_nets $::env(ECO_NEW_NET_LONGEST) $::env(ECO_SLOW_NET_SLEW)]
+sram_pin_buffers [sram_input_nets] sky130_fd_sc_hd__buf_4 $::env(ECO_SRAM_REACH)
+cap_new_nets $pins_before sky130_fd_sc_hd__buf_8 $::env(ECO_NEW_NET_LONGEST) 3 $slow_long
 new_net_loads $pins_before
 report_limits cap
 step_done "sram pins, long nets"
@@ -146,6 +154,10 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 new_net_loads $pins_before
 report_slack setup
 step_done "setup func"
+
+useful_skew $::env(ECO_SKEW_TARGET) $::env(ECO_DELAY_CELLS) 200
+report_slack skew
+step_done "useful skew"
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 step_done "hold func"
@@ -165,7 +177,7 @@ step_done "timing after"
 # far sinks' data then comes later and the near sinks' a little earlier,
 # which the slack after it shows
 split_slow_nets sky130_fd_sc_hd__buf_12 $::env(ECO_SPLIT_SHORTEST)
-sram_pin_buffers $pins_before sky130_fd_sc_hd__buf_4 $::env(ECO_SRAM_REACH)
+sram_pin_buffers [sram_input_nets] sky130_fd_sc_hd__buf_4 $::env(ECO_SRAM_REACH)
 cap_new_nets $pins_before sky130_fd_sc_hd__buf_8 $::env(ECO_NEW_NET_LONGEST) 3
 new_net_loads $pins_before
 report_slack split

@@ -487,7 +487,7 @@ proc new_signal_nets {pins_before} {
   return $nets
 }
 
-# an SRAM input on a net that the round made gets a buffer of its own beside
+# an SRAM input on one of the nets named gets a buffer of its own beside
 # the pin when the net's driver is farther than the reach named. In r32 the
 # three nets that broke an antenna rule ran from the round's wire buffers
 # to SRAM din0 pins on met4 (261 to 974 um, 11 to 46 diodes each): the
@@ -495,7 +495,11 @@ proc new_signal_nets {pins_before} {
 # it needs a diode, and the diodes on such nets took them over the slew
 # limit (din0[19] at 0.967 ns). Behind the buffer the pin's wire is a stub,
 # and the long wire ends on the buffer's gate, where diodes have room.
-proc sram_pin_buffers {pins_before master reach} {
+# r33 buffered only the round's nets, and its last antenna net and worst
+# slew pin were base nets into SRAM din0 pins that the round's route
+# session routed again, so the round now names every SRAM input net
+# (sram_input_nets).
+proc sram_pin_buffers {nets master reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cell [[ord::get_db] findMaster $master]
@@ -503,7 +507,7 @@ proc sram_pin_buffers {pins_before master reach} {
     error "eco: no master $master"
   }
   set count 0
-  foreach net [new_signal_nets $pins_before] {
+  foreach net $nets {
     set shape [net_shape $net]
     if {$shape eq {}} {
       continue
@@ -543,7 +547,7 @@ proc sram_pin_buffers {pins_before master reach} {
 # from its driver is cut as split_slow_nets cuts it, until none does. In
 # r32 the round's nets of 680 to 979 um carried 30 to 48 diodes each, and
 # those diodes were 69 of the 77 pins over the slew limit at ss.
-proc cap_new_nets {pins_before master longest rounds} {
+proc cap_new_nets {pins_before master longest rounds {first_nets {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cell [[ord::get_db] findMaster $master]
@@ -553,7 +557,16 @@ proc cap_new_nets {pins_before master longest rounds} {
   set count 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set cut 0
-    foreach net [new_signal_nets $pins_before] {
+    set nets [new_signal_nets $pins_before]
+    if {$round == 1} {
+      # base nets named by the caller, in the first round only
+      foreach net $first_nets {
+        if {[lsearch -exact $nets $net] < 0} {
+          lappend nets $net
+        }
+      }
+    }
+    foreach net $nets {
       set shape [net_shape $net]
       if {$shape eq {}} {
         continue
@@ -622,4 +635,458 @@ proc cap_new_nets {pins_before master longest rounds} {
     }
   }
   puts "eco: cap nets still longer than $longest um: $left"
+}
+
+# every signal net with an SRAM input among its sinks, clock nets aside
+proc sram_input_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]
+          && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# a delay cell between a clock pin and its net, beside the pin's cell; the
+# net from the cell to the pin is a clock net of its own
+proc clock_delay_cell {inst_name pin_name master tag} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  set index 1
+  while {[$block findInst eco_${tag}_$index] ne "NULL" || [$block findNet eco_${tag}_net_$index] ne "NULL"} {
+    incr index
+  }
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_${tag}_$index]
+  lassign [iterm_spot $iterm] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block eco_${tag}_net_$index]
+  $leaf setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $leaf
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $leaf
+  return $cell
+}
+
+# the delay cell taken out again, its pin back on the net it came from
+proc remove_clock_delay_cell {cell} {
+  set leaf [[$cell findITerm X] getNet]
+  set net [[$cell findITerm A] getNet]
+  set pins {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm getInst] ne $cell} {
+      lappend pins $iterm
+    }
+  }
+  foreach iterm [$cell getITerms] {
+    $iterm disconnect
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $leaf
+}
+
+# the timer's pin of a cell in the database, by its name; the database
+# keeps the names as the timer writes them, brackets and dividers inside a
+# flat name escaped, so the name serves as the pattern
+proc inst_pin {inst_name pin_name} {
+  set pins [get_pins -quiet $inst_name/$pin_name]
+  if {[llength $pins] != 1} {
+    error "eco: [llength $pins] timer pins for $inst_name/$pin_name"
+  }
+  return $pins
+}
+
+# worst setup slack in ns through the pins named, from the timer; a pin
+# on no constrained path counts as the given ceiling
+proc worst_pin_slack {pins ceiling} {
+  set worst $ceiling
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# register outputs below a clock gate, through the clock buffers of its
+# branch
+proc gated_register_outputs {gate} {
+  set outputs {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        # a clock buffer on the branch
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend nets [$out getNet]
+          }
+        }
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend outputs [inst_pin [$inst getName] [[$out getMTerm] getName]]
+        }
+      }
+    }
+  }
+  return [concat {*}$outputs]
+}
+
+# useful skew at the setup misses that the timing repair leaves: a register
+# or clock gate whose input misses gets a delay cell at its clock pin, when
+# the paths that it launches (for a clock gate, those of the registers
+# below it) have room for the delay. The cells are tried from the shortest
+# delay up, and the first that brings the input to the target while the
+# launched paths keep it stays. In r33 the misses that the round left
+# (-0.107 ns at ss, 10 endpoints) were clock-gate enables and registers
+# captured at clk_core's west half, whose registers launched with slack to
+# spare, while repair_timing's rebuffering failed on their nets (RSZ-0075).
+proc useful_skew {target masters max_ends} {
+  set block [ord::get_db_block]
+  # names first: the path ends do not outlive the first edit
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $max_ends \
+      -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
+    lappend names [get_full_name [$path_end pin]]
+  }
+  puts "eco: skew [llength $names] endpoints under $target ns"
+  set seen {}
+  set kept 0
+  foreach pin_name $names {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [get_full_name $inst] eq ""} {
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL"} {
+      error "eco: skew endpoint $pin_name has no cell in the database"
+    }
+    set name [$db_inst getName]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    if {[[$db_inst getMaster] isBlock]} {
+      puts "eco: skew $pin_name is an SRAM pin, left"
+      continue
+    }
+    set master [[$db_inst getMaster] getName]
+    set clock_pin [$db_inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      puts "eco: skew $name ($master) has no CLK pin, left"
+      continue
+    }
+    if {[string match *dlclkp* $master]} {
+      set launched [gated_register_outputs $db_inst]
+    } else {
+      set launched {}
+      foreach out [$db_inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend launched [inst_pin $name [[$out getMTerm] getName]]
+        }
+      }
+      set launched [concat {*}$launched]
+    }
+    set end_slack [worst_pin_slack [list $pin] 1e9]
+    set launch_slack [worst_pin_slack $launched 1e9]
+    if {$end_slack >= $target} {
+      continue
+    }
+    if {$launch_slack <= $target} {
+      puts [format "eco: skew %s %.3f ns, launched paths %.3f ns, no room" [get_full_name $pin] $end_slack $launch_slack]
+      continue
+    }
+    set cell ""
+    set chosen ""
+    set result [list $end_slack $launch_slack]
+    foreach delay_master $masters {
+      if {$cell eq ""} {
+        set cell [clock_delay_cell $name CLK $delay_master skew]
+      } else {
+        $cell swapMaster [[ord::get_db] findMaster $delay_master]
+      }
+      set new_end [worst_pin_slack [list $pin] 1e9]
+      set new_launch [worst_pin_slack $launched 1e9]
+      if {$new_launch < $target || $new_end <= [lindex $result 0]} {
+        break
+      }
+      set chosen $delay_master
+      set result [list $new_end $new_launch]
+      if {$new_end >= $target} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      remove_clock_delay_cell $cell
+      puts [format "eco: skew %s %.3f ns, launched %.3f ns, no cell helps" [get_full_name $pin] $end_slack $launch_slack]
+      continue
+    }
+    if {[[$cell getMaster] getName] ne $chosen} {
+      $cell swapMaster [[ord::get_db] findMaster $chosen]
+    }
+    incr kept
+    puts [format "eco: skew %s %.3f ns to %.3f, launched %.3f to %.3f, %s %s" [get_full_name $pin] \
+      $end_slack [lindex $result 0] $launch_slack [lindex $result 1] [$cell getName] $chosen]
+  }
+  puts "eco: skew cells $kept"
+}
+
+# latest (max) or earliest (min) clock arrival at a register's clock pin,
+# less the edge time, in ns, over the corners loaded; the worst slack is
+# asked first, so that the timer brings the arrivals up to date after an edit
+proc clock_arrival {pin side} {
+  sta::worst_slack_cmd $side
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} {
+    error "eco: clock arrival at [get_full_name $pin] not understood: [$path tag]"
+  }
+  set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+  return [expr {([$path arrival] - [[sta::find_clock $clock] time $clock_edge]) * 1e9}]
+}
+
+# registers on port paths: the first registers from each input that is not
+# a clock, and the last before each output, traced through combinational
+# cells in the database; clock gates and SRAMs end a trace
+proc port_registers {{control_limit 256}} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_ports [get_full_name $source] 1
+    }
+  }
+  set registers {}
+  set seen {}
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_ports [$bterm getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      lappend backward $net
+    }
+  }
+  # an input that reaches more registers than the limit is a control
+  # input (reset, scan enable, test mode), not a port path
+  foreach start $forward {
+    set reached {}
+    set seen {}
+    set nets [list $start]
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      if {[dict exists $seen [$net getId]]} {
+        continue
+      }
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match *dlclkp* [$master getName]]} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE_N] ne "NULL"} {
+          dict set reached [$inst getName] 1
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+    if {[dict size $reached] > $control_limit} {
+      puts "eco: port registers leave [$start getName], which reaches [dict size $reached] registers"
+      continue
+    }
+    set registers [dict merge $registers $reached]
+  }
+  set seen {}
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $seen b[$net getId]]} {
+      continue
+    }
+    dict set seen b[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match *dlclkp* [$master getName]]} {
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE_N] ne "NULL"} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      foreach in [$inst getITerms] {
+        if {[$in isInputSignal] && [$in getNet] ne "NULL"
+            && [[$in getMTerm] getSigType] ni {POWER GROUND}} {
+          lappend backward [$in getNet]
+        }
+      }
+    }
+  }
+  # latches (GATE_N) are listed with the registers, but get no cell
+  set names {}
+  foreach name [dict keys $registers] {
+    if {[[$block findInst $name] findITerm CLK] ne "NULL"} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# the test clock reaches the three trees in shift, and the port registers
+# must lie within the window named of their mean. clk_port's tree is the
+# shortest, and in r33 11 of its port registers came 1.25 to 1.36 ns before
+# the mean against 1.2. The mean is over the latest arrivals and each
+# register is judged by its earliest, with the early derate, as the
+# sign-off's earliest register in r33 (2.582 ns at ss) was 5% under its
+# latest arrival in this session's timing (2.711). A port register earlier
+# than the mean less the window plus the margin gets a delay cell at its
+# clock pin, tried from the shortest delay up until it is inside.
+proc port_window_cells {window margin masters} {
+  set late {}
+  set early {}
+  foreach name [port_registers] {
+    set pin [inst_pin $name CLK]
+    set arrival [clock_arrival $pin max]
+    if {$arrival ne ""} {
+      dict set late $name $arrival
+      dict set early $name [clock_arrival $pin min]
+    }
+  }
+  if {[dict size $late] == 0} {
+    error "eco: no port register with a clock"
+  }
+  set values [dict values $late]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  set low [expr {$mean - $window + $margin}]
+  puts [format "eco: port window %d port registers, mean %.3f ns, earliest %.3f, latest %.3f, raise below %.3f" \
+    [dict size $late] $mean [tcl::mathfunc::min {*}[dict values $early]] [tcl::mathfunc::max {*}$values] $low]
+  set count 0
+  dict for {name arrival} $early {
+    if {$arrival >= $low} {
+      continue
+    }
+    set cell ""
+    set pin [inst_pin $name CLK]
+    foreach delay_master $masters {
+      if {$cell eq ""} {
+        set cell [clock_delay_cell $name CLK $delay_master window]
+      } else {
+        $cell swapMaster [[ord::get_db] findMaster $delay_master]
+      }
+      set new [clock_arrival $pin min]
+      if {$new >= $low} {
+        break
+      }
+    }
+    incr count
+    puts [format "eco: port window %s %.3f to %.3f ns, %s %s" $name $arrival $new [$cell getName] [[$cell getMaster] getName]]
+    dict set early $name $new
+    dict set late $name [clock_arrival $pin max]
+  }
+  set values [dict values $late]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  puts [format "eco: port window cells %d, mean %.3f ns, earliest %.3f, latest %.3f" \
+    $count $mean [tcl::mathfunc::min {*}[dict values $early]] [tcl::mathfunc::max {*}$values]]
+}
+
+# nets of the base layout that reach farther than the length named from
+# their driver and whose slowest sink is over the slew named at the slow
+# corner in the round's timing. The round's route session routes every
+# signal net again, and in r33 the worst slew pins after it were such nets:
+# u_cfg_ram_hi din0[16] at 0.852 ns at the end of 770 um from a buf_16
+# wire buffer, place42296/A at 0.803 at 930 um. 1,449 nets of r33's base
+# layout reach farther than 500 um and most keep well within the limit, so
+# only those already near it are cut.
+proc slow_long_nets {longest slew} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set shape [net_shape $net]
+    if {$shape eq {}} {
+      continue
+    }
+    lassign $shape driver sinks
+    lassign $driver from_x from_y
+    set farthest 0
+    set clock 0
+    foreach sink $sinks {
+      lassign $sink x y iterm
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      set farthest [expr {max($farthest, abs($x - $from_x) + abs($y - $from_y))}]
+    }
+    if {$clock || $farthest <= $longest * $dbu} {
+      continue
+    }
+    set worst 0.0
+    foreach sink $sinks {
+      set iterm [lindex $sink 2]
+      set pin [inst_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      set value [get_property $pin slew_max]
+      if {[string is double -strict $value]} {
+        set worst [expr {max($worst, $value)}]
+      }
+    }
+    if {$worst > $slew} {
+      lappend nets $net
+    }
+  }
+  puts "eco: [llength $nets] nets longer than $longest um with a sink over $slew ns"
+  return $nets
 }
