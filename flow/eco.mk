@@ -38,12 +38,14 @@ export ECO_NEW_NET_LONGEST ?= 500
 export METAL_FILL_RULES = $(BUILD)/views/sky130hd_fill.json
 # delay cells at clock pins, shortest first (flow/eco_util.tcl,
 # port_window_cells and useful_skew)
-export ECO_DELAY_CELLS ?= sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+export ECO_DELAY_CELLS ?= sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 # the test clock's port registers lie within this of their mean in shift
 # (the sign-off's 1.2 ns); those earlier than the mean less it plus the
-# margin get a delay cell
+# margin get a delay cell. The margin is 0.25 ns and the 0.13 ns by which
+# the sign-off's early-derated arrival of r33's earliest port register lay
+# under its latest arrival at ss
 export ECO_PORT_WINDOW ?= 1.2
-export ECO_PORT_WINDOW_MARGIN ?= 0.25
+export ECO_PORT_WINDOW_MARGIN ?= 0.4
 # useful skew brings setup misses to this slack in the round's own timing,
 # whose estimate was 0.08 ns worse than the sign-off's in r33 (-0.186
 # against -0.107)

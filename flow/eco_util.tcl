@@ -863,7 +863,7 @@ proc useful_skew {target masters max_ends} {
 }
 
 # latest (max) or earliest (min) clock arrival at a register's clock pin,
-# less the edge time, in ns, over the corners loaded; the worst slack is
+# less the edge time, in ns, over all the corners loaded; the worst slack is
 # asked first, so that the timer brings the arrivals up to date after an edit
 proc clock_arrival {pin side} {
   sta::worst_slack_cmd $side
@@ -986,21 +986,20 @@ proc port_registers {{control_limit 256}} {
 # the test clock reaches the three trees in shift, and the port registers
 # must lie within the window named of their mean. clk_port's tree is the
 # shortest, and in r33 11 of its port registers came 1.25 to 1.36 ns before
-# the mean against 1.2. The mean is over the latest arrivals and each
-# register is judged by its earliest, with the early derate, as the
-# sign-off's earliest register in r33 (2.582 ns at ss) was 5% under its
-# latest arrival in this session's timing (2.711). A port register earlier
-# than the mean less the window plus the margin gets a delay cell at its
-# clock pin, tried from the shortest delay up until it is inside.
+# the mean against 1.2. The session holds the three corners, so the latest
+# arrival over them is the slow corner's, and the earliest would be the
+# fast corner's: registers are judged by their latest arrival, and the
+# margin covers the early derate, by which the sign-off's earliest register
+# in r33 (2.582 ns at ss) lay under its latest arrival in a session of that
+# corner alone (2.711). A port register earlier than the mean less the
+# window plus the margin gets a delay cell at its clock pin, tried from the
+# shortest delay up until it is inside.
 proc port_window_cells {window margin masters} {
   set late {}
-  set early {}
   foreach name [port_registers] {
-    set pin [inst_pin $name CLK]
-    set arrival [clock_arrival $pin max]
+    set arrival [clock_arrival [inst_pin $name CLK] max]
     if {$arrival ne ""} {
       dict set late $name $arrival
-      dict set early $name [clock_arrival $pin min]
     }
   }
   if {[dict size $late] == 0} {
@@ -1010,9 +1009,9 @@ proc port_window_cells {window margin masters} {
   set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
   set low [expr {$mean - $window + $margin}]
   puts [format "eco: port window %d port registers, mean %.3f ns, earliest %.3f, latest %.3f, raise below %.3f" \
-    [dict size $late] $mean [tcl::mathfunc::min {*}[dict values $early]] [tcl::mathfunc::max {*}$values] $low]
+    [dict size $late] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $low]
   set count 0
-  dict for {name arrival} $early {
+  dict for {name arrival} $late {
     if {$arrival >= $low} {
       continue
     }
@@ -1024,20 +1023,19 @@ proc port_window_cells {window margin masters} {
       } else {
         $cell swapMaster [[ord::get_db] findMaster $delay_master]
       }
-      set new [clock_arrival $pin min]
+      set new [clock_arrival $pin max]
       if {$new >= $low} {
         break
       }
     }
     incr count
     puts [format "eco: port window %s %.3f to %.3f ns, %s %s" $name $arrival $new [$cell getName] [[$cell getMaster] getName]]
-    dict set early $name $new
-    dict set late $name [clock_arrival $pin max]
+    dict set late $name $new
   }
   set values [dict values $late]
   set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
   puts [format "eco: port window cells %d, mean %.3f ns, earliest %.3f, latest %.3f" \
-    $count $mean [tcl::mathfunc::min {*}[dict values $early]] [tcl::mathfunc::max {*}$values]]
+    $count $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 # nets of the base layout that reach farther than the length named from
