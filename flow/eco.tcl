@@ -155,10 +155,6 @@ new_net_loads $pins_before
 report_slack setup
 step_done "setup func"
 
-useful_skew $::env(ECO_SKEW_TARGET) $::env(ECO_DELAY_CELLS) 200
-report_slack skew
-step_done "useful skew"
-
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 step_done "hold func"
 
@@ -194,6 +190,29 @@ foreach bterm [$block getBTerms] {
   }
 }
 step_done "port repeaters"
+
+# useful skew last, on timing read again: before the read the edited nets
+# go without their parasitics, and in r34's round the estimate after the
+# skew cells was +0.057 ns at ss, but -0.070 once read again and -0.212
+# after the second split. The hold repairs of both modes follow it.
+read_mode func
+report_slack split
+useful_skew $::env(ECO_SKEW_TARGET) $::env(ECO_DELAY_CELLS) 200
+report_slack skew
+step_done "useful skew"
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+step_done "hold func again"
+
+read_mode shift
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_slack final
+step_done "hold shift again"
+
+read_mode func
+report_slack final
+report_limits final
+step_done "timing final"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize $placed_before
