@@ -434,3 +434,23 @@ something is in this folder.
      - none (drc passes)
      - 1.615
      - r33_clean_checkout_sram_pins.rst
+   * - r34
+     - 7fb010c, ECO round and after on a copy of r33's build
+     - stopped in the round's route session (iteration 9, 388 violations) once r34t had read 0.3 ns more
+     - -0.212 on the round's estimate
+     - -1.204 on the estimate
+     - +0.051 (ff) on the estimate
+     - none
+     - not read
+     - not read
+     - r34_eco_skew_window.rst
+   * - r34t
+     - 64f66c8's eco.tcl, the round alone at 3 threads on r34's base layout (variant ecotest)
+     - ECO database
+     - +0.104 on the round's estimate
+     - 0 on the estimate
+     - +0.051 (ff) on the estimate
+     - none
+     - not read
+     - not read
+     - r34_eco_skew_window.rst
