@@ -454,3 +454,13 @@ something is in this folder.
      - not read
      - not read
      - r34_eco_skew_window.rst
+   * - r35
+     - 64f66c8, ECO round and after on r34's copied build
+     - ended in the round's route session (second attempt, 99 violations) when the machine was replaced; build folder lost
+     - +0.104 on the round's estimate
+     - 0 on the estimate
+     - +0.051 (ff) on the estimate
+     - none
+     - not read
+     - not read
+     - r34_eco_skew_window.rst

@@ -120,3 +120,17 @@ reads infinite: no path ends there, and the figure is not a path's. The
 round's reports use ``worst_slack_scene``, which gave +0.104 ns in r34t.
 What sets the -10.2 ns was not found; r35's sign-off is read for any
 path that it might stand for.
+
+r35: the order of 64f66c8 in a full run, ended by a machine restart
+---------------------------------------------------------------------
+
+r35 was ``make signoff NUM_CORES=12`` in r34's clone, pulled to 64f66c8,
+on the same copied build folder, so that the ECO round and what follows it
+ran again. Its round repeated r34t's figures (73 skew cells, +0.104 ns at
+ss in the round's final timing): the round is deterministic at a fixed
+thread count. Its route session's first attempt ran 1,903 s and left 14
+nets in the router's violations; the session destroyed their wires and
+was in its second attempt (99 violations) when the machine was replaced,
+which ended the run and took its build folder with it. Nothing of r35 past
+the round's log was read, and no sign-off ran on it. The next run (r36)
+starts from a clean checkout, since no build folder was left to copy.
