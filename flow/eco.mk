@@ -55,3 +55,12 @@ export ECO_SKEW_TARGET ?= 0.1
 # (flow/eco_util.tcl, slow_long_nets): on r33's layout 332 nets of 1,449
 # over 500 um, against 173 over 0.6 ns and 11 pins over the limit of 0.75
 export ECO_SLOW_NET_SLEW ?= 0.55
+# which SRAM inputs get a pin buffer: the round's own nets (round) or every
+# SRAM input (all), and whether the long base nets above are cut (1) or not
+# (0). With all and 1 (r34 to r36: 446 pin buffers, 390 base nets cut) the
+# route session stalled at 20 violations, shorts on met1 and met2 at the
+# south-west corner of u_cfg_ram_hi, where cut base nets of 900 to 1,000 um
+# turn into the channel to pin buffers beside the SRAMs' data pins; with
+# round and 0 (r33: 56 pin buffers) it routed to none
+export ECO_SRAM_PIN_NETS ?= round
+export ECO_CUT_SLOW_BASE_NETS ?= 0

@@ -142,9 +142,20 @@ step_done "split"
 # SRAM inputs behind a buffer of their own, and the round's long nets and
 # the long base nets near the slew limit cut, before the timing repairs so
 # that they see both; the base nets are chosen while their parasitics
-# still stand
-set slow_long [slow_long_nets $::env(ECO_NEW_NET_LONGEST) $::env(ECO_SLOW_NET_SLEW)]
-sram_pin_buffers [sram_input_nets] sky130_fd_sc_hd__buf_4 $::env(ECO_SRAM_REACH)
+# still stand. Which SRAM inputs and base nets: ECO_SRAM_PIN_NETS and
+# ECO_CUT_SLOW_BASE_NETS (flow/eco.mk).
+proc sram_pin_nets {pins_before} {
+  switch $::env(ECO_SRAM_PIN_NETS) {
+    round { return [new_signal_nets $pins_before] }
+    all { return [sram_input_nets] }
+    default { error "eco: ECO_SRAM_PIN_NETS is round or all, not $::env(ECO_SRAM_PIN_NETS)" }
+  }
+}
+set slow_long {}
+if {$::env(ECO_CUT_SLOW_BASE_NETS)} {
+  set slow_long [slow_long_nets $::env(ECO_NEW_NET_LONGEST) $::env(ECO_SLOW_NET_SLEW)]
+}
+sram_pin_buffers [sram_pin_nets $pins_before] sky130_fd_sc_hd__buf_4 $::env(ECO_SRAM_REACH)
 cap_new_nets $pins_before sky130_fd_sc_hd__buf_8 $::env(ECO_NEW_NET_LONGEST) 3 $slow_long
 new_net_loads $pins_before
 report_limits cap
@@ -173,7 +184,7 @@ step_done "timing after"
 # far sinks' data then comes later and the near sinks' a little earlier,
 # which the slack after it shows
 split_slow_nets sky130_fd_sc_hd__buf_12 $::env(ECO_SPLIT_SHORTEST)
-sram_pin_buffers [sram_input_nets] sky130_fd_sc_hd__buf_4 $::env(ECO_SRAM_REACH)
+sram_pin_buffers [sram_pin_nets $pins_before] sky130_fd_sc_hd__buf_4 $::env(ECO_SRAM_REACH)
 cap_new_nets $pins_before sky130_fd_sc_hd__buf_8 $::env(ECO_NEW_NET_LONGEST) 3
 new_net_loads $pins_before
 report_slack split

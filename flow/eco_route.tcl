@@ -43,7 +43,7 @@ set route_args [concat -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
 # first route stopped at 3,165 violations, shorts between the kept wires and
 # the new cells' pins or nets. The nets in the router's report lose their
 # wires and are routed again.
-proc violating_nets {} {
+proc violating_nets {{destroy 1}} {
   set block [ord::get_db_block]
   set nets {}
   set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
@@ -67,28 +67,42 @@ proc violating_nets {} {
     if {$net eq "NULL"} {
       error "eco: no net $name in the router's report"
     }
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$destroy && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
   puts "eco: [dict size $nets] nets in the router's violations, wires of $destroyed destroyed"
-  return $destroyed
+  return [dict size $nets]
 }
 
 # A pin without access point (DRT-1231) stops the router, also on nets that
 # the round did not touch. The nets of the pins that it names lose their
 # wires, keep their guides, and routing starts again, a bounded number of
 # times.
+# Each attempt's marker report is kept beside the report of the last one
+# (eco_route_drc_N.rpt, numbered over the session), so that markers which
+# outlive an attempt can be placed. After the second attempt of a call the
+# nets keep their wires, markers and all: a net left without wires would be
+# an open in the GDS and stop the session's last check, where markers leave
+# a complete layout for the sign-off to judge.
+set ::route_reports 0
 proc route {label} {
   global route_args
   set log $::env(LOG_DIR)/6_0_eco_route_attempt.log
+  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
   set reroutes 0
   for {set attempt 1} {1} {incr attempt} {
-    file delete $::env(REPORTS_DIR)/eco_route_drc.rpt
+    if {[file exists $report]} {
+      file rename -force $report $::env(REPORTS_DIR)/eco_route_drc_[incr ::route_reports].rpt
+    }
     if {![catch {tee -file $log [concat detailed_route $route_args]} message]} {
       step_done "$label, attempt $attempt"
-      if {[violating_nets] == 0 || [incr reroutes] > 1} {
+      if {[incr reroutes] > 1} {
+        violating_nets 0
+        return
+      }
+      if {[violating_nets] == 0} {
         return
       }
       continue
