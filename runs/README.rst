@@ -464,3 +464,13 @@ something is in this folder.
      - not read
      - not read
      - r34_eco_skew_window.rst
+   * - r36
+     - b8325ef, clean checkout, new build folder
+     - stopped in the ECO route session's first antenna round: 20 to 21 router violations at u_cfg_ram_hi's south-west corner after each attempt
+     - +0.104 on the round's estimate
+     - 0 on the estimate
+     - +0.051 (ff) on the estimate
+     - none
+     - 21 router markers, not cleared
+     - not read
+     - r36_clean_checkout_route_stall.rst
