@@ -474,3 +474,13 @@ something is in this folder.
      - 21 router markers, not cleared
      - not read
      - r36_clean_checkout_route_stall.rst
+   * - r37
+     - d065f31, ECO round and after on r36's build folder (base layout of the clean checkout of b8325ef)
+     - ECO route to no violations, 1 antenna net; sign-off not read at the time of this row
+     - +0.108 on the round's estimate
+     - 0 on the estimate
+     - +0.051 (ff) on the estimate
+     - none
+     - 0 router markers
+     - not read
+     - r37_eco_r33_scope.rst
