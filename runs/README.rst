@@ -476,11 +476,11 @@ something is in this folder.
      - r36_clean_checkout_route_stall.rst
    * - r37
      - d065f31, ECO round and after on r36's build folder (base layout of the clean checkout of b8325ef)
-     - ECO route to no violations, 1 antenna net; sign-off not read at the time of this row
-     - +0.108 on the round's estimate
-     - 0 on the estimate
+     - ``make signoff`` to the end: SIGNOFF OPEN, 25 checks pass; open antenna (1 net), slack, electrical (7 slew pins), clocks (clk_core's func port window)
+     - -0.037
+     - -0.037
      - +0.051 (ff) on the estimate
      - none
-     - 0 router markers
-     - not read
+     - none (drc passes)
+     - 1.616
      - r37_eco_r33_scope.rst

@@ -58,6 +58,36 @@ on met4 (side-area ratio 15,460 against 14,980), like r33's one net into
 Sign-off
 --------
 
-The sign-off had not ended when this record was first written; its
-figures are added below once read.
+The fill and GDS ended at about 20:45 and the sign-off (``--record``) at
+21:54, with SIGNOFF OPEN: 25 checks pass (routing, lvs, drc with the
+density deck, parasitics, ir, equiv, rtl and structure among them) and
+four are open, each item under a row of ``signoff/pending``:
+
+- antenna: 1 net, ``net59063`` on met4 at ``u_cfg_ram_lo`` ``din0[18]``
+  (15,460.40 against 14,980.04), a base net (r33: 1 at ``u_cfg_ram_hi``);
+- slack: setup -0.037 ns at ss in func, 1 of 59,416 endpoints,
+  ``u_policer/header_stamp[1]`` to ``clk_core_gate_1360/GATE`` (r33:
+  -0.107 ns, 10 endpoints); the round's estimate was +0.108, so it read
+  0.145 ns better than the sign-off here (r33: 0.079 worse). Hold met in
+  both modes at the three corners, worst +0.046 ns at ff in func;
+- electrical: 7 slew pins at ss in each mode (r33: 11), worst
+  ``place42296/A`` 0.776 ns and ``u_cfg_ram_hi`` ``din0[16]`` 0.760 ns;
+- clocks: clk_core's port registers in func at ss spread 0.815 ns against
+  0.5, 3 of 211 over, latest ``u_host_port/host_tx_data[22]`` at 4.933 ns
+  against a mean of 4.118. These registers took useful-skew cells
+  (``useful_skew`` does not leave port registers out), which is the cause.
+  The test clock's port window in shift, open in r33 (1.362 ns against
+  1.2), passes with the round's 26 delay cells.
+
+``runs/signoff.csv`` is r37's record.
+
+What it decided
+---------------
+
+r33's scope of pin buffers with the port-window cells and useful skew
+routes clean and closes the shift port window; setup at ss went from
+-0.107 to -0.037 ns. Next: leave port registers out of ``useful_skew``
+(its three cells on ``host_tx_data`` opened clk_core's func window), and
+find why the round's estimate reads 0.145 ns better than the sign-off at
+the one endpoint left.
 
