@@ -81,6 +81,30 @@ four are open, each item under a row of ``signoff/pending``:
 
 ``runs/signoff.csv`` is r37's record.
 
+Own checks
+----------
+
+Scan shift through every chain (eight chains of 3,296 or 3,297 registers,
+nine lockup latches), the reset check, outline, chains, gray pointer skew,
+hold in both modes at the three corners and hold-fix area (1,303 cells,
+13,002 um\ :sup:`2`, 0.80%) pass. The clock checks fail as in r33, and
+further: clk_core's insertion at ss is 5.180 ns (r33: 4.881; 2.858 at
+tt, 1.854 at ff) and its skew 1.183 ns at ss and 0.606 at tt (r33: 0.892
+and 0.475), since the useful-skew cells lengthen the branches that they
+delay; clk_port's skew at ss 0.858 ns, and the test clock's in shift
+2.683, 1.443 and 0.899 ns. ``make signoff`` therefore ends with an error.
+
+Hand-off
+--------
+
+``make handoff`` and ``make views-check`` ran from the main clone at
+696c7bc (whose hand-off scripts are d065f31's) on r37's build folder,
+beside the own checks at 2 threads. The views check passes; by kind, the
+model's slack less the block's, inputs setup -0.086, -0.045 and
+-0.029 ns, inputs hold +0.072, +0.046 and +0.029 ns, outputs within
+0.002 ns at ss, tt and ff. The hold report, pin table and
+``doc/integration.rst`` were not regenerated from r37.
+
 What it decided
 ---------------
 
@@ -89,5 +113,6 @@ routes clean and closes the shift port window; setup at ss went from
 -0.107 to -0.037 ns. Next: leave port registers out of ``useful_skew``
 (its three cells on ``host_tx_data`` opened clk_core's func window), and
 find why the round's estimate reads 0.145 ns better than the sign-off at
-the one endpoint left.
+the one endpoint left; and weigh useful skew against clk_core's insertion
+and skew, which its cells made worse.
 
