@@ -101,7 +101,8 @@ Hand-off
 696c7bc (whose hand-off scripts are d065f31's) on r37's build folder,
 beside the own checks at 2 threads. The views check passes; by kind, the
 model's slack less the block's, inputs setup -0.086, -0.045 and
--0.029 ns, inputs hold +0.072, +0.046 and +0.029 ns, outputs within
+-0.029 ns (shift at tt -0.044), inputs hold +0.072, +0.045 and
++0.029 ns (shift at tt +0.046), outputs within
 0.002 ns at ss, tt and ff. The hold report, pin table and
 ``doc/integration.rst`` were not regenerated from r37.
 
