@@ -103,8 +103,10 @@ beside the own checks at 2 threads. The views check passes; by kind, the
 model's slack less the block's, inputs setup -0.086, -0.045 and
 -0.029 ns (shift at tt -0.044), inputs hold +0.072, +0.045 and
 +0.029 ns (shift at tt +0.046), outputs within
-0.002 ns at ss, tt and ff. The hold report, pin table and
-``doc/integration.rst`` were not regenerated from r37.
+0.002 ns at ss, tt and ff. ``make pin-table`` and ``make hold-report``
+then ran on r37 (every pin unchanged; hold worst +0.046 ns at ff in both
+modes, 1,303 hold cells, 0.80%); ``doc/integration.rst`` was not
+regenerated from r37.
 
 What it decided
 ---------------
