@@ -15,7 +15,9 @@ name = "ff_n40C_1v95"
 role = "fast"
 
 [limits]
-ir_drop_pct = 3
+# the block's share of the 3% static drop; its straps continue the chip grid,
+# which keeps the other 1%
+ir_drop_pct = 2
 typical_view_derate_percent = 15
 
 [power]
