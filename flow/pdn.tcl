@@ -14,8 +14,12 @@ add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
 add_pdn_connect -grid core -layers {met1 met4}
 
-# met5 straps across the whole width are the block's supply pins
-add_pdn_stripe -grid core -layer met5 -width 3.2 -spacing 46.8 -pitch 100 -offset 25 -extend_to_boundary
+# met5 straps across the whole width are the block's supply pins. Fed only
+# at their west and east ends, they carry most of the static drop, so they
+# are 10 um wide to keep the block within its 2% share.
+set strap_width 10
+add_pdn_stripe -grid core -layer met5 -width $strap_width -spacing [expr {50 - $strap_width}] -pitch 100 \
+  -offset 25 -extend_to_boundary
 
 # The srams stand turned, so their met4 ring sides run east to west along
 # their bottom and top edges, where met5 can reach them only by lying on them.
@@ -43,11 +47,12 @@ foreach supply {vccd1 vssd1} net {VDD VSS} {
   set y [expr {$row_y0 + $side - $core_y0}]
 
   # the pitch-100 straps must clear it by the met5 spacing
+  set ring_width 6
   set distance [expr {abs(fmod($y, 50) - 25)}]
-  if {$distance < 3.2 + 1.6} {
+  if {$distance < $strap_width / 2.0 + $ring_width / 2.0 + 1.6} {
     error [format "the %s ring strap at %.2f um lies %.2f um from a pitch-100 strap" $net $y $distance]
   }
-  add_pdn_stripe -grid core -layer met5 -nets $net -width 3.2 -number_of_straps 1 \
+  add_pdn_stripe -grid core -layer met5 -nets $net -width $ring_width -number_of_straps 1 \
     -offset [format %.3f $y] -pitch 100 -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {met4 met5}
