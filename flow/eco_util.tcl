@@ -777,7 +777,12 @@ proc useful_skew {target masters max_ends} {
     lappend names [get_full_name [$path_end pin]]
   }
   puts "eco: skew [llength $names] endpoints under $target ns"
+
+  # a delay cell at a port register moves it off the port window's mean
   set seen {}
+  foreach name [port_registers] {
+    dict set seen $name 1
+  }
   set kept 0
   foreach pin_name $names {
     set pin [get_pins -quiet $pin_name]
