@@ -225,7 +225,8 @@ place-timing: place
 
 # the checks of every landing, in two lanes that share the cores: the flow
 # through placement with its own checks and the early sign-off, and the
-# bench with its coverage and mutants, the unit benches and the fifo depths.
+# bench with its coverage and mutants, the unit benches, the fifo depths and
+# the reset domains.
 # The flow lane places in the ci variant (flow/ci.mk). Each target's output
 # is kept in build/ci and printed once both lanes are done.
 SIGNOFF_CONFIG = signoff/washboard_tts.toml
@@ -234,7 +235,7 @@ CI_OUT = $(abspath build/ci)
 FLOW_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 BENCH_CORES = $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
 
-.PHONY: bench function early fifo-depth unit ci
+.PHONY: bench function early fifo-depth unit reset-domains ci
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
 
@@ -252,6 +253,12 @@ fifo-depth:
 unit:
 	scripts/unit.sh
 
+# the check must fail on its bad case before its verdict on the rtl counts
+RESET_DOMAINS_OUT ?= build/reset_domains
+reset-domains:
+	python3 scripts/reset_domains.py --selftest --out $(RESET_DOMAINS_OUT)/selftest
+	python3 scripts/reset_domains.py --out $(RESET_DOMAINS_OUT)
+
 # mutants made by hand for the survivors of the mutants check: each case of
 # tests/cases/bench_mutants.json is caught by its bench run, which passes on
 # the RTL (scripts/bench_mutants.py), and each case of
@@ -264,7 +271,7 @@ mutant-cases:
 	python3 tests/formal/dispatcher_mutants.py || status=1; \
 	exit $$status
 
-CI_TARGETS = function unit fifo-depth mutant-cases ci-place early
+CI_TARGETS = function unit fifo-depth reset-domains mutant-cases ci-place early
 ci:
 	rm -rf $(CI_OUT)
 	mkdir -p $(CI_OUT)
@@ -279,7 +286,7 @@ ci:
 	  done; \
 	}; \
 	lane "NUM_CORES=$(FLOW_CORES) VARIANT=ci" ci-place early & \
-	lane "NUM_CORES=$(BENCH_CORES)" function unit fifo-depth mutant-cases & \
+	lane "NUM_CORES=$(BENCH_CORES)" function unit fifo-depth reset-domains mutant-cases & \
 	wait; \
 	for target in $(CI_TARGETS); do echo "== $$target"; cat $(CI_OUT)/$$target.log; done; \
 	cat $(CI_OUT)/*.result; \
@@ -370,6 +377,15 @@ hold-report:
 pin-table:
 	PINS_ODB=$(SIGNED)/6_final.odb PINS_RST=doc/pins.rst PINS_RUN=$(RUN) $(OPENROAD) scripts/pin_table.tcl
 	test -s doc/pins.rst
+
+# the scan chain table of doc/integration.rst, from the chain check's trace
+# of the final database
+.PHONY: chain-table
+chain-table:
+	mkdir -p $(BUILD)/checks
+	CHECK_ODB=$(SIGNED)/6_final.odb $(OPENROAD) scripts/check_chains.tcl > $(BUILD)/checks/chain_table.log 2>&1 || \
+	  { tail -20 $(BUILD)/checks/chain_table.log; exit 1; }
+	python3 scripts/chain_table.py --log $(BUILD)/checks/chain_table.log --rst doc/scan_chains.rst --run $(RUN)
 
 # the pictures of the readme from the final database, and the congestion
 # after the fifth extra iteration of global routing and at its end; global

@@ -4,12 +4,14 @@ module cdc_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_clear,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
   output logic             wr_empty,
   input  logic             rd_clk,
   input  logic             rd_rst_n,
+  input  logic             rd_clear,
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_empty,
@@ -36,19 +38,25 @@ module cdc_fifo #(
   logic [PTR_BITS-1:0] rd_gray_synced;
   logic [WIDTH-1:0]    storage [DEPTH];
 
-  // write pointer
+  // write pointer, cleared with the read side's reset while the synchronizers
+  // go on sampling, so each side restarts from the other's reset value
   logic                wr_push;
   logic [PTR_BITS-1:0] wr_bin_next;
   logic [PTR_BITS-1:0] wr_gray_next;
   logic [PTR_BITS-1:0] rd_gray_wrapped;
 
-  assign wr_push = wr_en & ~wr_full;
+  assign wr_push = wr_en & ~wr_full & ~wr_clear;
   assign wr_bin_next = wr_bin + PTR_BITS'(wr_push);
   assign wr_gray_next = to_gray(wr_bin_next);
   assign rd_gray_wrapped = {~rd_gray_synced[PTR_BITS-1:PTR_BITS-2], rd_gray_synced[PTR_BITS-3:0]};
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
+      wr_bin <= '0;
+      wr_gray <= '0;
+      wr_full <= 1'b0;
+      wr_empty <= 1'b1;
+    end else if (wr_clear) begin
       wr_bin <= '0;
       wr_gray <= '0;
       wr_full <= 1'b0;
@@ -91,6 +99,10 @@ module cdc_fifo #(
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
+      rd_bin <= '0;
+      rd_gray <= '0;
+      rd_empty <= 1'b1;
+    end else if (rd_clear) begin
       rd_bin <= '0;
       rd_gray <= '0;
       rd_empty <= 1'b1;

@@ -60,6 +60,7 @@ module dispatcher
   input  logic        txf_empty,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        launch_toggle,
+  input  logic        wire_end,
 
   // events
   output logic        ev_tx_frame,
@@ -88,14 +89,11 @@ module dispatcher
   localparam int SPAN_TT = FRAME_REST - 1;
   // both are odd: the fit check keeps bit 0 of a span as a constant 1
 
-  // the wire count starts from the span a cycle after the launch, and a sweep
-  // may start once its choice would launch one frame time after the last
-  // launch; both launches take the same time to the pins
-  localparam int WIRE_LEAD = 24 * BYTE_CYCLES - LAUNCH_DELAY - SWEEP_CYCLES - 2;
-  localparam logic [13:0] WIRE_MAIN = 14'(SPAN_MAIN - WIRE_LEAD);
-  localparam logic [13:0] WIRE_TT = 14'(SPAN_TT - WIRE_LEAD);
-  localparam logic [13:0] WIRE_GAP_MAIN = 14'(12 * BYTE_CYCLES + GUARD + LAUNCH_DELAY + SWEEP_CYCLES);
-  localparam logic [13:0] WIRE_GAP_TT = 14'(12 * BYTE_CYCLES + GUARD - 1);
+  // the transmitter reports the last fcs dibit of every frame, and a sweep
+  // that starts as the rest runs out toggles its launch 69 to 70 cycles after
+  // that dibit, for the port edge two before the end of the 48-cycle gap, so
+  // the next frame starts as the gap ends
+  localparam logic [3:0] WIRE_REST = 4'd11;
 
   // residence from the start of the sweep to the delimiter
   // the launch fires two cycles after its count runs out
@@ -223,7 +221,9 @@ module dispatcher
   logic [10:0] span_len;
   logic [13:0] span;
   logic [13:1] span_high;
-  logic [13:0] wire_wait;
+  logic        wire_ended;
+  logic [1:0]  wire_frames;
+  logic [3:0]  wire_wait;
   logic        wire_ready;
   logic        wire_sending;
 
@@ -515,23 +515,37 @@ module dispatcher
   assign span_finish = (tt_state == TT_SPAN) || (sweep_run && sweep_phase == 2'd1);
   assign room_fits = room_far || (!room_none && 16'(span) <= room);
 
-  // wire and gap
+  // frames launched and not yet reported, then the rest of the gap; the
+  // report is registered once more so that the one a port reset makes is
+  // never seen before link falls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      wire_ended <= 1'b0;
+      wire_frames <= '0;
       wire_wait <= '0;
     end else if (!link) begin
+      wire_ended <= 1'b0;
+      wire_frames <= '0;
       wire_wait <= '0;
-    end else if (launch_sent) begin
-      wire_wait <= span;
-    end else if (wire_wait != '0) begin
-      wire_wait <= wire_wait - 1'b1;
+    end else begin
+      wire_ended <= wire_end;
+      if (launch_sent && !wire_ended) begin
+        wire_frames <= wire_frames + 1'b1;
+      end else if (wire_ended && !launch_sent && wire_frames != '0) begin
+        wire_frames <= wire_frames - 1'b1;
+      end
+      if (wire_ended) begin
+        wire_wait <= WIRE_REST;
+      end else if (wire_wait != '0) begin
+        wire_wait <= wire_wait - 1'b1;
+      end
     end
   end
 
-  assign wire_ready = wire_wait <= (launch_tt ? WIRE_TT : WIRE_MAIN);
+  assign wire_ready = (wire_frames == '0) && (wire_wait == '0);
 
   // a link drop before the gap of the last frame cuts that frame on the wire
-  assign wire_sending = wire_wait > (launch_tt ? WIRE_GAP_TT : WIRE_GAP_MAIN);
+  assign wire_sending = wire_frames != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -41,6 +41,13 @@ module flow_tables
   output logic [7:0]  tt_head,
   output logic [10:0] tt_len,
 
+  // release of a buffered tt frame that a table write removes
+  output logic        ch_req,
+  output logic [7:0]  ch_head,
+  output logic [4:0]  ch_cells,
+  output logic [3:0]  ch_dec,
+  input  logic        ch_gnt,
+
   input  logic        tb_req,
   input  logic        tb_write,
   input  logic [13:0] tb_addr,
@@ -81,6 +88,8 @@ module flow_tables
   logic        tb_cfg_pending;
   logic        tb_sched_pending;
   logic        tb_state_pending;
+  logic        tb_class_pending;
+  logic        tb_holds_tt;
   logic        tb_take;
   logic        tb_on_cfg;
   logic        tb_on_sched;
@@ -93,6 +102,7 @@ module flow_tables
   logic        cfg_tb_issue;
   logic        sched_tb_issue;
   logic [1:0]  cfg_tb_return;
+  logic [1:0]  cfg_class_return;
   logic [1:0]  sched_tb_return;
   logic        tb_state_done;
 
@@ -145,6 +155,8 @@ module flow_tables
   logic [30:0] engine_diff_base;
   logic        engine_write_slot;
   logic [31:0] engine_write_word;
+  logic [7:0]  engine_dropped;
+  logic        engine_release;
   logic        engine_policer;
   logic        engine_dispatcher;
   logic        engine_scan;
@@ -217,9 +229,9 @@ module flow_tables
 
   // configuration port
   assign cfg_scan_issue = ~cfg_rd_req & (scan_state == SCAN_CONFIG);
-  assign cfg_tb_issue = ~cfg_rd_req & (scan_state != SCAN_CONFIG) & tb_cfg_pending;
+  assign cfg_tb_issue = ~cfg_rd_req & (scan_state != SCAN_CONFIG) & (tb_cfg_pending | tb_class_pending);
   assign cfg_cs = cfg_rd_req | cfg_scan_issue | cfg_tb_issue;
-  assign cfg_we = cfg_tb_issue & tb_is_write;
+  assign cfg_we = cfg_tb_issue & tb_cfg_pending & tb_is_write;
 
   always_comb begin
     if (cfg_rd_req) begin
@@ -261,13 +273,15 @@ module flow_tables
       cfg_valid_pipe <= '0;
       cfg_scan_return <= '0;
       cfg_tb_return <= '0;
+      cfg_class_return <= '0;
       sched_p_pipe <= '0;
       sched_w_pipe <= '0;
       sched_tb_return <= '0;
     end else begin
       cfg_valid_pipe <= {cfg_valid_pipe[0], cfg_rd_req};
       cfg_scan_return <= {cfg_scan_return[0], cfg_scan_issue};
-      cfg_tb_return <= {cfg_tb_return[0], cfg_tb_issue & ~tb_is_write};
+      cfg_tb_return <= {cfg_tb_return[0], cfg_tb_issue & tb_cfg_pending & ~tb_is_write};
+      cfg_class_return <= {cfg_class_return[0], cfg_tb_issue & tb_class_pending};
       sched_p_pipe <= {sched_p_pipe[0], sched_p_req};
       sched_w_pipe <= {sched_w_pipe[0], sched_w_gnt};
       sched_tb_return <= {sched_tb_return[0], sched_tb_issue & ~tb_is_write};
@@ -336,21 +350,34 @@ module flow_tables
     end
   end
 
+  // a state write first reads its entry, since only a tt state holds cells
+  always_ff @(posedge clk) begin
+    if (cfg_class_return[1]) begin
+      tb_holds_tt <= cfg_lo_rdata[19] & (cfg_lo_rdata[18:16] == CLASS_TT);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tb_active <= 1'b0;
       tb_cfg_pending <= 1'b0;
       tb_sched_pending <= 1'b0;
       tb_state_pending <= 1'b0;
+      tb_class_pending <= 1'b0;
     end else begin
       if (tb_take & ~tb_answer_now) begin
         tb_active <= 1'b1;
         tb_cfg_pending <= tb_on_cfg;
         tb_sched_pending <= tb_on_sched;
-        tb_state_pending <= tb_on_state;
+        tb_state_pending <= tb_on_state & ~tb_write;
+        tb_class_pending <= tb_on_state & tb_write;
       end else begin
         if (cfg_tb_issue) begin
           tb_cfg_pending <= 1'b0;
+          tb_class_pending <= 1'b0;
+        end
+        if (cfg_class_return[1]) begin
+          tb_state_pending <= 1'b1;
         end
         if (sched_tb_issue) begin
           tb_sched_pending <= 1'b0;
@@ -372,7 +399,7 @@ module flow_tables
       tb_err <= 1'b0;
     end else begin
       tb_ack <= (tb_take & tb_answer_now)
-              | (cfg_tb_issue & tb_is_write)
+              | (cfg_tb_issue & tb_cfg_pending & tb_is_write)
               | (sched_tb_issue & tb_is_write)
               | cfg_tb_return[1]
               | sched_tb_return[1]
@@ -547,6 +574,30 @@ module flow_tables
   assign engine_port_bit = 8'd1 << engine_port;
   assign engine_tt_hit = state_rdata[31] & (|(state_rdata[30:23] & engine_port_bit));
 
+  // a table write over a tt frame gives back the references of the ports
+  // still pending, but for those that the new word keeps on the same frame
+  assign engine_dropped = state_rdata[30:23]
+                        & ~((engine_wdata[31] && engine_wdata[22:15] == state_rdata[22:15]) ? engine_wdata[30:23] : 8'd0);
+  assign engine_release = engine_for_tb & engine_write & tb_holds_tt & state_rdata[31] & (|engine_dropped);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ch_req <= 1'b0;
+    end else if ((engine_state == ENGINE_EVAL) & engine_release) begin
+      ch_req <= 1'b1;
+    end else if (ch_gnt) begin
+      ch_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((engine_state == ENGINE_EVAL) & engine_release) begin
+      ch_head <= state_rdata[22:15];
+      ch_cells <= cells_of(state_rdata[14:4]);
+      ch_dec <= popcount9({1'b0, engine_dropped});
+    end
+  end
+
   // write back
   // the write goes out in the idle cycle after the answer, while the next
   // operation is chosen, and that operation reads one cycle later
@@ -569,7 +620,8 @@ module flow_tables
   always_ff @(posedge clk) begin
     if (engine_state == ENGINE_EVAL) begin
       if (engine_kind == KIND_TT) begin
-        engine_write_word <= state_rdata & ~{1'b0, engine_port_bit, 23'd0};
+        engine_write_word <= {|(state_rdata[30:23] & ~engine_port_bit), state_rdata[30:23] & ~engine_port_bit,
+                              state_rdata[22:0]};
       end else begin
         engine_write_word <= engine_wdata;
       end
@@ -590,7 +642,8 @@ module flow_tables
     end else begin
       st_ack <= ((engine_state == ENGINE_EVAL) & (engine_kind == KIND_PLAIN) & ~engine_for_tb)
               | ((engine_state == ENGINE_DECIDE) & (engine_kind == KIND_RC));
-      tb_state_done <= (engine_state == ENGINE_EVAL) & (engine_kind == KIND_PLAIN) & engine_for_tb;
+      tb_state_done <= ((engine_state == ENGINE_EVAL) & (engine_kind == KIND_PLAIN) & engine_for_tb & ~engine_release)
+                     | (ch_req & ch_gnt);
       scan_state_done <= (engine_state == ENGINE_DECIDE) & (engine_kind == KIND_SCAN);
       for (int p = 0; p < PORTS; p++) begin
         tt_ack[p] <= (engine_state == ENGINE_EVAL) & (engine_kind == KIND_TT) & (engine_port == 3'(p));

@@ -1,7 +1,7 @@
 module frame_buffer
   import wtts_pkg::*;
 #(
-  localparam int CHAINS = 2 * SOURCES + 1
+  localparam int CHAINS = 2 * SOURCES + 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -125,12 +125,30 @@ module frame_buffer
   logic [SOURCES-1:0] read_request;
   logic [SOURCES-1:0] release_request;
   logic [CHAINS-1:0]  chain_request;
+  logic               host_yields;
+
+  // a host write gives way to the reads of its bank, since the host can write
+  // in every cycle and would hold the bank from the readers. The reads are
+  // seen a cycle late to keep them off the grant paths, so the first read of
+  // a run can lose one cycle to the host
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_yields <= 1'b0;
+    end else begin
+      host_yields <= 1'b0;
+      for (int s = 0; s < SOURCES; s++) begin
+        if (rd_req[s] && rd_cell[s][7:5] == wr_cell[HOST][7:5]) begin
+          host_yields <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       alloc_request[s] = al_req[s];
       alloc_group[s] = al_group[s];
-      write_request[s] = wr_req[s];
+      write_request[s] = wr_req[s] && !(s == HOST && host_yields);
       read_request[s] = rd_req[s];
       release_request[s] = rel_req[s];
     end
@@ -204,8 +222,8 @@ module frame_buffer
     end
   end
 
-  // read arbiter, which waits when the write takes the same bank or when the
-  // walker waits for the link port
+  // read arbiter, which waits when a port write takes the same bank or when
+  // the walker waits for the link port
   logic               walk_blocked;
   logic [SOURCES-1:0] read_after;
   logic [SOURCES-1:0] read_pool;

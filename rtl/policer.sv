@@ -68,12 +68,10 @@ module policer
   output logic [8:0]  ev_queue_drop
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     HEADER_IDLE,
     HEADER_TAKE,
-    HEADER_LOOKUP,
-    HEADER_REDUCE,
-    HEADER_SEARCH
+    HEADER_LOOKUP
   } header_state_t;
 
   typedef enum logic [2:0] {
@@ -106,8 +104,6 @@ module policer
   logic [2:0]  header_class;
   logic [8:0]  header_mask;
   logic [23:0] header_min_delta;
-  logic [5:0]  header_first;
-  logic [3:0]  header_last_window;
   logic        header_st_pending;
   logic        header_st_done;
   logic        header_stamp_valid;
@@ -117,34 +113,73 @@ module policer
   logic        header_is_rc;
   logic        rc_accept;
 
-  // window search
-  logic        search_half;
-  logic [4:0]  issue_left;
-  logic [3:0]  issue_window;
-  logic        issue_phase;
-  logic [6:0]  issue_pair;
-  logic        return_phase;
-  logic [3:0]  return_window;
-  logic [3:0]  return_count;
+  // window search, one slot a port
+  localparam int OFFSET_BITS = 23;
+
+  logic [PORTS-1:0]       slot_valid;
+  logic [PORTS-1:0]       slot_half;
+  logic [PORTS-1:0]       slot_issued;
+  logic [PORTS-1:0]       slot_known;
+  logic [PORTS-1:0]       slot_asking;
+  logic [PORTS-1:0]       slot_ready;
+  logic [OFFSET_BITS-1:0] slot_current [PORTS];
+  logic [OFFSET_BITS-1:0] slot_before [PORTS];
+  logic [5:0]             slot_first [PORTS];
+  logic [3:0]             slot_last [PORTS];
+  logic [3:0]             slot_start [PORTS];
+  logic [8:0]             slot_flow [PORTS];
+  logic [7:0]             slot_mask [PORTS];
+  logic [15:0]            slot_covered [PORTS];
+  logic [15:0]            slot_seen [PORTS];
+  logic [15:0]            slot_hit [PORTS];
+  logic                   join_search;
+  logic [OFFSET_BITS-1:0] join_current;
+  logic [OFFSET_BITS-1:0] join_before;
+
+  // window reads
+  logic        issuer_busy;
+  logic [2:0]  issuer;
+  logic [2:0]  issuer_choice;
+  logic        issuer_any;
+  logic [15:0] pick_need;
+  logic        pick_found;
+  logic [3:0]  pick_window;
+  logic        pick_now;
+  logic        pick_valid;
+  logic [2:0]  pick_slot;
+  logic [3:0]  pick_rel;
+  logic [6:0]  pick_position;
+  logic        send_close;
+  logic        issue_mark;
+  logic [6:0]  issue_position;
+  logic        issue_half;
+  logic [8:0]  read_trail [2];
+
+  // window returns
   logic [19:0] open_offset;
   logic [19:0] close_offset;
+  logic [20:0] open_widened;
+  logic        return_close;
   logic        span_valid;
-  logic [3:0]  span_window;
-  logic        span_last;
-  logic        span_wraps;
-  logic [20:0] span_open;
-  logic [20:0] span_close;
-  logic [21:0] span_close_wrapped;
-  logic [31:0] open_extended;
-  logic [31:0] close_extended;
-  logic        bound_valid;
-  logic [3:0]  bound_window;
-  logic        bound_last;
-  logic [31:0] bound_open_current;
-  logic [31:0] bound_close_current;
-  logic [31:0] bound_open_before;
-  logic [31:0] bound_close_before;
-  logic        window_hit;
+  logic [6:0]  span_position;
+  logic        span_half;
+  logic [OFFSET_BITS-1:0] span_open;
+  logic [OFFSET_BITS-1:0] span_close;
+
+  // decisions
+  logic [2:0]  decide_slot;
+  logic [2:0]  decide_next;
+  logic [15:0] decide_range;
+  logic [15:0] decide_later;
+  logic [15:0] decide_unseen;
+  logic [15:0] decide_hit_later;
+  logic [15:0] decide_hit_earlier;
+  logic        decide_done;
+  logic        decide_accept;
+  logic [3:0]  decide_window;
+  logic        search_emit;
+  logic        front_emit;
+  logic [2:0]  emit_port;
 
   // verdict
   logic        emit;
@@ -184,7 +219,15 @@ module policer
   logic        commit_st_issue;
   logic        st_for_commit;
   logic        header_st_return;
+  logic        front_st_return;
+  logic        slot_st_return;
+  logic [2:0]  st_port;
+  logic        slot_st_want;
+  logic        slot_st_issue;
+  logic [2:0]  slot_st_choice;
   logic        commit_st_return;
+  logic        header_free;
+  logic        cfg_served;
 
   function automatic logic [3:0] round_robin(input logic [8:0] requests, input logic [3:0] last);
     logic [3:0] choice;
@@ -228,9 +271,9 @@ module policer
       end
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        hdr_gnt[p] <= (header_state == HEADER_IDLE) & (|header_waiting) & (header_choice == 4'(p));
+        hdr_gnt[p] <= header_free & (|header_waiting) & (header_choice == 4'(p));
       end
-      if (header_state == HEADER_IDLE && (|header_waiting)) begin
+      if (header_free && (|header_waiting)) begin
         header_last <= header_choice;
         header_port <= header_choice[2:0];
       end
@@ -287,8 +330,22 @@ module policer
   assign st_free = ~st_req | st_ack;
   assign header_st_want = ((header_state == HEADER_TAKE) & take_critical) | header_st_pending;
   assign header_st_issue = st_free & header_st_want;
-  assign commit_st_issue = st_free & ~header_st_want & (commit_state == COMMIT_STATE);
+  assign slot_st_issue = st_free & ~header_st_want & slot_st_want;
+  assign commit_st_issue = st_free & ~header_st_want & ~slot_st_want & (commit_state == COMMIT_STATE);
   assign header_st_return = st_ack & ~st_for_commit;
+
+  // a state read answers the header in hand, or the search slot that its
+  // header has moved to
+  assign front_st_return = header_st_return & (header_state != HEADER_IDLE) & (header_port == st_port);
+  assign slot_st_return = header_st_return & ~front_st_return;
+
+  always_ff @(posedge clk) begin
+    if (header_st_issue) begin
+      st_port <= header_port;
+    end else if (slot_st_issue) begin
+      st_port <= slot_st_choice;
+    end
+  end
   assign commit_st_return = st_ack & st_for_commit;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -297,13 +354,13 @@ module policer
       st_for_commit <= 1'b0;
       header_st_pending <= 1'b0;
     end else begin
-      if (header_st_issue | commit_st_issue) begin
+      if (header_st_issue | slot_st_issue | commit_st_issue) begin
         st_req <= 1'b1;
         st_for_commit <= commit_st_issue;
       end else if (st_ack) begin
         st_req <= 1'b0;
       end
-      header_st_pending <= header_st_want & ~header_st_issue;
+      header_st_pending <= header_st_want & ~header_st_issue & ~join_search;
     end
   end
 
@@ -311,6 +368,9 @@ module policer
     if (header_st_issue) begin
       st_op <= ST_READ;
       st_flow <= (header_state == HEADER_TAKE) ? take_da[8:0] : header_tag[8:0];
+    end else if (slot_st_issue) begin
+      st_op <= ST_READ;
+      st_flow <= slot_flow[slot_st_choice];
     end else if (commit_st_issue) begin
       st_op <= commit_is_tt ? ST_COMMIT_TT : ST_COMMIT_RC;
       st_flow <= commit_frame.flow;
@@ -335,7 +395,7 @@ module policer
       if (header_cfg_return) begin
         header_cfg_done <= 1'b1;
       end
-      if (header_st_return) begin
+      if (front_st_return) begin
         header_st_done <= 1'b1;
       end
     end
@@ -349,18 +409,14 @@ module policer
       header_class <= cfg_rd_data[18:16];
       header_mask <= cfg_rd_data[28:20];
       header_min_delta <= min_delta(cfg_rd_data[55:32], rc_tolerance);
-      header_first <= cfg_rd_data[37:32];
-      header_last_window <= cfg_rd_data[41:38];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (header_st_return) begin
+    if (front_st_return) begin
       header_stamp_valid <= st_rdata[31];
       header_window <= st_rdata[3:0];
       header_diff <= header_stamp[30:0] - st_rdata[30:0];
-    end else if (header_state == HEADER_REDUCE && header_window > header_last_window) begin
-      header_window <= header_window - header_last_window - 4'd1;
     end
   end
 
@@ -370,39 +426,22 @@ module policer
                    | (~header_diff[30] & ((|header_diff[29:24]) | (header_diff[23:0] >= header_min_delta)));
 
   // header sequence
-  // a next window at or above the count is brought below it one subtraction a
-  // cycle, which only a table written from outside can cause
+  // a served tt header moves to its port's search slot with its entry, and
+  // the next header is taken while its state read and search go on
+  assign header_free = (header_state == HEADER_IDLE)
+                     || ((header_state == HEADER_LOOKUP) && (header_ready || join_search));
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_state <= HEADER_IDLE;
     end else begin
       case (header_state)
-        HEADER_IDLE: begin
-          if (|header_waiting) begin
-            header_state <= HEADER_TAKE;
+        HEADER_IDLE, HEADER_LOOKUP: begin
+          if (header_free) begin
+            header_state <= (|header_waiting) ? HEADER_TAKE : HEADER_IDLE;
           end
         end
         HEADER_TAKE: begin
           header_state <= take_critical ? HEADER_LOOKUP : HEADER_IDLE;
-        end
-        HEADER_LOOKUP: begin
-          if (header_ready) begin
-            if (header_served && header_class == CLASS_TT) begin
-              header_state <= HEADER_REDUCE;
-            end else begin
-              header_state <= HEADER_IDLE;
-            end
-          end
-        end
-        HEADER_REDUCE: begin
-          if (header_window <= header_last_window) begin
-            header_state <= HEADER_SEARCH;
-          end
-        end
-        HEADER_SEARCH: begin
-          if (bound_valid && (window_hit || bound_last)) begin
-            header_state <= HEADER_IDLE;
-          end
         end
         default: begin
           header_state <= HEADER_IDLE;
@@ -411,112 +450,321 @@ module policer
     end
   end
 
-  // window reads
-  assign issue_pair = {1'b0, header_first} + {3'd0, issue_window};
+  // stamp offsets from the two cycle starts, held at a value beyond every
+  // window bound when further away
+  function automatic logic [OFFSET_BITS-1:0] offset_of(input logic [31:0] difference);
+    if (difference[31:OFFSET_BITS-1] == '0 || difference[31:OFFSET_BITS-1] == '1) begin
+      return difference[OFFSET_BITS-1:0];
+    end
+    return {difference[31], {(OFFSET_BITS-1){~difference[31]}}};
+  endfunction
+
+  function automatic logic [3:0] lowest_index(input logic [15:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // bits below the lowest set bit
+  function automatic logic [15:0] below_lowest(input logic [15:0] bits);
+    return ~bits & (bits - 16'd1);
+  endfunction
+
+  function automatic logic [15:0] up_to(input logic [3:0] last);
+    logic [15:0] bits;
+    for (int i = 0; i < 16; i++) begin
+      bits[i] = 4'(i) <= last;
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [15:0] from(input logic [3:0] first);
+    logic [15:0] bits;
+    for (int i = 0; i < 16; i++) begin
+      bits[i] = 4'(i) >= first;
+    end
+    return bits;
+  endfunction
+
+  // window of a slot's flow at a position of the half, as a one-hot bit
+  function automatic logic [15:0] window_bit(input logic [6:0] position, input logic [5:0] first,
+                                             input logic [3:0] last);
+    logic [6:0] relative;
+    relative = position - {1'b0, first};
+    if (position < {1'b0, first} || relative[6:4] != '0 || relative[3:0] > last) begin
+      return '0;
+    end
+    return 16'd1 << relative[3:0];
+  endfunction
+
+  // slots
+  assign cfg_served = cfg_rd_data[19] & (cfg_rd_data[15:0] == header_tag);
+  assign join_search = (header_state == HEADER_LOOKUP) && header_cfg_return && cfg_served
+                     && (cfg_rd_data[18:16] == CLASS_TT);
+  assign join_current = offset_of(header_stamp - header_base);
+  assign join_before = offset_of(header_stamp - header_before);
+
+  // the start window comes with the state read, before or after the header
+  // moves to its slot, and a start at or above the window count is brought
+  // below it one subtraction a cycle, which only a table written from outside
+  // can cause
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_issued <= '0;
+      slot_known <= '0;
+      slot_asking <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (join_search && header_port == 3'(p)) begin
+          slot_valid[p] <= 1'b1;
+          slot_issued[p] <= 1'b0;
+          slot_known[p] <= header_st_done | front_st_return;
+          slot_asking[p] <= header_st_pending & ~header_st_issue;
+        end else begin
+          if (slot_st_issue && slot_st_choice == 3'(p)) begin
+            slot_asking[p] <= 1'b0;
+          end
+          if (slot_st_return && st_port == 3'(p)) begin
+            slot_known[p] <= 1'b1;
+          end
+          if (search_emit && decide_slot == 3'(p)) begin
+            slot_valid[p] <= 1'b0;
+          end
+          if (issuer_busy && !pick_valid && !pick_found && issuer == 3'(p)) begin
+            slot_issued[p] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (join_search && header_port == 3'(p)) begin
+        slot_half[p] <= active_half;
+        slot_current[p] <= join_current;
+        slot_before[p] <= join_before;
+        slot_first[p] <= cfg_rd_data[37:32];
+        slot_last[p] <= cfg_rd_data[41:38];
+        slot_start[p] <= front_st_return ? st_rdata[3:0] : header_window;
+        slot_flow[p] <= header_tag[8:0];
+        slot_mask[p] <= cfg_rd_data[27:20];
+      end else if (slot_st_return && st_port == 3'(p)) begin
+        slot_start[p] <= st_rdata[3:0];
+      end else if (slot_known[p] && slot_start[p] > slot_last[p]) begin
+        slot_start[p] <= slot_start[p] - slot_last[p] - 4'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      slot_ready[p] = slot_valid[p] && slot_known[p] && slot_start[p] <= slot_last[p];
+    end
+    slot_st_want = slot_asking != '0;
+    slot_st_choice = '0;
+    for (int i = PORTS - 1; i >= 0; i--) begin
+      if (slot_asking[i]) begin
+        slot_st_choice = 3'(i);
+      end
+    end
+  end
+
+  // every slot takes every window read of its half that lies in its flow's
+  // windows, so waiting headers share the reads
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (join_search && header_port == 3'(p)) begin
+        slot_covered[p] <= '0;
+        slot_seen[p] <= '0;
+        slot_hit[p] <= '0;
+      end else begin
+        logic [15:0] marked;
+        logic [15:0] returned;
+        logic        held;
+        marked = '0;
+        returned = '0;
+        if (pick_now && issuer == 3'(p)) begin
+          marked = 16'd1 << pick_window;
+        end
+        if (issue_mark && slot_half[p] == issue_half) begin
+          marked = marked | window_bit(issue_position, slot_first[p], slot_last[p]);
+        end
+        if (span_valid && slot_half[p] == span_half) begin
+          returned = window_bit(span_position, slot_first[p], slot_last[p]);
+        end
+        held = ($signed(slot_current[p]) >= $signed(span_open) && $signed(span_close) >= $signed(slot_current[p]))
+              || ($signed(slot_before[p]) >= $signed(span_open) && $signed(span_close) >= $signed(slot_before[p]));
+        slot_covered[p] <= slot_covered[p] | marked | returned;
+        slot_seen[p] <= slot_seen[p] | returned;
+        slot_hit[p] <= slot_hit[p] | (returned & {16{held}});
+      end
+    end
+  end
+
+  // the issuer reads the windows of one slot that no read has covered, in the
+  // order of the search, one window every two cycles
+  always_comb begin
+    issuer_choice = '0;
+    issuer_any = 1'b0;
+    for (int i = PORTS - 1; i >= 0; i--) begin
+      if (slot_ready[i] && !slot_issued[i]) begin
+        issuer_choice = 3'(i);
+        issuer_any = 1'b1;
+      end
+    end
+    for (int i = PORTS - 1; i >= 0; i--) begin
+      if (slot_ready[i] && !slot_issued[i] && 3'(i) > issuer) begin
+        issuer_choice = 3'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    logic [15:0] later;
+    pick_need = up_to(slot_last[issuer]) & ~slot_covered[issuer];
+    later = from(slot_start[issuer]);
+    pick_found = pick_need != '0;
+    pick_window = ((pick_need & later) != '0) ? lowest_index(pick_need & later) : lowest_index(pick_need);
+    pick_now = issuer_busy && slot_ready[issuer] && !pick_valid && pick_found;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      issuer_busy <= 1'b0;
+      issuer <= '0;
+      pick_valid <= 1'b0;
+      send_close <= 1'b0;
+      issue_mark <= 1'b0;
       sched_req <= 1'b0;
-      issue_left <= '0;
-      issue_phase <= 1'b0;
-    end else if (header_state == HEADER_REDUCE) begin
-      sched_req <= 1'b0;
-      issue_left <= {1'b0, header_last_window} + 5'd1;
-      issue_phase <= 1'b0;
-    end else if (header_state == HEADER_SEARCH && issue_left != 5'd0) begin
-      sched_req <= 1'b1;
-      issue_phase <= ~issue_phase;
-      if (issue_phase) begin
-        issue_left <= issue_left - 5'd1;
-      end
     end else begin
-      sched_req <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (header_state == HEADER_REDUCE) begin
-      search_half <= active_half;
-      issue_window <= header_window;
-    end else if (header_state == HEADER_SEARCH && issue_left != 5'd0) begin
-      sched_addr <= {search_half, issue_pair, issue_phase};
-      if (issue_phase) begin
-        issue_window <= (issue_window == header_last_window) ? 4'd0 : issue_window + 4'd1;
+      if (!issuer_busy) begin
+        issuer_busy <= issuer_any;
+        issuer <= issuer_choice;
+      end else if (!slot_ready[issuer] || (!pick_valid && !pick_found)) begin
+        issuer_busy <= 1'b0;
       end
-    end
-  end
-
-  // window returns
-  // reads still in flight after a verdict return before the next search starts,
-  // and are ignored outside the search
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      return_phase <= 1'b0;
-      span_valid <= 1'b0;
-      bound_valid <= 1'b0;
-    end else if (header_state != HEADER_SEARCH) begin
-      return_phase <= 1'b0;
-      span_valid <= 1'b0;
-      bound_valid <= 1'b0;
-    end else begin
-      if (sched_valid) begin
-        return_phase <= ~return_phase;
-      end
-      span_valid <= sched_valid & return_phase;
-      bound_valid <= span_valid;
+      pick_valid <= pick_now;
+      send_close <= pick_valid;
+      issue_mark <= pick_valid;
+      sched_req <= pick_valid | send_close;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (header_state == HEADER_REDUCE) begin
-      return_window <= header_window;
-      return_count <= '0;
-    end else if (sched_valid && return_phase) begin
-      return_window <= (return_window == header_last_window) ? 4'd0 : return_window + 4'd1;
-      return_count <= return_count + 4'd1;
+    if (pick_now) begin
+      pick_slot <= issuer;
+      pick_rel <= pick_window;
     end
   end
 
+  assign pick_position = {1'b0, slot_first[pick_slot]} + {3'd0, pick_rel};
+
   always_ff @(posedge clk) begin
-    if (sched_valid && !return_phase) begin
+    if (pick_valid) begin
+      sched_addr <= {slot_half[pick_slot], pick_position, 1'b0};
+      issue_position <= pick_position;
+      issue_half <= slot_half[pick_slot];
+    end else if (send_close) begin
+      sched_addr[0] <= 1'b1;
+    end
+    read_trail[0] <= sched_addr;
+    read_trail[1] <= read_trail[0];
+  end
+
+  // window returns, the open word and then the close word of each window
+  assign return_close = read_trail[1][0];
+  assign close_offset = sched_data[19:0];
+
+  always_ff @(posedge clk) begin
+    if (sched_valid && !return_close) begin
       open_offset <= sched_data[19:0];
     end
   end
 
-  // window spans
-  assign close_offset = sched_data[19:0];
-
-  always_ff @(posedge clk) begin
-    if (sched_valid && return_phase) begin
-      span_window <= return_window;
-      span_last <= return_count == header_last_window;
-      span_wraps <= close_offset < open_offset;
-      span_open <= {1'b0, open_offset} - {13'd0, window_widen};
-      span_close <= {1'b0, close_offset} + {13'd0, window_widen};
-      span_close_wrapped <= {2'd0, close_offset} + {14'd0, window_widen} + {2'd0, cycle_len};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      span_valid <= 1'b0;
+    end else begin
+      span_valid <= sched_valid & return_close;
     end
   end
 
-  // window bounds, registered ahead of the compare
-  assign open_extended = {{11{span_open[20]}}, span_open};
-  assign close_extended = span_wraps ? {10'd0, span_close_wrapped} : {11'd0, span_close};
+  assign open_widened = {1'b0, open_offset} - {13'd0, window_widen};
 
+  // a window whose close is below its open ends in the next cycle
   always_ff @(posedge clk) begin
-    if (span_valid) begin
-      bound_window <= span_window;
-      bound_last <= span_last;
-      bound_open_current <= header_base + open_extended;
-      bound_close_current <= header_base + close_extended;
-      bound_open_before <= header_before + open_extended;
-      bound_close_before <= header_before + close_extended;
+    if (sched_valid && return_close) begin
+      span_position <= read_trail[1][7:1];
+      span_half <= read_trail[1][8];
+      span_open <= {{(OFFSET_BITS-21){open_widened[20]}}, open_widened};
+      if (close_offset < open_offset) begin
+        span_close <= {1'b0, {2'd0, close_offset} + {14'd0, window_widen} + {2'd0, cycle_len}};
+      end else begin
+        span_close <= {2'b0, {1'b0, close_offset} + {13'd0, window_widen}};
+      end
     end
   end
 
-  // stamp against the bounds
-  assign window_hit = (not_before(header_stamp, bound_open_current) & not_before(bound_close_current, header_stamp))
-                    | (not_before(header_stamp, bound_open_before) & not_before(bound_close_before, header_stamp));
+  // decisions, one ready slot a cycle in turn: the first window that holds the
+  // stamp, counted from the start window, decides once every window before
+  // it has been compared, and a miss once every window has
+  always_comb begin
+    decide_range = up_to(slot_last[decide_slot]);
+    decide_later = from(slot_start[decide_slot]);
+    decide_unseen = decide_range & ~slot_seen[decide_slot];
+    decide_hit_later = slot_hit[decide_slot] & decide_later;
+    decide_hit_earlier = slot_hit[decide_slot] & ~decide_later;
+    if (decide_hit_later != '0) begin
+      decide_done = (decide_unseen & decide_later & below_lowest(decide_hit_later)) == '0;
+      decide_accept = 1'b1;
+      decide_window = lowest_index(decide_hit_later);
+    end else if (decide_hit_earlier != '0) begin
+      decide_done = (decide_unseen & decide_later) == '0
+                  && (decide_unseen & below_lowest(decide_hit_earlier)) == '0;
+      decide_accept = 1'b1;
+      decide_window = lowest_index(decide_hit_earlier);
+    end else begin
+      decide_done = decide_unseen == '0;
+      decide_accept = 1'b0;
+      decide_window = '0;
+    end
+    search_emit = slot_ready[decide_slot] && decide_done && !front_emit;
+  end
 
-  // verdict
+  always_comb begin
+    decide_next = decide_slot;
+    for (int i = PORTS - 1; i >= 0; i--) begin
+      if (slot_ready[i]) begin
+        decide_next = 3'(i);
+      end
+    end
+    for (int i = PORTS - 1; i >= 0; i--) begin
+      if (slot_ready[i] && 3'(i) > decide_slot) begin
+        decide_next = 3'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_slot <= '0;
+    end else begin
+      decide_slot <= decide_next;
+    end
+  end
+
+  // verdict, the header in hand first
+  assign front_emit = ((header_state == HEADER_TAKE) && !take_critical)
+                    || ((header_state == HEADER_LOOKUP) && header_ready
+                        && (!header_served || header_class == CLASS_PCF || header_is_rc));
+
   always_comb begin
     emit = 1'b0;
     emit_accept = 1'b0;
@@ -549,19 +797,19 @@ module policer
           end
         end
       end
-      HEADER_SEARCH: begin
-        if (bound_valid && window_hit) begin
-          emit = 1'b1;
-          emit_accept = 1'b1;
-          emit_mask = {1'b0, header_mask[7:0]};
-          emit_window = (bound_window == header_last_window) ? 4'd0 : bound_window + 4'd1;
-        end else if (bound_valid && bound_last) begin
-          emit = 1'b1;
-        end
-      end
       default: begin
       end
     endcase
+    emit_port = header_port;
+    if (search_emit) begin
+      emit = 1'b1;
+      emit_accept = decide_accept;
+      emit_class = CLASS_TT;
+      emit_mask = decide_accept ? {1'b0, slot_mask[decide_slot]} : '0;
+      emit_flow = slot_flow[decide_slot];
+      emit_window = (decide_window == slot_last[decide_slot]) ? 4'd0 : decide_window + 4'd1;
+      emit_port = decide_slot;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -571,7 +819,7 @@ module policer
       end
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        vd_valid[p] <= emit & (header_port == 3'(p));
+        vd_valid[p] <= emit & (emit_port == 3'(p));
       end
     end
   end
@@ -598,7 +846,7 @@ module policer
     end else begin
       if (emit && !emit_accept) begin
         viol_valid <= 1'b1;
-        viol_port <= header_port;
+        viol_port <= emit_port;
       end else if (viol_pending) begin
         viol_valid <= 1'b1;
         viol_port <= viol_pending_port;

@@ -122,8 +122,6 @@ module registers
 
   state_t      state;
   logic        start;
-  logic        abandoned;
-  logic        live;
   logic        access_write;
   logic [13:0] access_addr;
   logic [31:0] access_wdata;
@@ -192,8 +190,6 @@ module registers
   assign write_enable = (state == ACCESS) & access_write & register_space;
 
   // access sequence
-  assign live = req & ~abandoned;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -215,27 +211,27 @@ module registers
             err <= 1'b0;
             state <= WAIT;
           end else begin
-            done <= live;
+            done <= 1'b1;
             err <= ~register_hit;
             state <= IDLE;
           end
         end
         WAIT: begin
           if (counter_turn & access_write) begin
-            done <= live;
+            done <= 1'b1;
             state <= IDLE;
           end else if (counter_turn) begin
             state <= RESULT;
           end
         end
         RESULT: begin
-          done <= live;
+          done <= 1'b1;
           state <= IDLE;
         end
         TABLE: begin
           if (tb_ack) begin
             tb_req <= 1'b0;
-            done <= live;
+            done <= 1'b1;
             err <= tb_err;
             state <= IDLE;
           end else if (~tables_busy) begin
@@ -243,17 +239,6 @@ module registers
           end
         end
       endcase
-    end
-  end
-
-  // a table access outlives a bridge reset, so its answer is dropped once req has fallen
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      abandoned <= 1'b0;
-    end else if (state == IDLE) begin
-      abandoned <= 1'b0;
-    end else if (~req) begin
-      abandoned <= 1'b1;
     end
   end
 

@@ -8,7 +8,8 @@ module rmii_tx
   input  tx_word_t   fifo_data,
   input  logic       fifo_empty,
   output logic [1:0] txd,
-  output logic       tx_en
+  output logic       tx_en,
+  output logic       end_toggle
 );
 
   localparam logic [31:0] CRC_POLY = 32'hEDB8_8320;
@@ -58,10 +59,12 @@ module rmii_tx
   assign gap_done = (state == GAP) && (count == GAP_CYCLES);
   assign start = ((state == IDLE) || gap_done) && (launch || pending) && head_first;
 
+  // a launch waits for its first word at the head, which crosses on its own
+  // synchronizer and can arrive a port cycle after the launch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
-    end else if (state == IDLE || gap_done) begin
+    end else if (start) begin
       pending <= 1'b0;
     end else if (launch) begin
       pending <= 1'b1;
@@ -146,6 +149,15 @@ module rmii_tx
       opening <= 1'b1;
     end else if (take) begin
       opening <= 1'b0;
+    end
+  end
+
+  // frame end report, flipped with the last fcs dibit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_toggle <= 1'b0;
+    end else if (state == FCS && count == FCS_LAST) begin
+      end_toggle <= !end_toggle;
     end
   end
 

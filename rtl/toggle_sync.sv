@@ -1,4 +1,6 @@
-module toggle_sync (
+module toggle_sync #(
+  parameter bit PRIME = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic toggle,
@@ -7,6 +9,7 @@ module toggle_sync (
 
   logic synced;
   logic previous;
+  logic armed;
 
   sync_2ff #(
     .WIDTH (1)
@@ -25,7 +28,26 @@ module toggle_sync (
     end
   end
 
+  // a primed detector takes the level found after its reset as the start, so
+  // a source that is not reset with it gives no pulse; previous holds a sample
+  // of the source from the third edge on
+  if (PRIME) begin : g_prime
+    logic [1:0] settle;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        settle <= '0;
+      end else if (!armed) begin
+        settle <= settle + 2'd1;
+      end
+    end
+
+    assign armed = &settle;
+  end else begin : g_plain
+    assign armed = 1'b1;
+  end
+
   // the pulse is left unregistered to save a cycle on the launch and stamp paths
-  assign pulse = synced ^ previous;
+  assign pulse = (synced ^ previous) & armed;
 
 endmodule

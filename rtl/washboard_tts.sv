@@ -56,10 +56,9 @@ module washboard_tts
   // reset synchronizers
   logic core_rst_n;
   logic apb_rst_n;
-  logic link_core_rst_n;
+  logic link_port_early_n;
   logic link_port_rst_n;
-  logic bridge_core_rst_n;
-  logic bridge_apb_rst_n;
+  logic link_up;
 
   reset_sync u_core_rst_sync (
     .clk       (clk_core),
@@ -75,41 +74,39 @@ module washboard_tts
     .rst_out_n (apb_rst_n)
   );
 
-  // the port crossings restart only when both ends have left reset
+  // the port side restarts with either reset, released through four flops so
+  // that the core has cleared its side of the crossings and sent its last
+  // launch before the port side samples them again
   logic link_rst_n;
   assign link_rst_n = rst_core_n & rst_port_n;
-
-  reset_sync u_link_core_rst_sync (
-    .clk       (clk_core),
-    .rst_in_n  (link_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (link_core_rst_n)
-  );
 
   reset_sync u_link_port_rst_sync (
     .clk       (clk_port),
     .rst_in_n  (link_rst_n),
     .test_mode (test_mode),
+    .rst_out_n (link_port_early_n)
+  );
+
+  reset_sync u_link_port_hold_rst_sync (
+    .clk       (clk_port),
+    .rst_in_n  (link_port_early_n),
+    .test_mode (test_mode),
     .rst_out_n (link_port_rst_n)
   );
 
-  // the apb handshake restarts only when both ends have left reset
-  logic bridge_rst_n;
-  assign bridge_rst_n = rst_core_n & rst_apb_n;
-
-  reset_sync u_bridge_core_rst_sync (
-    .clk       (clk_core),
-    .rst_in_n  (bridge_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (bridge_core_rst_n)
+  // the core sees the port reset as data, through its own synchronizer
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_link_up_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (link_port_rst_n),
+    .q     (link_up)
   );
 
-  reset_sync u_bridge_apb_rst_sync (
-    .clk       (clk_apb),
-    .rst_in_n  (bridge_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (bridge_apb_rst_n)
-  );
+  // the core side of the apb link, closed from an apb reset until the access
+  // it cut has ended
+  logic bridge_closed;
 
   // time base
   logic [31:0] now;
@@ -174,6 +171,8 @@ module washboard_tts
   // transmit side crossings
   logic     tx_launch_toggle [PORTS];
   logic     tx_launch_pulse [PORTS];
+  logic     tx_end_toggle [PORTS];
+  logic     tx_end_pulse [PORTS];
   logic     txf_wr_en [PORTS];
   tx_word_t txf_wr_data [PORTS];
   logic     txf_wr_full [PORTS];
@@ -227,8 +226,8 @@ module washboard_tts
   logic [7:0]  rel_cell [SOURCES];
   logic        rel_gnt [SOURCES];
 
-  // chain releases: writers, readers, then the policer
-  localparam int CHAINS = 2 * SOURCES + 1;
+  // chain releases: writers, readers, the policer, then the flow tables
+  localparam int CHAINS = 2 * SOURCES + 2;
   logic        ch_req [CHAINS];
   logic [7:0]  ch_head [CHAINS];
   logic [4:0]  ch_cells [CHAINS];
@@ -326,12 +325,14 @@ module washboard_tts
     ) u_rx_fifo (
       .wr_clk   (clk_port),
       .wr_rst_n (link_port_rst_n),
+      .wr_clear (1'b0),
       .wr_en    (rxf_wr_en[p]),
       .wr_data  (rxf_wr_data[p]),
       .wr_full  (rxf_wr_full[p]),
       .wr_empty (),
       .rd_clk   (clk_core),
-      .rd_rst_n (link_core_rst_n),
+      .rd_rst_n (core_rst_n),
+      .rd_clear (!link_up),
       .rd_en    (rxf_rd_en[p]),
       .rd_data  (rxf_rd_data[p]),
       .rd_empty (rxf_rd_empty[p]),
@@ -340,7 +341,7 @@ module washboard_tts
 
     toggle_sync u_sfd_sync (
       .clk    (clk_core),
-      .rst_n  (link_core_rst_n),
+      .rst_n  (core_rst_n),
       .toggle (rx_sfd_toggle[p]),
       .pulse  (rx_sfd_pulse[p])
     );
@@ -350,7 +351,7 @@ module washboard_tts
     ) u_rx_port (
       .clk          (clk_core),
       .rst_n        (core_rst_n),
-      .link_up      (link_core_rst_n),
+      .link_up      (link_up),
       .enable       (cfg_switch_enable & cfg_port_enable[p] & ~port_blocked[p] & ~tables_busy),
       .now          (now),
       .sfd_pulse    (rx_sfd_pulse[p]),
@@ -395,7 +396,7 @@ module washboard_tts
     ) u_dispatcher (
       .clk            (clk_core),
       .rst_n          (core_rst_n),
-      .link_up        (link_core_rst_n),
+      .link_up        (link_up),
       .enable         (cfg_switch_enable & cfg_port_enable[p]),
       .now            (now),
       .pcf_delay      (cfg_pcf_delay),
@@ -433,6 +434,7 @@ module washboard_tts
       .txf_full       (txf_wr_full[p]),
       .txf_empty      (txf_wr_empty[p]),
       .launch_toggle  (tx_launch_toggle[p]),
+      .wire_end       (tx_end_pulse[p]),
       .ev_tx_frame    (ev_tx_frame[p]),
       .ev_release     (ev_tx_release[p]),
       .ev_tt_overlong (ev_tt_overlong[p]),
@@ -444,20 +446,25 @@ module washboard_tts
       .DEPTH (FIFO_DEPTH)
     ) u_tx_fifo (
       .wr_clk   (clk_core),
-      .wr_rst_n (link_core_rst_n),
+      .wr_rst_n (core_rst_n),
+      .wr_clear (!link_up),
       .wr_en    (txf_wr_en[p]),
       .wr_data  (txf_wr_data[p]),
       .wr_full  (txf_wr_full[p]),
       .wr_empty (txf_wr_empty[p]),
       .rd_clk   (clk_port),
       .rd_rst_n (link_port_rst_n),
+      .rd_clear (1'b0),
       .rd_en    (txf_rd_en[p]),
       .rd_data  (txf_rd_data[p]),
       .rd_empty (txf_rd_empty[p]),
       .scan_en  (scan_en)
     );
 
-    toggle_sync u_launch_sync (
+    // the dispatcher's toggle is not reset with the port
+    toggle_sync #(
+      .PRIME (1'b1)
+    ) u_launch_sync (
       .clk    (clk_port),
       .rst_n  (link_port_rst_n),
       .toggle (tx_launch_toggle[p]),
@@ -472,7 +479,15 @@ module washboard_tts
       .fifo_data    (txf_rd_data[p]),
       .fifo_empty   (txf_rd_empty[p]),
       .txd          (rmii_txd[2*p+1:2*p]),
-      .tx_en        (rmii_tx_en[p])
+      .tx_en        (rmii_tx_en[p]),
+      .end_toggle   (tx_end_toggle[p])
+    );
+
+    toggle_sync u_end_sync (
+      .clk    (clk_core),
+      .rst_n  (core_rst_n),
+      .toggle (tx_end_toggle[p]),
+      .pulse  (tx_end_pulse[p])
     );
 
   end
@@ -581,7 +596,7 @@ module washboard_tts
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .now            (now),
-    .stage_clear    (~bridge_core_rst_n),
+    .stage_clear    (bridge_closed),
     .busy           (tables_busy),
     .cfg_rd_req     (cfg_rd_req),
     .cfg_rd_addr    (cfg_rd_addr),
@@ -610,6 +625,11 @@ module washboard_tts
     .tt_hit         (tt_hit),
     .tt_head        (tt_head),
     .tt_len         (tt_len),
+    .ch_req         (ch_req[2*SOURCES+1]),
+    .ch_head        (ch_head[2*SOURCES+1]),
+    .ch_cells       (ch_cells[2*SOURCES+1]),
+    .ch_dec         (ch_dec[2*SOURCES+1]),
+    .ch_gnt         (ch_gnt[2*SOURCES+1]),
     .tb_req         (tb_req),
     .tb_write       (tb_write),
     .tb_addr        (tb_addr),
@@ -717,7 +737,6 @@ module washboard_tts
   apb_bridge u_apb_bridge (
     .clk_apb         (clk_apb),
     .apb_rst_n       (apb_rst_n),
-    .bridge_apb_rst_n  (bridge_apb_rst_n),
     .paddr           (apb_paddr),
     .psel            (apb_psel),
     .penable         (apb_penable),
@@ -727,7 +746,8 @@ module washboard_tts
     .pready          (apb_pready),
     .pslverr         (apb_pslverr),
     .clk_core        (clk_core),
-    .bridge_core_rst_n (bridge_core_rst_n),
+    .core_rst_n      (core_rst_n),
+    .closed          (bridge_closed),
     .req             (req_core),
     .req_write       (req_write),
     .req_addr        (req_addr),
@@ -759,7 +779,7 @@ module washboard_tts
     .sync_time           (sync_time),
     .cycle_start         (cycle_start),
     .active_half         (active_half),
-    .link_up             (link_core_rst_n),
+    .link_up             (link_up),
     .port_blocked        (port_blocked),
     .cells_free          (cells_free),
     .port_enable         (cfg_port_enable),

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # elaboration at a depth that is not a power of two must stop, and the bench
-# must pass at the other allowed depths
+# with its fault cases must pass at the other allowed depths
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,6 +15,13 @@ grep -q 'parameter VERBOSE = 0' "$out/$sram.v"
 
 mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
 mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+
+# and the fault cases, which the sign-off's bench leaves to coverage and mutants
+mapfile -t -O "${#runs[@]}" runs < <(python3 -c "
+import tomllib
+extra = tomllib.load(open('signoff/washboard_tts.toml', 'rb'))['extra_bench']
+print('\n'.join(args for bench in extra for args in bench['plusargs']))")
+[ "${#runs[@]}" -gt 12 ] || { echo "FAIL: no fault cases in signoff/washboard_tts.toml"; exit 1; }
 
 with_depth() {
   local depth=$1

@@ -67,15 +67,22 @@ reason = "Gray pointers of the port FIFOs into two-stage synchronizers; synthesi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_port[*].u_dispatcher.launch_toggle", "g_port[*].u_rmii_rx.sfd_toggle"]
+from = ["g_port[*].u_dispatcher.launch_toggle", "g_port[*].u_rmii_tx.end_toggle", "g_port[*].u_rmii_rx.sfd_toggle"]
 modes = ["func"]
-reason = "toggle events between a dispatcher and its transmitter, and from a receiver's start-of-frame detection to the core, each into a two-stage synchronizer"
+reason = "toggle events between a dispatcher and its transmitter in both directions (launch, frame end), and from a receiver's start-of-frame detection to the core, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.apb_req", "u_apb_bridge.apb_toggle", "u_apb_bridge.core_ack", "u_apb_bridge.core_toggle"]
+from = ["u_link_port_hold_rst_sync.stage2_reg"]
 modes = ["func"]
-reason = "request and acknowledge toggles of the APB bridge's four-phase handshake, each into a two-stage synchronizer"
+reason = "the port side's reset, read by the core as link_up through a two-stage synchronizer on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.apb_req", "u_apb_bridge.apb_closed", "u_apb_bridge.core_ack", "u_apb_bridge.core_in_reset",
+        "u_apb_bridge.core_down", "u_apb_bridge.core_closed"]
+modes = ["func"]
+reason = "request and acknowledge of the APB bridge's four-phase handshake, and the link bits by which each side learns of the other's reset, each into a two-stage synchronizer of the receiving clock and reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -89,17 +96,40 @@ scheme = "qualified"
 from = ["u_apb_bridge.req_write", "u_apb_bridge.req_wdata", "u_apb_bridge.apb_addr_hold"]
 to = ["u_registers.tb_write", "u_registers.tb_wdata", "u_registers.tb_addr"]
 modes = ["func"]
-reason = "APB request held in the bridge from before its request toggle until the acknowledge returns, taken on the core clock after the synchronized toggle"
+reason = "APB request held in the bridge from before its request bit rises until the acknowledge returns, taken on the core clock after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.core_err_hold", "u_apb_bridge.core_rdata_hold"]
 to = ["u_apb_bridge.pslverr", "u_apb_bridge.prdata"]
 modes = ["func"]
-reason = "read data and error held on the core side from before the acknowledge toggle until the next request, taken on the APB clock after the synchronized toggle"
+reason = "read data and error held on the core side from before the acknowledge rises until the next request, taken on the APB clock after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_port_n", "rst_apb_n"]
+from = ["rst_apb_n"]
+to = ["u_apb_rst_sync.*"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through the two-stage reset synchronizers of the domains it resets"
+reason = "rst_apb_n clears only the APB reset synchronizer, whose output alone resets the APB registers. The core learns of the reset through the bridge's link synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_rst_sync.*", "u_link_port_rst_sync.*"]
+modes = ["func"]
+reason = "rst_core_n clears the core reset synchronizer, whose output alone resets the core registers, and the port one, which resets every port register. The APB side learns of the reset through the bridge's link synchronizers."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_port_n"]
+to = ["u_link_port_rst_sync.*"]
+modes = ["func"]
+reason = "rst_port_n clears only the port reset synchronizer, which resets every port register. The core learns of the reset through its own synchronizer of the port reset."
+
+# the cases of the faults mended after the rtl freeze, beside the twelve
+# runs of the main bench
+[[extra_bench]]
+top = "washboard_tts_tb"
+files = ["tb/wtts_model_pkg.sv", "tb/washboard_tts_tb.sv"]
+plusargs = ["+test=host_rate +phase_ps=2900", "+test=launch +phase_ps=8700", "+test=drift +phase_ps=25900",
+            "+test=search +phase_ps=9700", "+test=state_clear +phase_ps=21100", "+test=state_sent +phase_ps=4300"]

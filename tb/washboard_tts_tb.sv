@@ -2373,6 +2373,246 @@ module washboard_tts_tb;
     finish_run(0);
   endtask
 
+  // host frames for all eight ports with host_rx_valid high in every cycle
+  task automatic test_host_rate();
+    check_reset_values();
+    check_alignment("after reset");
+    enable_switch(0);
+    for (int i = 0; i < 6; i++)
+      host_send(make_frame(HOST, CLASS_BE, 0, 228), CLASS_BE, 8'hFF);
+    drain(200000.0);
+
+    // frames of 60 to 1310 bytes, which take 340 us on each port
+    for (int i = 0; i < 6; i++)
+      host_send(make_frame(HOST, CLASS_BE, 0, 60 + 250 * i), CLASS_BE, 8'hFF);
+    finish_run(1, 500000.0);
+  endtask
+
+  // eight flows of 16 windows, each frame stamped in the last window while the search starts at the first
+  task automatic test_search();
+    int egress;
+    int point;
+
+    check_reset_values();
+    check_alignment("after reset");
+    set_register(REG_WINDOW_WIDEN, 32'd0);
+    set_register(REG_GUARD_THRESHOLD, 32'd0);
+    for (int window = 0; window < 16; window++)
+      set_window(0, 48 + window, 1000 + 2000 * window, 2999 + 2000 * window);
+    for (int port = 0; port < 8; port++) begin
+      egress = (port + 1) % 8;
+      point = 36000 + 100 * port;
+      set_flow('h180 + port, flow_word('h0F80 + port, CLASS_TT, 9'(1 << egress)), tt_high(48, 16));
+      set_point(0, port, egress, 'h180 + port, point);
+    end
+    set_register(REG_CYCLE_LEN, 32'd40000);
+    set_register(REG_DISPATCH_COUNT, 32'd8);
+    enable_switch(1);
+
+    // all eight delimiters in one port cycle, in the middle of window 63
+    for (int port = 0; port < 8; port++)
+      send(port, make_frame(port, CLASS_TT, 'h0F80 + port, 60), start_for(cycle_start(0) + 32000), 1);
+    wait_until(cycle_start(1) + 1000);
+    finish_run(1);
+    if (scoreboard.tt_frames_sent != 8)
+      scoreboard.error($sformatf("%0d of 8 TT frames sent after searches over 16 windows", scoreboard.tt_frames_sent));
+  endtask
+
+  // a TT flow state that holds a frame, cleared by the host before the frame's point
+  task automatic test_state_clear();
+    logic [31:0] value;
+    int entry;
+    wtts_frame cleared;
+
+    check_reset_values();
+    check_alignment("after reset");
+    entry = 'h171;
+    set_flow(entry, flow_word('h0F71, CLASS_TT, 9'h020), tt_high(0, 1));
+    set_window(0, 0, 300, 900);
+    set_point(0, 0, 5, entry, 5000);
+    set_register(REG_CYCLE_LEN, 32'd6000);
+    set_register(REG_DISPATCH_COUNT, 32'd1);
+    enable_switch(1);
+    cleared = send_at(0, CLASS_TT, 'h0F71, 258, 0, 400);
+
+    // the frame waits for its point at 5000
+    wait_until(cycle_start(0) + 3000);
+    reg_read(FLOW_STATE_BASE + 16'(4 * entry), value);
+    if (!value[31] || value[30:23] != 8'h20 || value[14:4] != 11'd258)
+      scoreboard.error($sformatf("flow state of entry %0d reads %08h while %s waits", entry, value, cleared.name()));
+    reg_read(REG_BUFFER, value);
+    if (value[23:16] != 8'd187)
+      scoreboard.error($sformatf("%0d cells free while %s waits, expected 187", value[23:16], cleared.name()));
+    reg_write(FLOW_STATE_BASE + 16'(4 * entry), 32'h0);
+    model.clear_tt_state(entry);
+    reg_expect(FLOW_STATE_BASE + 16'(4 * entry), 32'h0, "flow state after a write of 0");
+
+    // at rest three cluster cycles later, then a later frame of the flow
+    wait_until(cycle_start(3) + 1000);
+    reg_read(REG_BUFFER, value);
+    if (value[23:16] != 8'd192)
+      scoreboard.error($sformatf("%0d cells free at rest after the host cleared a TT flow state that held %s, %s",
+                                 value[23:16], cleared.name(), "expected 192"));
+    void'(send_at(1, CLASS_TT, 'h0F71, 258, 4, 400));
+    wait_until(cycle_start(5));
+    finish_run(1);
+    if (scoreboard.tt_frames_sent != 1)
+      scoreboard.error($sformatf("%0d TT frames sent, expected 1", scoreboard.tt_frames_sent));
+  endtask
+
+  // port 3 kept busy by maximum frames while clk_port runs slow, with PCFs in the train and a TT frame at the point
+  // that ends it. The train starts at an unused point, and the TT point lies 3 cycles past the end of eighteen
+  // maximum frames and four PCFs in the dispatcher's arithmetic, which counts 6 core cycles a byte.
+  task automatic test_drift();
+    int first_point;
+    int span;
+    int pcf_at[4];
+    wtts_frame frame;
+
+    check_reset_values();
+    check_alignment("after reset");
+    first_point = 20000;
+    span = 18 * 9228 + 4 * 528 + 18;
+    pcf_at = '{5000, 45000, 85000, 125000};
+    set_register(REG_PCF_DELAY, 32'd0);
+    set_register(REG_BUFFER, 32'h0000_C000);
+    set_flow('h1A2, flow_word('h0FA2, CLASS_PCF, 9'h008), 32'd0);
+    set_flow('h1A3, flow_word('h0FA3, CLASS_TT, 9'h008), tt_high(0, 1));
+    set_flow('h1A4, flow_word('h0FA4, CLASS_TT, 9'h008), tt_high(1, 1));
+    set_window(0, 0, first_point + span - 20000, first_point + span - 10000);
+    set_window(0, 1, 1000, 2000);
+    set_point(0, 0, 3, 'h1A4, first_point);
+    set_point(0, 1, 3, 'h1A3, first_point + span);
+    set_register(REG_BE_MASK, 32'h008);
+    set_register(REG_BE_MASK + 16'd4, 32'h008);
+    set_register(REG_CYCLE_LEN, 32'(first_point + span + 30000));
+    set_register(REG_DISPATCH_COUNT, 32'd2);
+    enable_switch(1);
+    scoreboard.gap_to_point = 1;
+
+    // port 0 at line rate and three more frames from port 1 keep a queue, and the first frames are stored
+    // shortly before the first point, too late to fit ahead of it
+    for (int i = 0; i < 15; i++)
+      send(0, make_frame(0, CLASS_BE, 0, 1514), i == 0 ? start_for(cycle_start(0) + first_point - 12200) : 0, i == 0);
+    for (int i = 0; i < 3; i++)
+      send(1, make_frame(1, CLASS_BE, 0, 1514), i == 0 ? start_for(cycle_start(0) + first_point - 11200) : 0, i == 0);
+    foreach (pcf_at[i])
+      send(2, make_frame(2, CLASS_PCF, 'h0FA2, 64, 0), start_for(cycle_start(0) + first_point + pcf_at[i]), 1);
+    void'(send_at(2, CLASS_TT, 'h0FA3, 60, 0, first_point + span - 15000));
+    wait_until(cycle_start(0) + first_point + span + 2000);
+    while ($realtime < scoreboard.last_rise[3] + 12000.0 * core_period)
+      wait_cycles(1000);
+    finish_run(1);
+    if (scoreboard.tt_frames_sent != 1)
+      scoreboard.error($sformatf("%0d TT frames sent, expected 1", scoreboard.tt_frames_sent));
+  endtask
+
+  // the first frame still expected somewhere, for a report
+  function automatic string first_outstanding();
+    foreach (scoreboard.frames[serial])
+      if ((scoreboard.frames[serial].must & ~scoreboard.frames[serial].seen) != 0)
+        return $sformatf("%s for %09b, seen at %09b", scoreboard.frames[serial].name(),
+                         scoreboard.frames[serial].must, scoreboard.frames[serial].seen);
+    return "none";
+  endfunction
+
+  // rounds of a minimum host frame for all eight ports, chosen by every dispatcher at once, followed by a host
+  // frame for port 0 whose writes hold the same bank for one word longer in each round, so that the first word
+  // reaches each transmit FIFO at every distance from the launch. Each round is left to drain.
+  task automatic test_launch();
+    int rounds;
+    longint deadline;
+    realtime reset_start;
+
+    check_reset_values();
+    check_alignment("after reset");
+    enable_switch(0);
+    rounds = 25;
+    for (int round = 0; round < rounds; round++) begin
+      host_send(make_frame(HOST, CLASS_BE, 0, 60), CLASS_BE, 8'hFF);
+      host_send(make_frame(HOST, CLASS_BE, 0, 100 + 4 * round), CLASS_BE, 8'h01);
+      wait_senders();
+      deadline = local_now + 10000;
+      while (scoreboard.outstanding() > 0 && local_now < deadline)
+        wait_cycles(20);
+      if (scoreboard.outstanding() > 0) begin
+        scoreboard.error($sformatf("round %0d: %s, still queued 10000 cycles after the round", round,
+                                   first_outstanding()));
+        finish_run(1, 20000.0);
+        return;
+      end
+      wait_cycles(100);
+    end
+
+    // after an odd number of launches on ports 1 to 7 a port reset leaves their launch toggles unmatched, and no
+    // frame may start on that alone, so each TT frame leaves at its point
+    wait_cycles(500);
+    @(posedge clk_port);
+    #(port_period / 2.0);
+    reset_start = $realtime;
+    rst_port_n = 1'b0;
+    scoreboard.reset_window(reset_start, reset_start);
+    scoreboard.reset_hit(0, 9'h0FF);
+    #(1000.0);
+    rst_port_n = 1'b1;
+    scoreboard.extend_reset_window($realtime);
+    wait_cycles(200);
+    reg_expect(REG_LINK, 32'h1, "LINK after the port reset");
+    set_flow('h1B1, flow_word('h0FB1, CLASS_TT, 9'h0FF), tt_high(0, 1));
+    set_window(0, 0, 300, 900);
+    for (int port = 0; port < 8; port++)
+      set_point(0, port, port, 'h1B1, 2000 + 200 * port);
+    set_register(REG_CYCLE_LEN, 32'd4000);
+    set_register(REG_DISPATCH_COUNT, 32'd8);
+    enable_switch(1);
+    void'(send_at(0, CLASS_TT, 'h0FB1, 60, 1, 500));
+    wait_until(cycle_start(2));
+    finish_run(1, 20000.0);
+    if (scoreboard.tt_frames_sent != 8)
+      scoreboard.error($sformatf("%0d TT frames sent after the port reset, expected 8", scoreboard.tt_frames_sent));
+  endtask
+
+  // flow state of a TT flow once its frame has left every port of its mask
+  task automatic test_state_sent();
+    logic [31:0] value;
+
+    check_reset_values();
+    check_alignment("after reset");
+    set_flow('h172, flow_word('h0F72, CLASS_TT, 9'h040), tt_high(0, 1));
+    set_flow('h173, flow_word('h0F73, CLASS_TT, 9'h00C), tt_high(1, 1));
+    set_window(0, 0, 300, 900);
+    set_window(0, 1, 300, 900);
+    set_point(0, 0, 6, 'h172, 2500);
+    set_point(0, 1, 2, 'h173, 2600);
+    set_point(0, 2, 3, 'h173, 2900);
+    set_register(REG_CYCLE_LEN, 32'd4000);
+    set_register(REG_DISPATCH_COUNT, 32'd3);
+    enable_switch(1);
+    void'(send_at(1, CLASS_TT, 'h0F72, 60, 0, 400));
+    void'(send_at(4, CLASS_TT, 'h0F73, 60, 0, 500));
+
+    // buffered, then sent
+    wait_until(cycle_start(0) + 2000);
+    reg_read(FLOW_STATE_BASE + 16'(4 * 'h172), value);
+    if (!value[31] || value[30:23] != 8'h40)
+      scoreboard.error($sformatf("flow state of entry 370 reads %08h while its frame waits", value));
+    reg_read(FLOW_STATE_BASE + 16'(4 * 'h173), value);
+    if (!value[31] || value[30:23] != 8'h0C)
+      scoreboard.error($sformatf("flow state of entry 371 reads %08h while its frame waits", value));
+    wait_until(cycle_start(0) + 3700);
+    reg_read(FLOW_STATE_BASE + 16'(4 * 'h172), value);
+    if (value[31] || value[30:23] != 0 || value[3:0] != 4'(model.tt_next['h172]))
+      scoreboard.error($sformatf("flow state of entry 370 reads %08h after its frame left port 6, %s", value,
+                                 "but bit 31 means a frame is buffered"));
+    reg_read(FLOW_STATE_BASE + 16'(4 * 'h173), value);
+    if (value[31] || value[30:23] != 0 || value[3:0] != 4'(model.tt_next['h173]))
+      scoreboard.error($sformatf("flow state of entry 371 reads %08h after its frame left ports 2 and 3, %s", value,
+                                 "but bit 31 means a frame is buffered"));
+    finish_run(1);
+    if (scoreboard.tt_frames_sent != 3)
+      scoreboard.error($sformatf("%0d TT frames sent, expected 3", scoreboard.tt_frames_sent));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2383,9 +2623,12 @@ module washboard_tts_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("watchdog_us=%d", watchdog_us))
-      watchdog_us = 1500;
+      watchdog_us = test_name == "drift" ? 4000 : 1500;
     void'($urandom(seed));
-    port_period = 20.0;
+
+    // the drift run has clk_port 195 ppm slow against clk_core, within the 200 ppm allowed
+    if (!$value$plusargs("port_period_ns=%f", port_period))
+      port_period = test_name == "drift" ? 20.0034 : 20.0;
     apb_period = 25.0;
     port_phase = real'(phase_ps) / 1000.0;
     clock.core_period = core_period;
@@ -2412,7 +2655,8 @@ module washboard_tts_tb;
     join_none
     start_up();
     if (!(test_name inside {"workload", "resets", "rc", "tt_windows", "tt_multicast", "buffer", "pcf", "schedule",
-                            "policing", "settings", "horizon", "scan_reset"})) begin
+                            "policing", "settings", "horizon", "scan_reset", "host_rate", "search", "state_clear",
+                            "state_sent", "drift", "launch"})) begin
       scoreboard.error($sformatf("no test named %s", test_name));
       report();
     end
@@ -2512,6 +2756,54 @@ module washboard_tts_tb;
     wait (started);
     if (test_name == "scan_reset") begin
       test_scan_reset();
+      report();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "host_rate") begin
+      test_host_rate();
+      report();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "search") begin
+      test_search();
+      report();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "state_clear") begin
+      test_state_clear();
+      report();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "state_sent") begin
+      test_state_sent();
+      report();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "drift") begin
+      test_drift();
+      report();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "launch") begin
+      test_launch();
       report();
     end
   end

@@ -677,6 +677,14 @@ package wtts_model_pkg;
       return -1;
     endfunction
 
+    // a host write of 0 to a TT flow state, which leaves no frame buffered
+    function void clear_tt_state(int entry);
+      foreach (tt_record[entry][i])
+        tt_record[entry][i].tt_done = tt_record[entry][i].tt_mask;
+      tt_record[entry].delete();
+      tt_next[entry] = 0;
+    endfunction
+
     function longint permanence_point(longint stamp, longint transparent_clock);
       return stamp + pcf_delay - longint'($floor(real'(transparent_clock) / TC_PER_CYCLE));
     endfunction
@@ -733,6 +741,12 @@ package wtts_model_pkg;
     longint wire_cycles[8] = '{default: 0};
     realtime first_rise[8] = '{default: 0.0};
     realtime rate_end[8] = '{default: 0.0};
+
+    // with gap_to_point set, the frame ahead of a point at which a TT frame leaves or is due must end with its gap
+    // by the point
+    bit gap_to_point = 0;
+    realtime rises[8][$];
+    realtime finishes[8][$];
 
     function new(wtts_model model_handle, wtts_time clock_handle, realtime port_period_ns);
       model = model_handle;
@@ -916,6 +930,8 @@ package wtts_model_pkg;
         if (frame == observed)
           observed_index = i;
       end
+      if (gap_to_point && (observed != null || (sure != null && !sure.tt_done[port])))
+        check_gap(port, point, observed != null ? observed : sure);
       if (observed != null) begin
         latency = rise - clock.time_of(point);
         if (latency > latency_max)
@@ -971,6 +987,20 @@ package wtts_model_pkg;
                       sure.name()));
     endfunction
 
+    function void check_gap(int port, longint point, wtts_frame frame);
+      realtime point_time;
+      realtime gap_end;
+      point_time = clock.time_of(point);
+      for (int i = rises[port].size() - 1; i >= 0; i--)
+        if (rises[port][i] < point_time - 0.001) begin
+          gap_end = finishes[port][i] + 48.0 * port_period;
+          if (gap_end > point_time + 0.001)
+            error($sformatf("port %0d: the frame ahead of point %0d for %s ended at %0.1f ns, its gap %0.1f ns %s",
+                            port, point, frame.name(), finishes[port][i], gap_end - point_time, "after the point"));
+          return;
+        end
+    endfunction
+
     function bit cut_allowed(realtime from_time, realtime to_time);
       return in_reset_window(from_time - 1000.0, to_time + 1000.0);
     endfunction
@@ -984,6 +1014,8 @@ package wtts_model_pkg;
       bit tt_frame;
 
       frames_out[port]++;
+      rises[port].push_back(rise);
+      finishes[port].push_back(finish);
       wire_cycles[port] += longint'(bytes.size() + 24) * 4;
       rate_end[port] = rise + real'(bytes.size() + 24) * 4.0 * port_period;
       serial = int'({bytes[14], bytes[15], bytes[16], bytes[17]});

@@ -15,14 +15,9 @@ module apb_bridge_tb;
   int failures = 0;
   int checks = 0;
 
-  // resets as in the top
+  // resets as in the top, each side on its own
   logic apb_rst_n;
   logic core_rst_n;
-  logic bridge_apb_rst_n;
-  logic bridge_core_rst_n;
-  logic bridge_rst_n;
-
-  assign bridge_rst_n = rst_core_n & rst_apb_n;
 
   reset_sync u_apb_rst_sync (
     .clk       (clk_apb),
@@ -38,20 +33,6 @@ module apb_bridge_tb;
     .rst_out_n (core_rst_n)
   );
 
-  reset_sync u_bridge_apb_rst_sync (
-    .clk       (clk_apb),
-    .rst_in_n  (bridge_rst_n),
-    .test_mode (1'b0),
-    .rst_out_n (bridge_apb_rst_n)
-  );
-
-  reset_sync u_bridge_core_rst_sync (
-    .clk       (clk_core),
-    .rst_in_n  (bridge_rst_n),
-    .test_mode (1'b0),
-    .rst_out_n (bridge_core_rst_n)
-  );
-
   // apb master signals
   logic [15:0] paddr = '0;
   logic        psel = 1'b0;
@@ -63,6 +44,7 @@ module apb_bridge_tb;
   logic        pslverr;
 
   // bridge to registers
+  logic        closed;
   logic        req;
   logic        req_write;
   logic [15:0] req_addr;
@@ -74,7 +56,6 @@ module apb_bridge_tb;
   apb_bridge u_apb_bridge (
     .clk_apb           (clk_apb),
     .apb_rst_n         (apb_rst_n),
-    .bridge_apb_rst_n  (bridge_apb_rst_n),
     .paddr             (paddr),
     .psel              (psel),
     .penable           (penable),
@@ -84,7 +65,8 @@ module apb_bridge_tb;
     .pready            (pready),
     .pslverr           (pslverr),
     .clk_core          (clk_core),
-    .bridge_core_rst_n (bridge_core_rst_n),
+    .core_rst_n        (core_rst_n),
+    .closed            (closed),
     .req               (req),
     .req_write         (req_write),
     .req_addr          (req_addr),
@@ -271,9 +253,68 @@ module apb_bridge_tb;
     end
   end
 
+  // bridge signals that running registers read move only at the edges of
+  // their own clock, whatever the reset of the other side does
+  realtime     core_edge = -1.0;
+  realtime     apb_edge = -1.0;
+  int          stray_changes = 0;
+
+  always @(posedge clk_core) begin
+    core_edge = $realtime;
+  end
+
+  always @(posedge clk_apb) begin
+    apb_edge = $realtime;
+  end
+
+  always @(req or closed or u_apb_bridge.req_seen) begin
+    if ((core_rst_n === 1'b1) && ($realtime != core_edge)) begin
+      if (stray_changes < 5) begin
+        $display("FAIL: core side of the bridge moved at %0t between core clock edges", $realtime);
+      end
+      stray_changes++;
+      failures++;
+    end
+  end
+
+  always @(u_apb_bridge.apb_req or u_apb_bridge.ack_seen or u_apb_bridge.core_down_seen) begin
+    if ((apb_rst_n === 1'b1) && ($realtime != apb_edge)) begin
+      if (stray_changes < 5) begin
+        $display("FAIL: apb side of the bridge moved at %0t between apb clock edges", $realtime);
+      end
+      stray_changes++;
+      failures++;
+    end
+  end
+
+  // metastability, where a first stage takes a changed input one edge late
+  bit late_capture = 1'b0;
+  int late_captures = 0;
+
+`define LATE_CAPTURE(SYNC, CLOCK) \
+  logic SYNC``_held; \
+  always @(negedge CLOCK) begin \
+    release u_apb_bridge.SYNC.stage1_reg; \
+    if (late_capture && u_apb_bridge.SYNC.rst_n && \
+        (u_apb_bridge.SYNC.d != u_apb_bridge.SYNC.stage1_reg) && ($urandom_range(1) == 0)) begin \
+      SYNC``_held = u_apb_bridge.SYNC.stage1_reg; \
+      force u_apb_bridge.SYNC.stage1_reg = SYNC``_held; \
+      late_captures++; \
+    end \
+  end
+
+  `LATE_CAPTURE(u_ack_sync, clk_apb)
+  `LATE_CAPTURE(u_down_sync, clk_apb)
+  `LATE_CAPTURE(u_closed_sync, clk_apb)
+  `LATE_CAPTURE(u_req_sync, clk_core)
+  `LATE_CAPTURE(u_link_sync, clk_core)
+
   // pulse watchers
   int          offset_pulses = 0;
   logic [15:0] offset_seen;
+  realtime     offset_time;
+  realtime     reset_time = 1.0e18;
+  int          offset_late = 0;
   int          guard_pulses = 0;
   logic [7:0]  guard_seen;
 
@@ -281,6 +322,10 @@ module apb_bridge_tb;
     if (offset_step_valid) begin
       offset_pulses <= offset_pulses + 1;
       offset_seen <= offset_step;
+      offset_time <= $realtime;
+      if ($realtime > reset_time) begin
+        offset_late <= offset_late + 1;
+      end
     end
     if (guard_clear != '0) begin
       guard_pulses <= guard_pulses + 1;
@@ -698,6 +743,188 @@ module apb_bridge_tb;
     read_expect(16'h0008, 32'h0000_0011);
   endtask
 
+  // a reset of either side at every phase of an access
+  localparam logic [31:0] MARKER = 32'h5A5A_A5A5;
+  localparam logic [31:0] MARKER_RESET = 32'h0300_0000;
+  localparam int APB_RESET = 0;
+  localparam int CORE_RESET = 1;
+  localparam int PHASE_STEPS = 130;
+
+  bit      master_cut = 1'b0;
+  int      phase_cases = 0;
+  int      refused_after_release = 0;
+
+  // the master gives up its access when its own reset is asserted
+  always @(negedge rst_apb_n) begin
+    master_cut = 1'b1;
+    psel = 1'b0;
+    penable = 1'b0;
+  end
+
+  task automatic cut_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                            output bit cut);
+    master_cut = 1'b0;
+    @(posedge clk_apb);
+    #1;
+    if (!master_cut) begin
+      psel = 1'b1;
+      pwrite = write;
+      paddr = address;
+      pwdata = data;
+      @(posedge clk_apb);
+      #1;
+    end
+    if (!master_cut) begin
+      penable = 1'b1;
+      access_start = $realtime;
+    end
+    while (!master_cut) begin
+      @(negedge clk_apb);
+      if (master_cut | pready) begin
+        break;
+      end
+      if ($realtime - access_start > 75000.0) begin
+        $display("FAIL: access to %h never ended", address);
+        failures++;
+        break;
+      end
+    end
+    cut = master_cut;
+    read_data = prdata;
+    read_error = pslverr;
+    if (!cut) begin
+      apb_end();
+    end
+  endtask
+
+  task automatic reset_phase_case(input int kind, input int operation, input realtime offset,
+                                  input realtime width, input int number);
+    logic [31:0] value;
+    logic [15:0] address;
+    logic        write;
+    bit          cut;
+    bit          ended;
+    int          pulses_before;
+    int          pulses;
+    int          late_before;
+    int          late;
+    int          tries;
+
+    value = 32'h0001_0000 | 32'(number);
+    case (operation)
+      0: begin
+        write = 1'b1;
+        address = 16'h0024;
+      end
+      1: begin
+        write = 1'b0;
+        address = 16'h001C;
+      end
+      default: begin
+        write = 1'b1;
+        address = 16'h6000 + 16'(4 * (number % 256));
+      end
+    endcase
+
+    @(posedge clk_apb);
+    #1;
+    pulses_before = offset_pulses;
+    late_before = offset_late;
+    fork
+      cut_access(write, address, value, cut);
+      begin
+        #(offset);
+        reset_time = $realtime;
+        if (kind == APB_RESET) begin
+          rst_apb_n = 1'b0;
+        end else begin
+          rst_core_n = 1'b0;
+        end
+        #(width);
+        rst_apb_n = 1'b1;
+        rst_core_n = 1'b1;
+      end
+    join
+    ended = !cut & !read_error;
+    phase_cases++;
+
+    // the access itself
+    if (!cut && read_error && kind == APB_RESET) begin
+      $display("FAIL: case %0d, access ended with pslverr around an apb reset", number);
+      failures++;
+    end
+    if (ended && operation == 1 && read_data != MARKER && !(kind == CORE_RESET && read_data == MARKER_RESET)) begin
+      $display("FAIL: case %0d, marker read %h", number, read_data);
+      failures++;
+    end
+
+    // accesses after the reset, the first ones refused while the core is seen in reset
+    tries = 0;
+    do begin
+      apb_access(1'b1, 16'h001C, MARKER);
+      tries++;
+    end while (read_error && kind == CORE_RESET && tries < 20);
+    check($sformatf("case %0d, error of the first write after the reset", number), {31'd0, read_error}, 32'd0);
+    refused_after_release += tries - 1;
+    read_expect(16'h001C, MARKER);
+
+    // the cut write took effect at most once on each side of the reset, after
+    // a core reset only if it ended without an error, and after an apb reset
+    // only if it was not done before it
+    pulses = offset_pulses - pulses_before;
+    late = offset_late - late_before;
+    reset_time = 1.0e18;
+    if (operation == 0) begin
+      if (pulses - late > 1 || late > 1 || (kind == APB_RESET && pulses > 1)) begin
+        $display("FAIL: case %0d, offset write gave %0d pulses, %0d after the reset", number, pulses, late);
+        failures++;
+      end
+      if (ended && (kind == APB_RESET ? pulses != 1 : late != 1 && pulses != 1)) begin
+        $display("FAIL: case %0d, offset write ended with %0d pulses, %0d after the reset", number, pulses, late);
+        failures++;
+      end
+      if (ended && offset_seen != value[15:0]) begin
+        $display("FAIL: case %0d, offset step %h after a write of %h", number, offset_seen, value[15:0]);
+        failures++;
+      end
+      if (!cut && read_error && late != 0) begin
+        $display("FAIL: case %0d, offset write refused at the core reset but done after it", number);
+        failures++;
+      end
+    end else if (pulses != 0) begin
+      $display("FAIL: case %0d, %0d offset pulses without an offset write", number, pulses);
+      failures++;
+    end
+    if (ended && operation == 2 && table_memory[address[15:2]] != value) begin
+      $display("FAIL: case %0d, table word %h after a write of %h", number, table_memory[address[15:2]], value);
+      failures++;
+    end
+
+    // and later ones behave normally
+    write_ok(16'h0024, ~value);
+    core_cycles(4);
+    check($sformatf("case %0d, pulses of the next offset write", number), offset_pulses - pulses_before - pulses, 1);
+    check($sformatf("case %0d, next offset step", number), {16'd0, offset_seen}, {16'd0, ~value[15:0]});
+  endtask
+
+  task automatic test_reset_phases();
+    int number = 0;
+    late_capture = 1'b1;
+    write_ok(16'h001C, MARKER);
+    for (int kind = APB_RESET; kind <= CORE_RESET; kind++) begin
+      for (int operation = 0; operation < 3; operation++) begin
+        for (int step = 0; step < PHASE_STEPS; step++) begin
+          reset_phase_case(kind, operation, 3.1 * step, 1.5, number);
+          number++;
+          reset_phase_case(kind, operation, 3.1 * step, 140.0, number);
+          number++;
+        end
+      end
+    end
+    $display("reset phases: %0d cases, %0d accesses refused just after a core reset, %0d late captures",
+             phase_cases, refused_after_release, late_captures);
+  endtask
+
   initial begin
     for (int i = 0; i < 16384; i++) begin
       table_memory[i] = 32'hDEAD_0000 | i;
@@ -721,6 +948,7 @@ module apb_bridge_tb;
     test_core_reset();
     test_apb_reset_table_write();
     test_apb_reset_register_write();
+    test_reset_phases();
 
     if (failures == 0) begin
       $display("PASS: %0d checks", checks);
@@ -731,7 +959,7 @@ module apb_bridge_tb;
   end
 
   initial begin
-    #2_000_000;
+    #40_000_000;
     $display("FAIL: time-out");
     $finish;
   end

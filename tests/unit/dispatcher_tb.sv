@@ -68,6 +68,7 @@ module dispatcher_tb;
   tx_word_t    txf_wr_data;
   logic        txf_full = 1'b0;
   logic        launch_toggle;
+  logic        wire_end = 1'b0;
   logic        ev_tx_frame;
   logic        ev_release;
   logic        ev_tt_overlong;
@@ -115,6 +116,7 @@ module dispatcher_tb;
     .txf_full       (txf_full),
     .txf_empty      (1'b0),
     .launch_toggle  (launch_toggle),
+    .wire_end       (wire_end),
     .ev_tx_frame    (ev_tx_frame),
     .ev_release     (ev_release),
     .ev_tt_overlong (ev_tt_overlong)
@@ -281,8 +283,15 @@ module dispatcher_tb;
   end
 
   // the wire takes a launch when idle, then the first word 48 cycles later
-  // and one every 24 cycles
+  // and one every 24 cycles, and reports the frame's end WIRE_REPORT cycles
+  // before its gap is over, as the transmitter's end toggle arrives through
+  // its synchronizer; wire_stretch lengthens every frame as a slow port clock
+  // does
+  localparam int WIRE_REPORT = 69;
+
   tx_word_t fifo [$];
+  int       wire_stretch = 0;
+  int       report_at = -1;
   bit       toggle_seen = 1'b0;
   bit       sending = 1'b0;
   int       take_at = 0;
@@ -297,11 +306,16 @@ module dispatcher_tb;
   int       overlongs = 0;
 
   always @(posedge clk) begin
+    wire_end <= 1'b0;
     if (!link_up) begin
       fifo.delete();
       sending = 1'b0;
+      report_at = -1;
       toggle_seen = launch_toggle;
     end else begin
+      if (int'(now) == report_at) begin
+        wire_end <= 1'b1;
+      end
       if (launch_toggle != toggle_seen) begin
         toggle_seen = launch_toggle;
         check(!sending && int'(now) >= wire_idle_at, "launch while the wire is busy");
@@ -319,7 +333,8 @@ module dispatcher_tb;
           end
           if (fifo[0].last) begin
             sending = 1'b0;
-            wire_idle_at = launch_now + (bytes.size() + 24) * BYTE_CYCLES;
+            wire_idle_at = launch_now + (bytes.size() + 24) * BYTE_CYCLES + wire_stretch;
+            report_at = wire_idle_at - WIRE_REPORT;
             finish_frame();
           end
           void'(fifo.pop_front());
@@ -506,6 +521,9 @@ module dispatcher_tb;
   int late_releases;
   int disable_releases;
   int armed_releases;
+  int train_start;
+  int train_point;
+  int train_index;
   bit taken;
 
   initial begin
@@ -643,7 +661,22 @@ module dispatcher_tb;
     wait_until(130000);
     armed_releases = releases - release_start;
     enable = 1'b1;
+    // a train of maximum frames on a slow wire, a pcf inside it and a tt
+    // point that the train's last frame no longer fits before
     wait_until(131000);
+    wire_stretch = 5;
+    for (int i = 0; i < 6; i++) begin
+      send(117 + i, CLASS_BE, 1500);
+    end
+    wait_until(131300);
+    train_start = launch_now;
+    enqueue(123, CLASS_PCF, 100, now - 10000, 64'h0000_0123_0000_0000, taken);
+    tt_frame(124, 14, 60);
+    train_point = train_start + 6 * (1500 + 24) * BYTE_CYCLES + (100 + 24) * BYTE_CYCLES
+                + WIRE_LATENCY + GUARD + 3;
+    point(train_point, 14);
+    wait_until(train_point + 10000);
+    wire_stretch = 0;
     fixed_overlongs = overlongs;
     random_traffic();
 
@@ -696,6 +729,22 @@ module dispatcher_tb;
     check(sent_index(114) >= 0, "frame after enable rose");
     check(sent_index(115) >= 0 && launched(115) < 127100, "chosen frame not launched when enable fell");
     check(sent_index(116) < 0 && armed_releases == 1, "frame queued behind the chosen one");
+
+    // each frame of the train follows the reported end of the one before
+    train_index = sent_index(117);
+    check(train_index >= 0 && sent_ids.size() > train_index + 7, "train frames missing");
+    if (train_index >= 0 && sent_ids.size() > train_index + 7) begin
+      check(sent_ids[train_index + 1] == 123 && sent_ids[train_index + 6] == 124, "train order");
+      for (int i = train_index; i < train_index + 5; i++) begin
+        check(sent_at[i + 1] - sent_at[i] == (frame_len[sent_ids[i]] + 24) * BYTE_CYCLES + 5,
+              $sformatf("train frame %0d launched %0d after frame %0d", sent_ids[i + 1],
+                        sent_at[i + 1] - sent_at[i], sent_ids[i]));
+      end
+    end
+    check(launched(124) >= train_point && launched(124) <= train_point + 3,
+          $sformatf("tt frame after the train launched at %0d for %0d", launched(124), train_point));
+    check(launched(122) > train_point, "last train frame sent over the tt point");
+    check_clock(123);
     random_unsent = 0;
     for (int id = RANDOM_FIRST; id < RANDOM_FIRST + RANDOM_FRAMES; id++) begin
       if (random_tt[id]) begin

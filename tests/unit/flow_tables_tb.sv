@@ -39,6 +39,11 @@ module flow_tables_tb;
   logic        tt_hit;
   logic [7:0]  tt_head;
   logic [10:0] tt_len;
+  logic        ch_req;
+  logic [7:0]  ch_head;
+  logic [4:0]  ch_cells;
+  logic [3:0]  ch_dec;
+  logic        ch_gnt;
   logic        tb_req = 1'b0;
   logic        tb_write = 1'b0;
   logic [13:0] tb_addr = '0;
@@ -86,6 +91,11 @@ module flow_tables_tb;
     .tt_hit        (tt_hit),
     .tt_head       (tt_head),
     .tt_len        (tt_len),
+    .ch_req        (ch_req),
+    .ch_head       (ch_head),
+    .ch_cells      (ch_cells),
+    .ch_dec        (ch_dec),
+    .ch_gnt        (ch_gnt),
     .tb_req        (tb_req),
     .tb_write      (tb_write),
     .tb_addr       (tb_addr),
@@ -106,6 +116,38 @@ module flow_tables_tb;
   function automatic void fail(input string what);
     $display("FAIL %s at %0d", what, now);
     failures++;
+  endfunction
+
+  // releases of buffered tt frames, granted when open
+  logic        release_open = 1'b1;
+  logic [16:0] releases [$];
+
+  assign ch_gnt = ch_req & release_open;
+
+  always @(posedge clk) begin
+    if (ch_req && ch_gnt) begin
+      releases.push_back({ch_head, ch_cells, ch_dec});
+    end
+  end
+
+  function automatic logic [16:0] release_of(input logic [31:0] old, input logic [31:0] word);
+    logic [7:0] dropped;
+    dropped = old[30:23] & ~((word[31] && word[22:15] == old[22:15]) ? word[30:23] : 8'd0);
+    if (!old[31] || dropped == '0) begin
+      return '0;
+    end
+    return {old[22:15], cells_of(old[14:4]), popcount9({1'b0, dropped})};
+  endfunction
+
+  function automatic void check_release(input string what, input logic [16:0] expected);
+    if (expected == '0) begin
+      if (releases.size() != 0) begin
+        fail($sformatf("%s: release %h", what, releases[0]));
+      end
+    end else if (releases.size() != 1 || releases[0] !== expected) begin
+      fail($sformatf("%s: %0d releases, expected %h", what, releases.size(), expected));
+    end
+    releases.delete();
   endfunction
 
   // expected results, taken in the order the engine answers
@@ -151,6 +193,7 @@ module flow_tables_tb;
     end
     if (expected) begin
       shadow[flow][23 + port] = 1'b0;
+      shadow[flow][31] = |shadow[flow][30:23];
       tt_hits++;
     end
   endfunction
@@ -296,8 +339,12 @@ module flow_tables_tb;
         check_read(flow, rdata);
       end else begin
         value = $urandom;
+        if ($urandom_range(0, 3) == 0) begin
+          value[22:15] = shadow[flow][22:15];
+        end
         table_access(1'b1, 14'h1800 + 14'(flow), value, rdata, err);
         answers++;
+        check_release("host write in the random phase", release_of(shadow[flow], value));
         shadow[flow] = value;
       end
       if (err) begin
@@ -507,6 +554,41 @@ module flow_tables_tb;
     end
     state_op(ST_READ, 9'd10, '0, '0, rdata, pass);
     if (rdata !== {1'b1, 8'b1000_0001, 8'd77, 11'd1200, 4'd2}) fail("tt pending bits");
+    check_release("tt operations", '0);
+
+    // a table write over a tt frame gives back the references still pending,
+    // and the write answers once the release is taken
+    write_entry(10, {3'd0, 9'd0, 1'b1, CLASS_TT, 16'd10}, 32'd0);
+    write_entry(9, {3'd0, 9'd0, 1'b1, CLASS_RC_LOW, 16'd9}, 32'd1000);
+    table_write(14'h180A, {1'b1, 8'b1000_0001, 8'd77, 11'd1200, 4'd5});
+    check_release("same frame kept", '0);
+    table_write(14'h180A, {1'b1, 8'b0000_0001, 8'd77, 11'd1200, 4'd5});
+    check_release("one port dropped", {8'd77, 5'd19, 4'd1});
+    release_open = 1'b0;
+    fork
+      begin
+        repeat (12) @(negedge clk);
+        if (releases.size() != 0 || tb_req !== 1'b1) begin
+          fail("state write answered before its release");
+        end
+        release_open = 1'b1;
+      end
+      table_write(14'h180A, 32'd0);
+    join
+    check_release("state cleared", {8'd77, 5'd19, 4'd1});
+    table_expect(14'h180A, 32'd0);
+    table_write(14'h180A, {1'b1, 8'b0110_0000, 8'd90, 11'd60, 4'd0});
+    check_release("no frame before", '0);
+    table_write(14'h180A, {1'b1, 8'b0110_0000, 8'd91, 11'd60, 4'd0});
+    check_release("another frame written", {8'd90, 5'd1, 4'd2});
+    table_write(14'h180A, 32'd0);
+    check_release("cleared again", {8'd91, 5'd1, 4'd2});
+    table_write(14'h1809, 32'd0);
+    check_release("rc stamp cleared", '0);
+    state_op(ST_COMMIT_RC, 9'd9, 32'h4000_11F3, 32'd0, rdata, pass);
+    table_write(14'h180B, {1'b1, 8'hFF, 8'd3, 11'd100, 4'd0});
+    table_write(14'h180B, 32'd0);
+    check_release("invalid entry", '0);
 
     // scan entries: rc stale, rc fresh, tt stale, rc high stale
     write_entry(5, {3'd0, 9'd0, 1'b1, CLASS_RC_LOW, 16'd5}, 32'd1000);

@@ -1,7 +1,7 @@
 module frame_buffer_tb;
   import wtts_pkg::*;
 
-  localparam int CHAINS = 2 * SOURCES + 1;
+  localparam int CHAINS = 2 * SOURCES + 2;
   localparam int LATENCY = 4;
 
   logic clk = 1'b0;
@@ -304,6 +304,9 @@ module frame_buffer_tb;
   logic [7:0] old_frame [SOURCES][$];
   logic [7:0] fresh_frame [SOURCES][$];
   logic [7:0] pool [$];
+  logic       host_writing = 1'b0;
+  int         host_words = 0;
+  int         read_wait_max = 0;
 
   initial begin
     logic ok;
@@ -572,6 +575,82 @@ module frame_buffer_tb;
     end
     run.delete();
     expect_free(192, "chain walks beside single releases");
+
+    // a host writing in every cycle leaves the readers of its bank their reads,
+    // and a port writing beside them keeps its turn
+    allocate_run(0, 1'b0, 40, 4'd1, run);
+    for (int k = 1; k < run.size(); k++) begin
+      if (run[k][7:5] == run[0][7:5]) begin
+        cell_number = run[1];
+        run[1] = run[k];
+        run[k] = cell_number;
+        break;
+      end
+    end
+    if (run[0][7:5] != run[1][7:5]) begin
+      fail("bank test cells in two banks");
+    end
+    for (int w = 0; w < 16; w++) begin
+      write_word(1, run[0], w, pattern(int'(run[0]), w, 7));
+    end
+    host_writing = 1'b1;
+    fork
+      begin
+        int word;
+        word = 0;
+        while (host_writing) begin
+          write_word(HOST, run[1], word, pattern(int'(run[1]), word, 8));
+          host_words++;
+          word = (word + 1) % 16;
+        end
+      end
+      begin
+        for (int r = 0; r < PORTS; r++) begin
+          fork
+            automatic int reader = r;
+            for (int w = 0; w < 16; w++) begin
+              automatic int asked;
+              asked = cycle;
+              read_word(reader, run[0], (w + reader) % 16);
+              read_wait_max = (cycle - asked > read_wait_max) ? cycle - asked : read_wait_max;
+            end
+          join_none
+        end
+        // the same words again, at the ports' summed line rate
+        fork
+          for (int n = 0; n < 48; n++) begin
+            automatic int asked;
+            asked = cycle;
+            write_word(2, run[0], n % 16, pattern(int'(run[0]), n % 16, 7));
+            if (cycle - asked > 1) begin
+              fail($sformatf("port write waited %0d cycles beside the host", cycle - asked));
+            end
+            settle(2);
+          end
+        join_none
+        wait fork;
+        if (read_wait_max > 2 * PORTS) begin
+          fail($sformatf("a read waited %0d cycles beside host writes", read_wait_max));
+        end
+        $display("longest read wait beside host writes %0d cycles", read_wait_max);
+        host_words = 0;
+        settle(40);
+        host_writing = 1'b0;
+      end
+    join
+    if (host_words < 30) begin
+      fail($sformatf("host wrote %0d words in 40 free cycles", host_words));
+    end
+    for (int w = 0; w < 16; w++) begin
+      read_word(w % SOURCES, run[1], w);
+    end
+    wait_responses();
+    foreach (run[k]) begin
+      release_cell(k % SOURCES, run[k]);
+      held[run[k]] = 1'b0;
+    end
+    run.delete();
+    expect_free(192, "bank test released");
 
     if (errors == 0) begin
       $display("PASS");

@@ -8,6 +8,8 @@ module policer_tb;
   localparam logic [31:0] CYCLE_START = 32'd1_000_000;
   localparam logic [19:0] CYCLE_LEN = 20'd75_000;
   localparam int SERVICE_LIMIT = 12;
+  // the receive fifo holds 192 cycles of words at depth 4
+  localparam int TT_WAIT_LIMIT = 160;
 
   // flows
   localparam logic [15:0] FLOW_PCF = 16'h0010;
@@ -79,6 +81,7 @@ module policer_tb;
   logic [7:0]  tt_head;
   logic [10:0] tt_len;
   logic        tables_busy;
+  logic        table_ch_req;
   logic        tb_req = 1'b0;
   logic        tb_write = 1'b0;
   logic [13:0] tb_addr = '0;
@@ -182,6 +185,11 @@ module policer_tb;
     .tt_hit        (tt_hit),
     .tt_head       (tt_head),
     .tt_len        (tt_len),
+    .ch_req        (table_ch_req),
+    .ch_head       (),
+    .ch_cells      (),
+    .ch_dec        (),
+    .ch_gnt        (table_ch_req),
     .tb_req        (tb_req),
     .tb_write      (tb_write),
     .tb_addr       (tb_addr),
@@ -228,6 +236,7 @@ module policer_tb;
   int       header_violations [PORTS];
   int       enqueue_drops = 0;
   logic     enq_last = 1'b0;
+  logic [7:0] violation_last = '0;
 
   // a release is taken on the edge that sees its grant
   always @(posedge clk) begin
@@ -255,11 +264,12 @@ module policer_tb;
     if (ev_enq_drop) begin
       enqueue_drops++;
     end
+    if (ev_violation !== violation_last) begin
+      fail("guardian event not a cycle after its violation");
+    end
+    violation_last = viol_valid ? 8'(1 << viol_port) : '0;
     if (viol_valid) begin
       violations[viol_port]++;
-      if (ev_violation !== '0) begin
-        fail("guardian event in the violation cycle");
-      end
     end
   end
 
@@ -310,9 +320,103 @@ module policer_tb;
     table_write(14'h1000 + 14'(2 * entry + 1), high);
   endtask
 
+  int window_open [2][64];
+  int window_close [2][64];
+
   task automatic write_window(input int half, input int window, input int open, input int close);
     table_write(14'h1400 + 14'(256 * half + 2 * window), 32'(open));
     table_write(14'h1400 + 14'(256 * half + 2 * window + 1), 32'(close));
+    window_open[half][window] = open;
+    window_close[half][window] = close;
+  endtask
+
+  // the acceptance rule, searched from the start window on both cycles around the stamp
+  function automatic void tt_rule(input int first, input int last, input int start, input logic [31:0] stamp,
+                                  output logic accept, output logic [3:0] next);
+    logic [31:0] base;
+    logic [31:0] earlier;
+    logic [31:0] open_extended;
+    logic [31:0] close_extended;
+    int          window;
+    int          half;
+    half = int'(active_half);
+    if ($signed(stamp - cycle_start) >= 0) begin
+      base = cycle_start;
+      earlier = prev_start;
+    end else begin
+      base = prev_start;
+      earlier = prev_start - 32'(cycle_len);
+    end
+    accept = 1'b0;
+    next = '0;
+    for (int k = 0; k <= last; k++) begin
+      window = (start + k) % (last + 1);
+      open_extended = 32'(window_open[half][first + window]) - 32'(window_widen);
+      close_extended = 32'(window_close[half][first + window]) + 32'(window_widen);
+      if (window_close[half][first + window] < window_open[half][first + window]) begin
+        close_extended = close_extended + 32'(cycle_len);
+      end
+      if (($signed(stamp - (base + open_extended)) >= 0 && $signed(base + close_extended - stamp) >= 0)
+          || ($signed(stamp - (earlier + open_extended)) >= 0 && $signed(earlier + close_extended - stamp) >= 0)) begin
+        accept = 1'b1;
+        next = (window == last) ? 4'd0 : 4'(window + 1);
+        return;
+      end
+    end
+  endfunction
+
+  // a header from its request to its verdict
+  task automatic timed_header(input int port, input logic [47:0] da, input logic [31:0] stamp,
+                              output verdict_t verdict, output int waited);
+    int asked;
+    @(negedge clk);
+    hdr_req[port] = 1'b1;
+    hdr_da[port] = da;
+    hdr_stamp[port] = stamp;
+    asked = now;
+    do begin
+      @(negedge clk);
+    end while (!hdr_gnt[port]);
+    hdr_req[port] = 1'b0;
+    do begin
+      @(negedge clk);
+    end while (!vd_valid[port]);
+    verdict = vd;
+    waited = now - asked;
+  endtask
+
+  int tt_wait_max = 0;
+  int burst_done = 0;
+
+  // eight ports at once, each with a tt header of its own flow and stamp
+  task automatic tt_burst(input string what, input logic [15:0] flows [PORTS], input logic [31:0] stamps [PORTS],
+                          input int firsts [PORTS], input int lasts [PORTS], input int starts [PORTS]);
+    tt_wait_max = 0;
+    burst_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        begin
+          verdict_t verdict;
+          int       waited;
+          logic     accept;
+          logic [3:0] next;
+          tt_rule(firsts[port], lasts[port], starts[port], stamps[port], accept, next);
+          timed_header(port, critical(flows[port]), stamps[port], verdict, waited);
+          if (waited > tt_wait_max) begin
+            tt_wait_max = waited;
+          end
+          if (verdict.accept !== accept
+              || (accept && (verdict.class_code !== CLASS_TT || verdict.window !== next
+                             || verdict.flow !== flows[port][8:0]))) begin
+            fail($sformatf("%s: port %0d verdict %0b window %0d, rule %0b window %0d", what, port, verdict.accept,
+                           verdict.window, accept, next));
+          end
+          burst_done++;
+        end
+      join_none
+    end
+    wait (burst_done == PORTS);
   endtask
 
   task automatic send_header(input int port, input logic [47:0] da, input logic [31:0] stamp,
@@ -471,6 +575,16 @@ module policer_tb;
 
   desc_t   desc;
   logic [31:0] stamp;
+  logic [15:0] burst_flows [PORTS];
+  logic [31:0] burst_stamps [PORTS];
+  int          burst_firsts [PORTS];
+  int          burst_lasts [PORTS];
+  int          burst_starts [PORTS];
+  logic [15:0] random_flows [PORTS];
+  int          random_firsts [PORTS];
+  int          random_lasts [PORTS];
+  int          random_starts [PORTS];
+  int          tt_random_wait;
 
   initial begin
     for (int p = 0; p < PORTS; p++) begin
@@ -730,6 +844,85 @@ module policer_tb;
       fail($sformatf("service time %0d", service_max));
     end
     $display("longest service %0d cycles", service_max);
+
+    // eight tt headers at once, each searching 16 windows from window 0 to
+    // its last, on flows that share their windows
+    for (int w = 0; w < 16; w++) begin
+      write_window(0, 48 + w, 30000 + 2000 * w, 31999 + 2000 * w);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      burst_flows[p] = 16'h0060 + 16'(p);
+      write_entry(burst_flows[p], CLASS_TT, 9'(1 << p), {22'd0, 4'd15, 6'd48});
+      burst_stamps[p] = CYCLE_START + 32'd61000 + 32'(p);
+      burst_firsts[p] = 48;
+      burst_lasts[p] = 15;
+      burst_starts[p] = 0;
+    end
+    tt_burst("shared windows", burst_flows, burst_stamps, burst_firsts, burst_lasts, burst_starts);
+    $display("eight 16-window searches on shared windows: longest wait %0d cycles", tt_wait_max);
+    if (tt_wait_max > TT_WAIT_LIMIT) begin
+      fail($sformatf("shared windows: a header waited %0d cycles", tt_wait_max));
+    end
+
+    // random windows, flows and stamps against the rule
+    for (int w = 0; w < 64; w++) begin
+      int open;
+      open = $urandom_range(0, int'(CYCLE_LEN) - 1);
+      write_window(0, w, open, (open + $urandom_range(20, 6000)) % int'(CYCLE_LEN));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      random_flows[p] = 16'h0070 + 16'(p);
+      random_lasts[p] = $urandom_range(0, 15);
+      random_firsts[p] = $urandom_range(0, 63 - random_lasts[p]);
+      random_starts[p] = $urandom_range(0, 15);
+      write_entry(random_flows[p], CLASS_TT, 9'hFF, {22'd0, 4'(random_lasts[p]), 6'(random_firsts[p])});
+      set_state(random_flows[p], 32'(random_starts[p]));
+      random_starts[p] = random_starts[p] % (random_lasts[p] + 1);
+    end
+    tt_random_wait = 0;
+    for (int round = 0; round < 60; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int pick;
+        int window;
+        pick = $urandom_range(0, PORTS - 1);
+        burst_flows[p] = random_flows[pick];
+        burst_firsts[p] = random_firsts[pick];
+        burst_lasts[p] = random_lasts[pick];
+        burst_starts[p] = random_starts[pick];
+        window = burst_firsts[p] + $urandom_range(0, burst_lasts[p]);
+        case ($urandom_range(0, 3))
+          0: burst_stamps[p] = CYCLE_START + 32'($urandom_range(0, int'(CYCLE_LEN) - 1));
+          1: burst_stamps[p] = CYCLE_START + 32'(window_open[0][window]) - 32'($urandom_range(0, 6));
+          2: burst_stamps[p] = CYCLE_START + 32'(window_close[0][window]) + 32'($urandom_range(0, 6));
+          default: burst_stamps[p] = CYCLE_START - 32'(CYCLE_LEN) + 32'(window_close[0][window])
+                                   + 32'($urandom_range(0, 6));
+        endcase
+      end
+      tt_burst("random", burst_flows, burst_stamps, burst_firsts, burst_lasts, burst_starts);
+      if (tt_wait_max > tt_random_wait) begin
+        tt_random_wait = tt_wait_max;
+      end
+    end
+    $display("random tt bursts: longest wait %0d cycles", tt_random_wait);
+
+    // the whole half in 16-window ranges, two flows on each, every stamp in
+    // the last window of its range
+    for (int w = 0; w < 64; w++) begin
+      write_window(0, w, 1000 + 1100 * w, 1999 + 1100 * w);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      burst_flows[p] = 16'h0060 + 16'(p);
+      burst_firsts[p] = 16 * (p % 4);
+      burst_lasts[p] = 15;
+      burst_starts[p] = 0;
+      write_entry(burst_flows[p], CLASS_TT, 9'(1 << p), {22'd0, 4'd15, 6'(burst_firsts[p])});
+      burst_stamps[p] = CYCLE_START + 32'(1500 + 1100 * (burst_firsts[p] + 15));
+    end
+    tt_burst("whole half", burst_flows, burst_stamps, burst_firsts, burst_lasts, burst_starts);
+    $display("eight 16-window searches over the whole half: longest wait %0d cycles", tt_wait_max);
+    if (tt_wait_max > TT_WAIT_LIMIT) begin
+      fail($sformatf("whole half: a header waited %0d cycles", tt_wait_max));
+    end
 
     for (int p = 0; p < PORTS; p++) begin
       if (violations[p] < header_violations[p]) begin

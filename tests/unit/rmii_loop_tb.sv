@@ -8,8 +8,11 @@ module rmii_loop_tb;
   logic clk_core = 1'b0;
   logic clk_port = 1'b0;
   logic rst_in_n = 1'b0;
+  logic port_pin_n = 1'b1;
   logic core_rst_n;
+  logic port_early_n;
   logic port_rst_n;
+  logic link_up;
 
   always #6.6665 clk_core = ~clk_core;
   always #10 clk_port = ~clk_port;
@@ -28,11 +31,28 @@ module rmii_loop_tb;
     .rst_out_n (core_rst_n)
   );
 
+  // the port side as the design resets it, seen by the core as link_up
   reset_sync u_port_rst_sync (
     .clk       (clk_port),
-    .rst_in_n  (rst_in_n),
+    .rst_in_n  (rst_in_n & port_pin_n),
+    .test_mode (1'b0),
+    .rst_out_n (port_early_n)
+  );
+
+  reset_sync u_port_hold_rst_sync (
+    .clk       (clk_port),
+    .rst_in_n  (port_early_n),
     .test_mode (1'b0),
     .rst_out_n (port_rst_n)
+  );
+
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_link_up_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (port_rst_n),
+    .q     (link_up)
   );
 
   // transmit path: core writer, fifo, launch crossing, transmitter
@@ -47,6 +67,7 @@ module rmii_loop_tb;
   logic     launch_pulse;
   logic [1:0] txd;
   logic     tx_en;
+  logic     end_toggle;
 
   cdc_fifo #(
     .WIDTH (36),
@@ -54,19 +75,23 @@ module rmii_loop_tb;
   ) u_tx_fifo (
     .wr_clk   (clk_core),
     .wr_rst_n (core_rst_n),
+    .wr_clear (!link_up),
     .wr_en    (txf_wr_en),
     .wr_data  (txf_wr_data),
     .wr_full  (txf_wr_full),
     .wr_empty (txf_wr_empty),
     .rd_clk   (clk_port),
     .rd_rst_n (port_rst_n),
+    .rd_clear (1'b0),
     .rd_en    (txf_rd_en),
     .rd_data  (txf_rd_data),
     .rd_empty (txf_rd_empty),
     .scan_en  (1'b0)
   );
 
-  toggle_sync u_launch_sync (
+  toggle_sync #(
+    .PRIME (1'b1)
+  ) u_launch_sync (
     .clk    (clk_port),
     .rst_n  (port_rst_n),
     .toggle (launch_toggle),
@@ -81,7 +106,8 @@ module rmii_loop_tb;
     .fifo_data  (txf_rd_data),
     .fifo_empty (txf_rd_empty),
     .txd        (txd),
-    .tx_en      (tx_en)
+    .tx_en      (tx_en),
+    .end_toggle (end_toggle)
   );
 
   // the wire, with a bit flip or a directly driven frame in place of the transmitter
@@ -126,12 +152,14 @@ module rmii_loop_tb;
   ) u_rx_fifo (
     .wr_clk   (clk_port),
     .wr_rst_n (port_rst_n),
+    .wr_clear (1'b0),
     .wr_en    (rxf_wr_en),
     .wr_data  (rxf_wr_data),
     .wr_full  (rxf_wr_full),
     .wr_empty (),
     .rd_clk   (clk_core),
     .rd_rst_n (core_rst_n),
+    .rd_clear (!link_up),
     .rd_en    (rxf_rd_en),
     .rd_data  (rxf_rd_data),
     .rd_empty (rxf_rd_empty),
@@ -176,7 +204,10 @@ module rmii_loop_tb;
   tx_word_t tx_queue [$];
 
   always @(posedge clk_core) begin
-    if (core_rst_n) begin
+    if (core_rst_n && !link_up) begin
+      tx_queue.delete();
+      txf_wr_en <= 1'b0;
+    end else if (core_rst_n) begin
       if (txf_wr_en && !txf_wr_full) begin
         void'(tx_queue.pop_front());
       end
@@ -195,7 +226,8 @@ module rmii_loop_tb;
 
   always @(posedge clk_core) begin
     if (core_rst_n) begin
-      if (sfd_pulse) begin
+      // a port reset returns the toggle to 0, a pulse while the link is down
+      if (sfd_pulse && link_up) begin
         sfd_pulses = sfd_pulses + 1;
       end
       if (rxf_rd_en && !rxf_rd_empty) begin
@@ -243,15 +275,39 @@ module rmii_loop_tb;
   int         last_gap = 0;
   bit         launch_check = 1'b1;
   bit         start_due = 1'b0;
+  int         launches = 0;
+  int         frames_started = 0;
+  logic       end_last = 1'b0;
+  bit         end_flipped = 1'b0;
 
+  // every frame starts on a launch of its own, and the end toggle flips with
+  // the last fcs dibit
   always @(posedge clk_port) begin
-    if (port_rst_n) begin
+    if (!port_rst_n) begin
+      end_last = end_toggle;
+      start_due <= 1'b0;
+    end else begin
       if (start_due && !tx_en) begin
         fail("launch did not start the frame on the next edge");
       end
       start_due <= launch_check && launch_pulse && !tx_en && (idle_run + 1 >= GAP_CYCLES);
+      if (end_flipped && tx_en) begin
+        fail("end toggle flipped before the last dibit");
+      end
+      if (tx_en_last && !tx_en && !end_flipped) begin
+        fail("frame ended without its end toggle");
+      end
+      end_flipped = end_toggle != end_last;
+      if (end_flipped && !tx_en) begin
+        fail("end toggle flipped outside a frame");
+      end
+      end_last = end_toggle;
       if (tx_en) begin
         if (!tx_en_last) begin
+          frames_started = frames_started + 1;
+          if (frames_started > launches) begin
+            fail($sformatf("frame %0d started with %0d launches given", frames_started, launches));
+          end
           last_gap = idle_run;
           if (frames_on_wire > 0 && idle_run < GAP_CYCLES) begin
             fail($sformatf("gap of %0d cycles", idle_run));
@@ -323,7 +379,9 @@ module rmii_loop_tb;
 
   always @(posedge clk_port) begin
     bit sfd_now;
-    if (port_rst_n) begin
+    if (!port_rst_n) begin
+      toggle_sample = sfd_toggle;
+    end else begin
       sfd_now = !in_frame && crs_dv && rxd == 2'b11 && sampled_crs_dv && sampled_rxd == 2'b01;
       if (sfd_now) begin
         sfd_seen = sfd_seen + 1;
@@ -390,6 +448,7 @@ module rmii_loop_tb;
   task automatic launch();
     @(negedge clk_core);
     launch_toggle = ~launch_toggle;
+    launches = launches + 1;
   endtask
 
   task automatic wait_head();
@@ -511,7 +570,7 @@ module rmii_loop_tb;
       fail($sformatf("held launch started after a gap of %0d", last_gap));
     end
 
-    // a launch with nothing at the head is ignored
+    // a launch with nothing at the head waits for its first word
     frames_before = frames_on_wire;
     launch_check = 1'b0;
     launch();
@@ -519,7 +578,62 @@ module rmii_loop_tb;
     if (frames_on_wire != frames_before || tx_en) begin
       fail("launch without a first word started a frame");
     end
+    make_payload(70, 15);
+    expect_frame(1'b0, 70, 1'b0);
+    queue_words(0, 18);
+    wait (!txf_rd_empty);
+    repeat (3) @(posedge clk_port);
+    if (!tx_en) begin
+      fail("held launch did not start the frame when its first word arrived");
+    end
+    wait_idle();
+
+    // a launch that flips with the push of the first word, or a core cycle
+    // later, at each phase of the two clocks
+    launch_check = 1'b0;
+    for (int phase = 0; phase < 6; phase++) begin
+      frames_before = frames_started;
+      @(posedge clk_port);
+      #(phase * 3ns);
+      make_payload(64 + phase, 30 + phase);
+      expect_frame(1'b0, 64 + phase, 1'b0);
+      queue_words(0, 16 + (phase + 3) / 4);
+      @(posedge clk_core iff (txf_wr_en && !txf_wr_full && txf_wr_data.first));
+      repeat (phase % 2) @(posedge clk_core);
+      launch_toggle <= ~launch_toggle;
+      launches = launches + 1;
+      repeat (200) @(posedge clk_port);
+      if (frames_started != frames_before + 1) begin
+        fail($sformatf("launch with the first word's push at phase %0d lost", phase));
+      end
+      wait_idle();
+    end
     launch_check = 1'b1;
+
+    // a port reset alone with the core's launch toggle at 1 makes no launch
+    if (!launch_toggle) begin
+      send(70, 15);
+    end
+    frames_before = frames_on_wire;
+    @(posedge clk_port);
+    #3ns;
+    port_pin_n = 1'b0;
+    #5ns;
+    port_pin_n = 1'b1;
+    wait (!link_up);
+    wait (link_up);
+    make_payload(72, 24);
+    expect_frame(1'b0, 72, 1'b0);
+    queue_words(0, 18);
+    repeat (300) @(posedge clk_port);
+    if (frames_on_wire != frames_before || tx_en) begin
+      fail("a port reset made a launch");
+    end
+    launch();
+    wait_idle();
+    if (frames_on_wire != frames_before + 1) begin
+      fail("no frame after the port reset");
+    end
     send(70, 15);
 
     // fifo underrun ends the frame with a bad fcs, and the rest is dropped
