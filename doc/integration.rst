@@ -8,9 +8,11 @@ holds ten SRAMs.
 
 The block is laid out on the one-row floorplan at its fixed outline of
 5,115.20 x 1,719.04 um since run r19. The pin table below is written from
-the r32 layout database by ``make pin-table``, and the hold report in
-``doc/hold_report.rst`` comes from r32 and its sign-off's parasitics; both
-are generated and never edited by hand. The timing models were last built
+the r37 layout database by ``make pin-table``, and the hold report in
+``doc/hold_report.rst`` comes from r37 and its sign-off's parasitics; both
+are generated and never edited by hand. The scan chains give r37's figures
+from its own checks, and ``make chain-table`` writes them from the chain
+check's trace of the final database. The timing models were last built
 and checked on r32's layout after its ECO round (see Checking the views).
 Insertion figures in the clock section are r32's. Figures marked
 r15 come from the first full layout on the old 40% floorplan and are kept
@@ -196,21 +198,7 @@ Every register is a scan flop, in eight chains from ``scan_in[c]`` to
 passes from one clock tree to another. It is open while the launching clock
 is low, so it adds no shift cycle.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Registers
-     - Lockup latches
-   * - 0
-     - 3,310
-     - 1
-   * - 1 to 5, 7
-     - 3,309
-     - 1
-   * - 6, through the ``clk_apb`` registers
-     - 3,309
-     - 2
+.. include:: scan_chains.rst
 
 .. list-table::
    :header-rows: 1
@@ -228,17 +216,16 @@ is low, so it adds no shift cycle.
    * - ``clk_core``, ``clk_port``, ``clk_apb``
      - one 25 MHz test clock on all three pins
 
-A pattern is shifted in for 3,310 cycles and out while the next one goes in.
 The ten SRAMs are not in the chains, and their outputs are captured only
 through the registers beside them.
 
 Supply
 ------
 
-The supply nets are ``VDD`` and ``VSS``. Their pins are met5 straps 3.2 um
-wide across the whole width of the block, 18 for each net at a pitch of
-100 um, the two nets alternating every 50 um (positions in the strap table
-above). They continue the chip's met5 grid. Every SRAM's supply pins are
+The supply nets are ``VDD`` and ``VSS``. Their pins are met5 straps 10 um
+wide across the whole width of the block, 17 for each net at a pitch of
+100 um, the two nets alternating every 50 um, and one more 6 um strap a net
+on the SRAM rings (positions in the strap table above). They continue the chip's met5 grid. Every SRAM's supply pins are
 joined to the straps that cross it.
 
 The block is fed at both ends of every strap, 36 points a net on its west
@@ -250,10 +237,11 @@ supply held ideal at those points, the static drop of r19 is 34.2 mV on VDD
 (``doc/plan.rst``, Power), which the drop on VSS shows.
 
 The block's drop adds to the chip grid's. Of the 3% allowed in all, the plan
-gives the block 2% (36 mV) and the chip grid 1% (18 mV). r19 keeps within
-that share on VDD and not on VSS, where only 0.4% (7 mV) is left to the chip
-grid at that current; the specification's 3% limit on the block alone is
-met.
+gives the block 2% (36 mV) and the chip grid 1% (18 mV). On the 3.2 um
+straps of r19 the block misses its share on VSS, which leaves only 0.4%
+(7 mV) to the chip grid at that current. The straps are now 10 um wide and
+the ring straps 6 um, and no layout with them has been judged yet, so the
+block's drop on this grid is not known.
 
 SRAMs
 -----
@@ -380,6 +368,9 @@ straps. The same session writes both netlists.
      - ``doc/hold_report.rst``, hold by corner and mode with the hold cells
    * - ``make pin-table``
      - ``doc/pins.rst``, the outline, pins and straps of this document
+   * - ``make chain-table``
+     - ``doc/scan_chains.rst``, the scan chains of this document, from the
+       chain check's trace of the final database
 
 Each takes ``BUILD`` for the flow's folder and ``NUM_CORES`` for its
 threads. ``RUN`` names the run in the generated files.

@@ -69,9 +69,11 @@ discarded, when any of the following holds:
 - it is shorter than 64 or longer than 1518 bytes, FCS included,
 - the receive FIFO was full while the frame arrived.
 
-The arrival stamp of a frame is the value of the local count at the last dibit
-of the start-of-frame delimiter, as the core sees it (see Time base). Its error
-is at most 2 core cycles plus one port cycle, 46.7 ns.
+The arrival stamp of a frame is the value of the local count while the last
+dibit of its start-of-frame delimiter is on the pins, in the port cycle before
+the ``clk_port`` edge that samples it. A PCF's residence runs from this
+instant to its delimiter on the egress pins (see Forwarding). The stamp's
+error is at most 2 core cycles plus one port cycle, 46.7 ns.
 
 Transmit. A frame on ``rmii_txd`` is 7 bytes of 0x55, one byte of 0xD5, the
 stored frame bytes and a freshly computed FCS, with ``rmii_tx_en`` high from
@@ -111,7 +113,12 @@ FCS.
      - egress mask, bit *i* for port *i*
 
 ``host_rx_ready`` is registered. It is low during a core reset, while the
-tables are swept after it, and while the switch is disabled. A host frame is
+tables are swept after it, and while the switch is disabled. A host frame
+whose words stop when the switch is disabled is finished once the switch is
+enabled again. The arrival stamp of a host frame, from which a PCF's permanence point
+and transparent clock count, is the local count in the cycle after its header
+word moves, or later while the core is still committing or dropping the
+previous frame. A host frame is
 dropped and counted when the start code is wrong, the class is TT or unused,
 the mask is 0, the frame is shorter than 60 or longer than 1514 bytes, or no
 cell is free for it. After a core reset the first word is taken as a header
@@ -147,8 +154,10 @@ sent to the host with two header words ahead of the frame bytes.
      - arrival stamp on the local count
 
 When ``host_tx_ready`` stays low for the number of cycles in HOST_STALL (not
-0), the frames still queued for the host are released and counted. The frame
-already being presented stays on the stream until it moves.
+0), the frames still queued for the host are released and counted. While it
+stays low, the release repeats every HOST_STALL cycles and takes the frames
+queued since the last one. The frame already being presented stays on the
+stream until it moves.
 
 ``host_irq`` is registered and high while any bit of IRQ_STATUS is set whose
 bit in IRQ_ENABLE is set.
@@ -158,7 +167,7 @@ APB3 slave
 
 ``apb_*`` follows APB3 on ``clk_apb``. Addresses are byte addresses and only
 word accesses exist, so ``apb_paddr[1:0]`` is ignored. An access takes at
-least 4 ``clk_apb`` cycles in its access phase, since it is carried into the
+least 7 ``clk_apb`` cycles in its access phase, since it is carried into the
 core clock and back. One answered with an error because the core is in reset
 takes 2. ``apb_pslverr`` is high with ``apb_pready`` when:
 
@@ -169,7 +178,8 @@ takes 2. ``apb_pslverr`` is high with ``apb_pready`` when:
 An access to a table waits while the tables are swept after a core reset, and
 while the datapath uses the same memory in that cycle. An access to a counter
 waits up to 73 core cycles for the counter's turn at the shared adder. Other
-registers do not wait.
+registers do not wait, and an access to one takes at most 9 ``clk_apb``
+cycles in its access phase, or 8 when an idle cycle precedes its setup phase.
 
 Address map
 -----------
@@ -192,6 +202,7 @@ Registers
 ---------
 
 Fields not named read 0 and ignore writes. RW fields reset to the value given.
+An offset in 0x000 to 0x3FF that names no register is not mapped.
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +227,8 @@ Fields not named read 0 and ignore writes. RW fields reset to the value given.
    * - 0x00C
      - IRQ_STATUS
      - W1C
-     - [7:0] port blocked by the guardian, [15:8] frame cut by a port or
-       core reset, [16] host frame dropped, [17] host queue released,
+     - [7:0] port blocked by the guardian, [15:8] frame cut by a port
+       reset, [16] host frame dropped, [17] host queue released,
        [18] frame not queued for a full egress queue
    * - 0x010
      - IRQ_ENABLE
@@ -231,7 +242,9 @@ Fields not named read 0 and ignore writes. RW fields reset to the value given.
    * - 0x018
      - GUARD_THRESHOLD
      - RW
-     - [3:0] violations that block a port (4). 0 never blocks.
+     - [3:0] violations that block a port (4). 0 never blocks. A port is
+       blocked at the violation that brings its count to the threshold or
+       above, so a lower threshold blocks nothing by itself.
    * - 0x01C
      - CT_MARKER
      - RW
@@ -244,9 +257,11 @@ Fields not named read 0 and ignore writes. RW fields reset to the value given.
    * - 0x024
      - OFFSET_STEP
      - RW
-     - [15:0] signed step of the synchronized time in core cycles. A write
-       moves the start of the cluster cycle after the next one, so the step
-       is taken at the second boundary after the write.
+     - [15:0] signed step of the synchronized time in core cycles (0). A
+       write moves the start of the cluster cycle after the next one, so the
+       step is taken at the second boundary after the write. A second write
+       before the next boundary replaces the first. Reads return the last
+       value written.
    * - 0x028
      - SCHEDULE
      - RW
@@ -263,7 +278,9 @@ Fields not named read 0 and ignore writes. RW fields reset to the value given.
    * - 0x034
      - WINDOW_WIDEN
      - RW
-     - [7:0] cycles added on both sides of each acceptance window (4)
+     - [7:0] cycles added on both sides of each acceptance window (4). A
+       widened window reaches into the next cluster cycle but not back into
+       the one before.
    * - 0x038
      - BUFFER
      - RW
@@ -281,7 +298,8 @@ Fields not named read 0 and ignore writes. RW fields reset to the value given.
    * - 0x044
      - LOCAL_TIME
      - RO
-     - local count
+     - local count, 0 in reset and 1 after the first ``clk_core`` edge at
+       which the core acts
    * - 0x048
      - SYNC_TIME
      - RO
@@ -314,6 +332,18 @@ Fields not named read 0 and ignore writes. RW fields reset to the value given.
 Counters are 32 bits, saturate at all ones and are set to 0 by any write.
 A read returns every event counted up to the read.
 
+A port counts a frame as received when it commits it, that is when the frame
+has arrived whole without error, passed the policer at its header and found
+every cell it needs. A committed frame whose destination queues are all full
+counts as received and as dropped. A frame dropped at its header (no
+destination, a violation, a disabled or blocked port) or for want of a cell
+counts as dropped, even if it is also in error. A frame that the policer
+rejects at its header also counts as a violation, and an RC frame rejected
+again at its commit counts as received and as a violation. A frame counts as
+sent at its launch, so a frame cut on the wire counts as sent and as cut. A
+TT frame too long for its slot counts as released unsent and as too long. A
+TT frame replaced by a newer one of its flow is counted nowhere.
+
 Flow configuration
 ------------------
 
@@ -336,7 +366,8 @@ an APB reset. Reads return the table.
    * - 19
      - valid
    * - 28:20
-     - egress mask, bit 8 the host (ignored for TT)
+     - egress mask, bit 8 the host (for TT bits 7:0 give the ports and bit 8
+       is ignored)
 
 .. list-table:: high word
    :header-rows: 1
@@ -366,7 +397,9 @@ Schedule
 --------
 
 Half *h* is at 0x5000 + 0x400\ *h*. Times in the schedule are offsets from the
-start of the cluster cycle in core cycles, 20 bits, below CYCLE_LEN.
+start of the cluster cycle in core cycles, 20 bits, below CYCLE_LEN. Every
+word keeps and reads back all 32 bits written, and bits 31:20 of a window word
+are not used.
 
 .. list-table::
    :header-rows: 1
@@ -439,15 +472,28 @@ the egress port, at 873,813 units per core cycle. The host copy is not
 changed.
 
 TT. A TT frame is accepted when its arrival stamp lies in one of its flow's
-windows, widened by WINDOW_WIDEN on each side, on the cluster cycle that
-contains the stamp. The search starts at the flow state's next window and
-steps forward through the flow's windows. A hit sets the next window to the
-one after it. The frame is kept in the flow state, not in a queue, and is sent
-by each port of its mask at that port's next dispatch point for its flow. A
-newer TT frame of the same flow replaces it for every port that has not yet
-started it. A frame that would not end, with its gap and a guard band of 12
-cycles, before the port's following dispatch point is released and counted as
-too long, not sent.
+windows, widened by WINDOW_WIDEN on each side, as placed on the cluster cycle
+that contains the stamp or on the cycle before it. Widening therefore reaches
+past the end of a cycle but not back past its start, and a frame slightly
+early for a window at the start of a cycle is rejected as a violation. The
+search visits each of the flow's windows once, from the flow state's next
+window to the last and on from the first. A hit sets the next window to the
+one after it, or to 0 after the last. While the schedule is disabled, windows
+are counted from the frozen CYCLE_START.
+
+The frame is kept in the flow state, not in a queue. The dispatcher of each
+port in its mask reads the flow's record PREFETCH_LEAD (64 cycles) before each
+dispatch point of the flow on that port, and sends the frame at the first
+point whose read comes after the frame's commit. With no other commit
+waiting, the commit starts 14 or 15 cycles after ``rmii_crs_dv`` falls at the
+frame's end, so a frame that ends 78 cycles or more before a point goes at
+that point, and one that ends 76 cycles or fewer before it goes at the next.
+No dispatch point is placed while the schedule is disabled, so an accepted
+frame then waits for a point that its port already holds or that is placed
+once the schedule is enabled. A newer TT frame of the same flow replaces it
+for every port that has not yet started it. A frame that would not end, with
+its gap and a guard band of 12 cycles, before the port's following dispatch
+point is released and counted as too long, not sent.
 
 RC. An RC frame is accepted when its flow's state is not valid, or when its
 stamp is at least the last accepted stamp plus the minimum gap less
@@ -476,6 +522,11 @@ when its destination queues are all full. The queue limits are 2 PCF, 4 RC
 high, 4 RC low and 8 BE frames per egress port, and 16 frames for the host.
 A frame for a full queue is not queued there and is counted once.
 
+A frame whose first word reaches the core side of the receive FIFO while its
+port is disabled in PORT_ENABLE or blocked by the guardian, while the switch
+is disabled, or while the flow state is swept after a core reset is dropped
+and counted as dropped. A blocked port still sends.
+
 Collisions
 ----------
 
@@ -499,7 +550,6 @@ Collisions
        guard band. Otherwise the TT frame goes and the PCF waits.
    * - A launch during a frame or its gap
      - The transmitter keeps one pending launch and starts when the gap ends.
-       The dispatcher never causes this in normal operation.
    * - A host frame and a port frame for one egress queue
      - Queued in commit order. The order between two frames that end in the
        same cycle is free.
@@ -523,10 +573,12 @@ Resets
      - Every core register, queue and counter is cleared, so every buffered
        frame is lost. The receive and transmit FIFOs and their toggle
        synchronizers are reset at both ends, and the transmitters stop at
-       once. ``host_rx_ready`` and ``host_tx_valid`` are low. APB accesses to
-       registers and tables end with ``apb_pslverr`` and have no effect.
-       After release, the flow state is cleared over 512 cycles, while the
-       ports and table accesses wait. A staged flow-entry low word is lost.
+       once. Frames it cuts are counted nowhere. ``host_rx_ready`` and
+       ``host_tx_valid`` are low. APB accesses to registers and tables end
+       with ``apb_pslverr`` and have no effect. After release, the flow
+       state is cleared over 512 cycles, while the ports and table accesses
+       wait. The flow configuration and the schedule keep their contents. A
+       staged flow-entry low word is lost.
    * - ``rst_port_n``
      - The receivers, transmitters, FIFOs and toggle synchronizers of all
        eight ports are reset at both ends. A frame being received is cut and
@@ -539,7 +591,9 @@ Resets
        that is lost in the port and counted nowhere. Nothing restarts until
        both ends have left reset. The core, the host streams and APB go on.
    * - ``rst_apb_n``
-     - The APB slave and its handshake into the core are reset at both ends.
-       A staged flow-entry low word is lost. A core access started before the
-       reset may complete in the core, and its answer is dropped. Accesses
-       after the reset behave normally.
+     - The APB slave is reset, and the core closes its end of the
+       handshake until an access that it had taken is finished. That access
+       completes in the core and its answer is dropped. A staged flow-entry
+       low word is lost. An access set up after the reset waits until the
+       handshake has opened again, up to 30 ``clk_apb`` cycles in its access
+       phase, and then behaves normally.

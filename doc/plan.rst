@@ -333,6 +333,15 @@ cycles, enough to read the first words through the buffer's read arbiter. The fr
 horizon if it holds none. It then reads the first words into the transmit
 FIFO and toggles the launch at *T*.
 
+``wire_free`` comes from the transmitter. With the last FCS dibit of every
+frame it flips an end toggle, which the dispatcher sees through a two-flop
+synchronizer and one more register. No frame is chosen between a launch and the
+report of its end. After the report, the next launch toggles 69 to 70 core
+cycles after the last FCS dibit. The port-side synchronizer then samples it two
+port edges before the 48-cycle gap ends, and the frame starts as the gap ends.
+Each estimate of ``wire_free`` therefore spans one frame, and a train of frames
+keeps the port's own rate whatever the ratio of the two clocks.
+
 PCF. The permanence point is the arrival stamp plus PCF_DELAY less the
 transparent clock carried in the frame, taken in core cycles as
 (TC / 2\ :sup:`16` ns) x 0.075. On its way to the FIFO the transparent clock
@@ -341,8 +350,9 @@ cycles is the mean time from ``now`` reaching *T* to the delimiter's last
 dibit at the pin: the toggle flips 2 core cycles after *T*, the port-side
 synchronizer and the transmitter's output register take 2 to 3 port cycles
 after that, and the delimiter's last dibit follows the first preamble dibit by
-31 port cycles, 686.7 to 706.7 ns in all. The field's error is then within
-one port cycle.
+31 port cycles, 686.7 to 706.7 ns in all. Behind another frame the launch
+reaches the transmitter as the gap ends, within the same latency. The field's
+error is then within one port cycle at any length of busy time.
 
 Reading. The dispatcher reads its frame word by word, gives up its reference to
 each cell once its last needed word is read, and follows ``rd_link`` to the
@@ -355,6 +365,17 @@ no new frame is chosen. A frame already chosen when ``enable`` falls is read
 and launched as planned, since its words may already be in the FIFO. A link
 drop cuts the frame in hand, which is released and reported as cut.
 
+``link_up`` is the port-side reset seen through a two-flop synchronizer on
+``clk_core``, which only the core reset clears. While it is low, the core sides
+of both port FIFOs are held empty and the dispatcher's count of frames on the
+wire is cleared. The core sees ``link_up`` fall within 2 core cycles of a port
+reset, 3 with metastability, and from the next edge takes no word and sends no
+launch, so nothing changes on the core side later than 53.3 ns after the reset.
+The port side is released on the fourth ``clk_port`` edge after the reset pin
+rises, more than 60 ns after it fell, and only then samples the core's pointers
+and launch toggle again. Its launch synchronizer takes the toggle's level at
+that moment as its starting point, so a port reset alone gives no launch.
+
 Derived sizes and margins
 -------------------------
 
@@ -364,28 +385,42 @@ rate, a port holds at most the cells of the frame it receives, the frame it
 sends and one waiting frame of one cell, so *c* + 2 cells for frames of *c*
 cells. Eight ports then need 8(*c* + 2) cells. For minimum frames this is 24
 cells. BE frames are lossless while 8(*c* + 2) is within the quota of 160,
-that is up to *c* = 18, frames of 1,152 bytes. Critical traffic, with the whole
-192, is lossless up to *c* = 22, frames of 1,408 bytes. The reserve of 32 cells
-keeps one maximum frame of every critical class on its way while BE fills its
-quota.
+that is up to *c* = 18, frames of 1,152 bytes. Larger BE frames that arrive
+together share the quota and can all be dropped. Critical traffic, with the
+whole 192, is lossless up to *c* = 22, frames of 1,408 bytes. The reserve of 32
+cells keeps one maximum critical frame on its way while BE fills its quota.
+Critical frames that arrive together share it, and each one that finds no
+cell is dropped.
 
 Bandwidth. Eight ports at line rate write one word every 3 core cycles and read
-one every 3. The arbiters grant one write and one read a cycle, with the write
-first on the same bank, so the buffer has three times the needed rate.
+one every 3, and the host can write one every cycle. The arbiters grant one
+write and one read a cycle, each to its requesters in turn. A read waits for a
+port write to the same bank, and a host write waits for a read of its bank,
+seen one cycle late. The ports' writes thus keep their turns whatever the host
+sends, their reads lose at most the cycles of the port writes, one in three,
+and one cycle a run to the host, so the buffer keeps twice the ports' needed
+rate and the host takes what is left.
 
 Queues. A minimum frame takes 504 cycles on the wire. A queue that one ingress
 port feeds at line rate holds at most two frames. The limits (2 PCF, 4 RC high,
-4 RC low, 8 BE per port, 16 for the host) keep a burst of two ingress ports
-into one egress port lossless for 8 minimum frame times, 54 us, and a PCF
-behind another waiting for its permanence point. The queues are registers, so
+4 RC low, 8 BE per port, 16 for the host) keep a burst of minimum frames from
+two ingress ports into one idle egress port lossless for 7 frame times (47 us)
+of BE and 3 (20 us) of RC high or RC low, and hold a PCF behind another
+waiting for its permanence point. The queues are registers, so
 their depth is a trade of area against burst length. The host queue is deeper
 because the host reads in bursts.
 
-Verdict time. The policer serves one header at a time in at most 12 cycles, so
-eight waiting headers are served within 96 cycles. While it waits, ``rx_port``
-holds up to four words beside the two address words, and the receive FIFO
-holds FIFO_DEPTH more. Words arrive every 24 cycles, so at depth 4 the port
-can wait 8 x 24 = 192 cycles, twice the worst case.
+Verdict time. The policer takes one header at a time in at most 12 cycles, so
+eight waiting headers are taken within 96 cycles. A TT header then moves to
+its port's search slot. The issuer reads one window every two cycles for the
+slots in turn, and every slot takes each read of its half that lies in its
+flow's windows, so flows that share windows share the reads. While it waits,
+``rx_port`` holds up to four words beside the two address words, and the
+receive FIFO holds FIFO_DEPTH more. Words arrive every 24 cycles, so at depth
+4 the port can wait 8 x 24 = 192 cycles. Eight flows searching the same 16
+windows need 32 cycles of reads beside the 96. Flows with disjoint windows
+are read one after another, up to 8 x 16 x 2 = 256 cycles for sixteen windows
+each, which exceeds the 192.
 
 Stamp error. The delimiter is sampled on a port edge, crosses through two core
 flops and is stamped on the next core edge. Metastability adds up to one core
@@ -404,9 +439,11 @@ gap, visiting each entry every 4,096 cycles, every 28 ms in all.
 
 Guard band. All ports share ``clk_port``, so ingress and egress run at one
 rate, but ``clk_port`` may differ from ``clk_core`` by 200 ppm in all. Over the
-9,228 cycles of a maximum frame with its gap that is 1.9 cycles. The launch
-crosses with a spread of one port cycle, 1.5 core cycles. GUARD = 12 cycles
-covers both with 8 cycles to spare.
+9,228 cycles of a maximum frame with its gap that is 1.9 cycles. Because the
+dispatcher restarts its estimate at each frame's end report, the difference
+builds up over one frame and never over a train of frames. The launch crosses
+with a spread of one port cycle, 1.5 core cycles. GUARD = 12 cycles covers both
+with 8 cycles to spare.
 
 Launch latency. The launch toggles within 3 core cycles of the dispatch point.
 It is sampled by the first flop of the port-side synchronizer within one port
@@ -414,9 +451,15 @@ cycle and by the second on the next edge. The edge detector is combinational
 from the second flop and its delayed copy, and the transmitter registers its
 first dibit on the following edge, so the dibit leaves within 3 core cycles
 plus 3 port cycles, 100 ns, of the point, or one port cycle later when the
-first flop goes metastable. The requirement
-is 7 core plus 5 port cycles, 193.3 ns. WIRE_LATENCY = 8 core cycles bounds
-the launch-to-pin time in the dispatcher's arithmetic.
+first flop goes metastable. The transmitter is idle at the point, because the
+frame before it ended with its gap at least GUARD less the clock difference
+earlier. A launch that arrives before its first word is at the FIFO head is
+held until the word is there. A TT launch toggles no earlier than the edge that
+pushes its first word into the FIFO, and the word reaches the head one port
+cycle after the launch, so the dibit leaves within 3 core plus 5 port cycles,
+140 ns, even when either synchronizer goes metastable. The requirement is 7
+core plus 5 port cycles, 193.3 ns. WIRE_LATENCY = 8 core cycles bounds the
+launch-to-pin time in the dispatcher's arithmetic.
 
 Bounds between clocks. Each crossing is bounded by ``set_max_delay
 -ignore_clock_latency`` from its source register to its first destination
@@ -614,18 +657,18 @@ the block keeps within 2% of the supply (36 mV) and leaves 1% of the 3% to
 the chip grid. A strap of length *l* and width *w* fed at both ends with a
 uniform load *I* drops *I R* / 8 at its middle, with *R* = 0.0285 ohm per
 square x *l* / *w* on met5. With *N* straps a net over the full length of
-5,095 um, 36 mV needs *N w* of at least 50 um. Straps of 3.2 um at a pitch
-of 100 um give about 17 straps a net over the core's height, *N w* = 54 um.
-The SRAMs' current is not even, since it enters only the straps that cross
-each macro, about four a net, so the drop is measured by the sign-off with
-the current where it is drawn, and straps are added over the SRAM rows if
-the measured drop needs them.
+5,095 um, 36 mV needs *N w* of at least 50 um. The straps are 10 um wide at
+a pitch of 100 um, 17 a net over the core's height, so *N w* = 170 um and
+the even load drops about 11 mV. Straps of 3.2 um (*N w* = 54 um) met the
+even load but not the drop measured with the current where it is drawn,
+2.60% on VSS, since the SRAMs' current enters only the straps that reach
+each macro.
 
 Each SRAM's ring has met4 sides along two opposite edges and met3 sides
 along the other two, and only a met5 strap lying on a met4 side can reach it.
 Turned a quarter, the met4 sides run east to west along the SRAM's bottom and
 top edges, 1.74 um wide, with the VSS and VDD sides 3.4 um apart at each edge.
-Two straps of the other net cannot stand that close, so two more 3.2 um
+Two straps of the other net cannot stand that close, so two more 6 um
 straps cross the whole width, one on the bottom VDD side and one on the top
 VSS side of the row. Each ring is thus fed on one side and carries the
 current round through its own sides. The power script stops if a pitch-100
