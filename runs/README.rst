@@ -484,3 +484,23 @@ something is in this folder.
      - none (drc passes)
      - 1.616
      - r37_eco_r33_scope.rst
+   * - r38
+     - 8cb5e9d, base variant in a clone
+     - detailed placement, and the grid analysis of OpenROAD on it
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - r38_grid_study.rst
+   * - r39
+     - a working-tree snapshot during the fault mends, new grid
+     - detailed placement
+     - -0.439 (ideal clocks, one crossing bit not yet in the SDC)
+     - -0.44
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - r38_grid_study.rst
