@@ -392,14 +392,15 @@ cells keeps one maximum critical frame on its way while BE fills its quota.
 Critical frames that arrive together share it, and each one that finds no
 cell is dropped.
 
-Bandwidth. Eight ports at line rate write one word every 3 core cycles and read
-one every 3, and the host can write one every cycle. The arbiters grant one
-write and one read a cycle, each to its requesters in turn. A read waits for a
-port write to the same bank, and a host write waits for a read of its bank,
-seen one cycle late. The ports' writes thus keep their turns whatever the host
-sends, their reads lose at most the cycles of the port writes, one in three,
-and one cycle a run to the host, so the buffer keeps twice the ports' needed
-rate and the host takes what is left.
+Bandwidth. Eight ports at line rate write one word every 3 core cycles in sum
+and read one every 3. The host can write and read a word in every cycle. The
+arbiters grant one write and one read a cycle, each in turn among the nine
+sources, and a bank serves one of them. A port write goes first on its bank. A
+host write gives way to the reads of its bank and waits while one is pending,
+so the host is held back by ``host_rx_ready`` and never by a port. A port
+therefore writes at least one word in 9 cycles, against one in 24 at line
+rate. Reads lose at most the third of the cycles that port writes take, so
+even with the host reading in every cycle a port reads two words in 27 cycles.
 
 Queues. A minimum frame takes 504 cycles on the wire. A queue that one ingress
 port feeds at line rate holds at most two frames. The limits (2 PCF, 4 RC high,
@@ -410,17 +411,25 @@ waiting for its permanence point. The queues are registers, so
 their depth is a trade of area against burst length. The host queue is deeper
 because the host reads in bursts.
 
-Verdict time. The policer takes one header at a time in at most 12 cycles, so
-eight waiting headers are taken within 96 cycles. A TT header then moves to
-its port's search slot. The issuer reads one window every two cycles for the
-slots in turn, and every slot takes each read of its half that lies in its
-flow's windows, so flows that share windows share the reads. While it waits,
-``rx_port`` holds up to four words beside the two address words, and the
-receive FIFO holds FIFO_DEPTH more. Words arrive every 24 cycles, so at depth
-4 the port can wait 8 x 24 = 192 cycles. Eight flows searching the same 16
-windows need 32 cycles of reads beside the 96. Flows with disjoint windows
-are read one after another, up to 8 x 16 x 2 = 256 cycles for sixteen windows
-each, which exceeds the 192.
+Verdict time. The policer takes one header at a time. A BE, PCF or RC header
+is answered 9 cycles after its grant, or up to 6 cycles later when its flow
+state read waits behind another state operation. A TT header moves with its
+entry to its port's search slot 4 cycles after its grant, and the next header
+is taken, so eight TT headers that arrive together are all in their slots 33
+cycles after their requests. The schedule memory gives one word a cycle, two
+words a window. Windows are read for one slot at a time in its search order,
+and every slot compares every window of its flow that is read, so waiting
+headers share the reads. Eight searches of 16 windows then need at most the 64
+windows of a half, 128 cycles, starting 8 cycles after the requests, when the
+first start window is known. Reads made before the last header reached its
+slot may be made again, at most 10 windows or 20 cycles. A verdict follows its
+last window by at most 15 cycles, 7 to compare it and 8 to wait for the slot's
+turn, and the state reads can hold the first window back by another 6. The
+last of the eight is therefore served within 8 + 128 + 20 + 15 + 6 = 177
+cycles. While it waits, ``rx_port`` holds up to four words beside the two
+address words, and the receive FIFO holds FIFO_DEPTH more. Words arrive every
+24 cycles, so at depth 4 the port can wait 8 x 24 = 192 cycles, 15 more than
+the longest search.
 
 Stamp error. The delimiter is sampled on a port edge, crosses through two core
 flops and is stamped on the next core edge. Metastability adds up to one core

@@ -129,12 +129,13 @@ module policer
   logic [3:0]             slot_start [PORTS];
   logic [8:0]             slot_flow [PORTS];
   logic [7:0]             slot_mask [PORTS];
-  logic [15:0]            slot_covered [PORTS];
   logic [15:0]            slot_seen [PORTS];
   logic [15:0]            slot_hit [PORTS];
   logic                   join_search;
   logic [OFFSET_BITS-1:0] join_current;
   logic [OFFSET_BITS-1:0] join_before;
+  logic [31:0]            join_distance_current;
+  logic [31:0]            join_distance_before;
 
   // window reads
   logic        issuer_busy;
@@ -150,9 +151,8 @@ module policer
   logic [3:0]  pick_rel;
   logic [6:0]  pick_position;
   logic        send_close;
-  logic        issue_mark;
-  logic [6:0]  issue_position;
-  logic        issue_half;
+  logic [8:0]  flight [5];
+  logic [15:0] flight_bits;
   logic [8:0]  read_trail [2];
 
   // window returns
@@ -506,8 +506,18 @@ module policer
   assign cfg_served = cfg_rd_data[19] & (cfg_rd_data[15:0] == header_tag);
   assign join_search = (header_state == HEADER_LOOKUP) && header_cfg_return && cfg_served
                      && (cfg_rd_data[18:16] == CLASS_TT);
-  assign join_current = offset_of(header_stamp - header_base);
-  assign join_before = offset_of(header_stamp - header_before);
+
+  // distances a cycle behind the starts, still ahead of the entry, which
+  // comes in the third lookup cycle at the earliest
+  always_ff @(posedge clk) begin
+    if (header_state == HEADER_LOOKUP) begin
+      join_distance_current <= header_stamp - header_base;
+      join_distance_before <= header_stamp - header_before;
+    end
+  end
+
+  assign join_current = offset_of(join_distance_current);
+  assign join_before = offset_of(join_distance_before);
 
   // the start window comes with the state read, before or after the header
   // moves to its slot, and a start at or above the window count is brought
@@ -581,27 +591,14 @@ module policer
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (join_search && header_port == 3'(p)) begin
-        slot_covered[p] <= '0;
         slot_seen[p] <= '0;
         slot_hit[p] <= '0;
-      end else begin
-        logic [15:0] marked;
+      end else if (span_valid && slot_half[p] == span_half) begin
         logic [15:0] returned;
         logic        held;
-        marked = '0;
-        returned = '0;
-        if (pick_now && issuer == 3'(p)) begin
-          marked = 16'd1 << pick_window;
-        end
-        if (issue_mark && slot_half[p] == issue_half) begin
-          marked = marked | window_bit(issue_position, slot_first[p], slot_last[p]);
-        end
-        if (span_valid && slot_half[p] == span_half) begin
-          returned = window_bit(span_position, slot_first[p], slot_last[p]);
-        end
+        returned = window_bit(span_position, slot_first[p], slot_last[p]);
         held = ($signed(slot_current[p]) >= $signed(span_open) && $signed(span_close) >= $signed(slot_current[p]))
-              || ($signed(slot_before[p]) >= $signed(span_open) && $signed(span_close) >= $signed(slot_before[p]));
-        slot_covered[p] <= slot_covered[p] | marked | returned;
+            || ($signed(slot_before[p]) >= $signed(span_open) && $signed(span_close) >= $signed(slot_before[p]));
         slot_seen[p] <= slot_seen[p] | returned;
         slot_hit[p] <= slot_hit[p] | (returned & {16{held}});
       end
@@ -628,7 +625,7 @@ module policer
 
   always_comb begin
     logic [15:0] later;
-    pick_need = up_to(slot_last[issuer]) & ~slot_covered[issuer];
+    pick_need = up_to(slot_last[issuer]) & ~slot_seen[issuer] & ~flight_bits;
     later = from(slot_start[issuer]);
     pick_found = pick_need != '0;
     pick_window = ((pick_need & later) != '0) ? lowest_index(pick_need & later) : lowest_index(pick_need);
@@ -641,7 +638,6 @@ module policer
       issuer <= '0;
       pick_valid <= 1'b0;
       send_close <= 1'b0;
-      issue_mark <= 1'b0;
       sched_req <= 1'b0;
     end else begin
       if (!issuer_busy) begin
@@ -652,7 +648,6 @@ module policer
       end
       pick_valid <= pick_now;
       send_close <= pick_valid;
-      issue_mark <= pick_valid;
       sched_req <= pick_valid | send_close;
     end
   end
@@ -666,11 +661,35 @@ module policer
 
   assign pick_position = {1'b0, slot_first[pick_slot]} + {3'd0, pick_rel};
 
+  // windows read and not yet compared, kept from being read again
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 5; i++) begin
+        flight[i] <= '0;
+      end
+    end else begin
+      flight[0] <= {pick_valid, slot_half[pick_slot], pick_position};
+      for (int i = 1; i < 5; i++) begin
+        flight[i] <= flight[i-1];
+      end
+    end
+  end
+
+  always_comb begin
+    flight_bits = '0;
+    if (pick_valid && slot_half[pick_slot] == slot_half[issuer]) begin
+      flight_bits = window_bit(pick_position, slot_first[issuer], slot_last[issuer]);
+    end
+    for (int i = 0; i < 5; i++) begin
+      if (flight[i][8] && flight[i][7] == slot_half[issuer]) begin
+        flight_bits = flight_bits | window_bit(flight[i][6:0], slot_first[issuer], slot_last[issuer]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pick_valid) begin
       sched_addr <= {slot_half[pick_slot], pick_position, 1'b0};
-      issue_position <= pick_position;
-      issue_half <= slot_half[pick_slot];
     end else if (send_close) begin
       sched_addr[0] <= 1'b1;
     end

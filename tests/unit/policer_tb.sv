@@ -8,8 +8,9 @@ module policer_tb;
   localparam logic [31:0] CYCLE_START = 32'd1_000_000;
   localparam logic [19:0] CYCLE_LEN = 20'd75_000;
   localparam int SERVICE_LIMIT = 12;
-  // the receive fifo holds 192 cycles of words at depth 4
-  localparam int TT_WAIT_LIMIT = 160;
+  // the longest wait of eight tt headers with 16-window searches, below the
+  // 192 cycles of words that the receive side holds at depth 4
+  localparam int TT_WAIT_LIMIT = 177;
 
   // flows
   localparam logic [15:0] FLOW_PCF = 16'h0010;
