@@ -57,8 +57,12 @@ module washboard_tts
   logic core_rst_n;
   logic apb_rst_n;
   logic link_port_early_n;
-  logic link_port_rst_n;
   logic link_up;
+
+  // the port reset is also data, to the core's link_up synchronizer
+  /* verilator lint_off SYNCASYNCNET */
+  logic link_port_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   reset_sync u_core_rst_sync (
     .clk       (clk_core),

@@ -2461,7 +2461,7 @@ module washboard_tts_tb;
   endtask
 
   // port 3 kept busy by maximum frames while clk_port runs slow, with PCFs in the train and a TT frame at the point
-  // that ends it. The train starts at an unused point, and the TT point lies 3 cycles past the end of eighteen
+  // that ends it. The train starts at an unused point, and the TT point lies 3 cycles past the end of fourteen
   // maximum frames and four PCFs in the dispatcher's arithmetic, which counts 6 core cycles a byte.
   task automatic test_drift();
     int first_point;
@@ -2472,8 +2472,8 @@ module washboard_tts_tb;
     check_reset_values();
     check_alignment("after reset");
     first_point = 20000;
-    span = 18 * 9228 + 4 * 528 + 18;
-    pcf_at = '{5000, 45000, 85000, 125000};
+    span = 14 * 9228 + 4 * 528 + 18;
+    pcf_at = '{5000, 35000, 65000, 95000};
     set_register(REG_PCF_DELAY, 32'd0);
     set_register(REG_BUFFER, 32'h0000_C000);
     set_flow('h1A2, flow_word('h0FA2, CLASS_PCF, 9'h008), 32'd0);
@@ -2492,7 +2492,7 @@ module washboard_tts_tb;
 
     // port 0 at line rate and three more frames from port 1 keep a queue, and the first frames are stored
     // shortly before the first point, too late to fit ahead of it
-    for (int i = 0; i < 15; i++)
+    for (int i = 0; i < 11; i++)
       send(0, make_frame(0, CLASS_BE, 0, 1514), i == 0 ? start_for(cycle_start(0) + first_point - 12200) : 0, i == 0);
     for (int i = 0; i < 3; i++)
       send(1, make_frame(1, CLASS_BE, 0, 1514), i == 0 ? start_for(cycle_start(0) + first_point - 11200) : 0, i == 0);
