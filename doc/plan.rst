@@ -489,10 +489,13 @@ register, with ``set_false_path -hold``.
      - 20 ns
      - a word is written one write cycle and two read cycles before its
        pointer is seen, at least 26.7 ns
-   * - delimiter and launch toggles
+   * - delimiter, launch and frame-end toggles
      - 6 ns
      - inside the launch and stamp budgets above
-   * - APB request and acknowledge bits
+   * - APB request, acknowledge and link bits
+     - 10 ns
+     - below the core period
+   * - port-side reset into the core's ``link_up`` synchronizer
      - 10 ns
      - below the core period
    * - APB address, write data and read data
@@ -501,7 +504,8 @@ register, with ``set_false_path -hold``.
        them is seen
    * - raw resets to their synchronizers
      - 10 ns
-     - asynchronous assertion, released through two flops
+     - asynchronous assertion, released through two flops, four on the port
+       side
    * - scan link from a lockup latch to the next domain's first register
      - 15 ns
      - in shift the latch opens on the falling test-clock edge and the next
