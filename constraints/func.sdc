@@ -98,7 +98,7 @@ set_false_path -hold -from $toggle_from -to $toggle_to
 
 # apb request, acknowledge and link bits, below the core period
 set handshake_from [get_pins {u_apb_bridge/apb_req*/CLK u_apb_bridge/apb_closed*/CLK u_apb_bridge/core_ack*/CLK
-  u_apb_bridge/core_in_reset*/CLK u_apb_bridge/core_down*/CLK u_apb_bridge/core_closed*/CLK}]
+  u_apb_bridge/core_in_reset*/CLK u_apb_bridge/core_down*/CLK u_apb_bridge/closed*/CLK}]
 set handshake_to [get_pins {u_apb_bridge/u_*_sync/stage1_reg*/D}]
 set_max_delay 10.0 -ignore_clock_latency -from $handshake_from -to $handshake_to
 set_false_path -hold -from $handshake_from -to $handshake_to
@@ -120,11 +120,8 @@ set reset_to [get_pins {u_*_rst_sync/stage*_reg*/RESET_B}]
 set_max_delay 10.0 -ignore_clock_latency -from $reset_from -to $reset_to
 set_false_path -hold -from $reset_from -to $reset_to
 
-# the port side's reset read by the core as link_up, from its last flop and
-# through the flops' asynchronous clear from the pins, below the core period
+# the port side's reset read by the core as link_up, below the core period
 set link_from [get_pins {u_link_port_hold_rst_sync/stage2_reg*/CLK}]
 set link_to [get_pins {u_link_up_sync/stage1_reg*/D}]
 set_max_delay 10.0 -ignore_clock_latency -from $link_from -to $link_to
 set_false_path -hold -from $link_from -to $link_to
-set_max_delay 10.0 -ignore_clock_latency -from $reset_from -to $link_to
-set_false_path -hold -from $reset_from -to $link_to

@@ -224,7 +224,7 @@ Supply
 
 The supply nets are ``VDD`` and ``VSS``. Their pins are met5 straps 10 um
 wide across the whole width of the block, 17 for each net at a pitch of
-100 um, the two nets alternating every 50 um, and one more 6 um strap a net
+100 um, the two nets alternating every 50 um, and one more 3.2 um strap a net
 on the SRAM rings (positions in the strap table above). They continue the chip's met5 grid. Every SRAM's supply pins are
 joined to the straps that cross it.
 
@@ -239,8 +239,7 @@ supply held ideal at those points, the static drop of r19 is 34.2 mV on VDD
 The block's drop adds to the chip grid's. Of the 3% allowed in all, the plan
 gives the block 2% (36 mV) and the chip grid 1% (18 mV). On the 3.2 um
 straps of r19 the block misses its share on VSS, which leaves only 0.4%
-(7 mV) to the chip grid at that current. The straps are now 10 um wide and
-the ring straps 6 um, and no layout with them has been judged yet, so the
+(7 mV) to the chip grid at that current. The straps are now 10 um wide, and no layout with them has been judged yet, so the
 block's drop on this grid is not known.
 
 SRAMs

@@ -681,7 +681,7 @@ Each SRAM's ring has met4 sides along two opposite edges and met3 sides
 along the other two, and only a met5 strap lying on a met4 side can reach it.
 Turned a quarter, the met4 sides run east to west along the SRAM's bottom and
 top edges, 1.74 um wide, with the VSS and VDD sides 3.4 um apart at each edge.
-Two straps of the other net cannot stand that close, so two more 6 um
+Two straps of the other net cannot stand that close, so two more 3.2 um
 straps cross the whole width, one on the bottom VDD side and one on the top
 VSS side of the row. Each ring is thus fed on one side and carries the
 current round through its own sides. The power script stops if a pitch-100

@@ -47,7 +47,7 @@ foreach supply {vccd1 vssd1} net {VDD VSS} {
   set y [expr {$row_y0 + $side - $core_y0}]
 
   # the pitch-100 straps must clear it by the met5 spacing
-  set ring_width 6
+  set ring_width 3.2
   set distance [expr {abs(fmod($y, 50) - 25)}]
   if {$distance < $strap_width / 2.0 + $ring_width / 2.0 + 1.6} {
     error [format "the %s ring strap at %.2f um lies %.2f um from a pitch-100 strap" $net $y $distance]

@@ -33,9 +33,11 @@ lower than the sign-off's and only their shape is used:
 The drop rises parabolically from the ends to the middle, the shape of a
 long strap fed at both ends, so more than half of it is in the 5.1 mm met5
 straps. 91bcc27 widens them from 3.2 to 10 um (the plan's even-load drop
-falls from about 33 to 11 mV) and the SRAM ring straps from 3.2 to 6 um,
-the most that the met5 spacing to the pitch-100 strap beside the top VSS
-ring strap allows at that width.
+falls from about 33 to 11 mV). Its SRAM ring straps at 6 um left the VSS
+ring strap out of the grid altogether: pdngen does not build it when it
+overlaps the VDD ring side 3.4 um away, and the SRAMs' VSS pins were
+unconnected (CI's grid check, PSM-0069). The ring straps are back at
+3.2 um, with which both grids are connected at the floorplan.
 
 Not done: the analysis of the new grid on the same placement. Rebuilding
 the grid on the placed database stopped in ``pdngen`` with ``[CRITICAL
