@@ -552,9 +552,13 @@ on met4) face each other across the pair's data channel, and their address
 and control pins (``addr0[8:2]``, ``csb0``, ``web0`` and ``clk0`` on met3)
 face south, toward the logic. Port 1 faces the gaps between pairs and the
 north strip, apart from ``addr1[8:7]``, which lie high up in the data channel.
-The configuration pair (``u_cfg_ram_lo``, ``u_cfg_ram_hi``) stands at the west
-end, the buffer SRAMs in bank order in the middle three pairs, and the
-schedule and state pair (``u_sched_ram``, ``u_state_ram``) at the east end.
+The buffer SRAMs stand in bank order in the three western pairs, and the
+flow tables' four at the east end: the configuration pair (``u_cfg_ram_lo``,
+``u_cfg_ram_hi``), then the schedule and state pair (``u_sched_ram``,
+``u_state_ram``). The policer reads the configuration and the schedule in the
+same search, so the two pairs stand side by side; with the configuration
+pair at the west end the policer spread over the die's width and its paths
+from the configuration SRAM crossed it.
 
 .. list-table:: Widths across the SRAM row
    :header-rows: 1

@@ -20,13 +20,13 @@ proc sram_named {srams pattern} {
   return [dict get $srams [lindex $found 0]]
 }
 
-# the configuration pair at the west end, the buffer banks in the middle
-# three pairs and the schedule and state pair at the east end
-set order {*u_cfg_ram_lo/* *u_cfg_ram_hi/*}
+# the buffer banks in the west three pairs, and the flow tables' four
+# (configuration, schedule and state) together at the east end
+set order {}
 for {set bank 0} {$bank < 6} {incr bank} {
   lappend order "*u_buf_ram$bank/*"
 }
-lappend order *u_sched_ram/* *u_state_ram/*
+lappend order *u_cfg_ram_lo/* *u_cfg_ram_hi/* *u_sched_ram/* *u_state_ram/*
 if {[dict size $srams] != 10} {
   error "expected ten srams, found [dict size $srams]"
 }
