@@ -70,7 +70,8 @@ foreach inst [$block getInsts] {
 
 # one sram row near the north edge in mirrored pairs: the west sram of each
 # pair in R90 with its port 0 data pins east, the east one in MXR90 with
-# them west, the address pins of both south; the table pairs stand at the ends
+# them west, the address pins of both south; the buffer srams in the three
+# western pairs, the four of the flow tables in the two eastern ones
 if {[llength $srams] != 10} {
   fail "[llength $srams] srams, not 10"
 }
@@ -104,8 +105,8 @@ foreach box $boxes {
     fail [format "%s has its top edge %.2f um above a multiple of 6.9 um, not 0.8" $name [expr {fmod($y1, 6.9)}]]
   }
   set buffer [string match *u_frame_buffer/* $name]
-  if {$buffer != ($index >= 2 && $index <= 7)} {
-    fail "$name is in slot $index, the buffer srams take the middle three pairs"
+  if {$buffer != ($index <= 5)} {
+    fail "$name is in slot $index, the buffer srams take the three western pairs"
   }
   incr index
 }
