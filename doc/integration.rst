@@ -18,7 +18,11 @@ Insertion figures in the clock section are r32's. Figures marked
 r15 come from the first full layout on the old 40% floorplan and are kept
 until they are measured again. The layout is not signed off: r32's sign-off
 leaves setup, slew, three antenna nets, a shift clock window and clk_core's
-insertion and skew open (see the README).
+insertion and skew open (see the README). r41 is the first layout of the
+current RTL, on the SRAM order of 228b7d3 (buffer SRAMs in the three western
+pairs, the flow tables' four at the east end), and has not been through the
+whole sign-off; the supply figures below are r41's, and the pin table, hold
+report and scan chain figures have not been written again from it.
 
 Outline and pins
 ----------------
@@ -229,18 +233,21 @@ on the SRAM rings (positions in the strap table above). They continue the chip's
 joined to the straps that cross it.
 
 The block is fed at both ends of every strap, 36 points a net on its west
-and east edges. The sign-off's power figure of r15 is 164.7 mW at
-tt_025C_1v80 (100.9 mW of it in the SRAMs), about 92 mA at 1.8 V. With the
-supply held ideal at those points, the static drop of r19 is 34.2 mV on VDD
-(1.90%) and 46.7 mV on VSS (2.60%); on r15's 40% floorplan it was 25.8 and
-25.4 mV. Turned, each SRAM's ring is fed from one strap a net on one side
-(``doc/plan.rst``, Power), which the drop on VSS shows.
+and east edges. The sign-off's power figure of r41's routed layout (before
+its ECO round; ``signoff run --only power,ir -D stage=base``) is 187.9 mW at
+tt_025C_1v80 (100.9 mW of it in the SRAMs, 62.3 mW in the clock nets), about
+104 mA at 1.8 V. With the supply held ideal at those points, its static drop
+is 19.2 mV on VDD (1.07%) and 29.6 mV on VSS (1.64%), both worst at
+``u_buf_ram4``. On the 3.2 um straps of r19 it was 34.2 mV (1.90%) and
+46.7 mV (2.60%) at r15's 164.7 mW. Turned, each SRAM's ring is fed from one
+strap a net on one side (``doc/plan.rst``, Power), which the higher drop on
+VSS shows.
 
 The block's drop adds to the chip grid's. Of the 3% allowed in all, the plan
-gives the block 2% (36 mV) and the chip grid 1% (18 mV). On the 3.2 um
-straps of r19 the block misses its share on VSS, which leaves only 0.4%
-(7 mV) to the chip grid at that current. The straps are now 10 um wide, and no layout with them has been judged yet, so the
-block's drop on this grid is not known.
+gives the block 2% (36 mV) and the chip grid 1% (18 mV). On the 10 um straps
+r41 keeps within its share on both rails, and leaves the chip grid at least
+1% (18 mV) at that current, 1.36% (24.4 mV) on VSS and 1.93% (34.8 mV) on
+VDD. The final layout after the ECO round has not yet been judged.
 
 SRAMs
 -----
@@ -248,7 +255,9 @@ SRAMs
 The block holds ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x
 416.54 um in R0), turned a quarter in one row along the north edge (R90 and
 MXR90 in mirrored pairs), the data pins of port 0 facing each pair's shared
-channel and its address and control pins facing south.
+channel and its address and control pins facing south. The six buffer SRAMs
+take the three western pairs, and the configuration pair and the schedule
+and state pair the two eastern ones.
 Port 1, the read port, is tied off inside the block: ``csb1`` is held high
 by a tie cell, ``clk1`` and ``addr1`` are held low, and ``dout1`` is left
 open. None of their pins reaches the block's boundary. The SRAMs have only a

@@ -679,7 +679,9 @@ a pitch of 100 um, 17 a net over the core's height, so *N w* = 170 um and
 the even load drops about 11 mV. Straps of 3.2 um (*N w* = 54 um) met the
 even load but not the drop measured with the current where it is drawn,
 2.60% on VSS, since the SRAMs' current enters only the straps that reach
-each macro.
+each macro. On the 10 um straps the sign-off's static drop of r41's routed
+layout is 1.07% on VDD and 1.64% on VSS at 187.9 mW, both worst at
+``u_buf_ram4``.
 
 Each SRAM's ring has met4 sides along two opposite edges and met3 sides
 along the other two, and only a met5 strap lying on a met4 side can reach it.

@@ -504,3 +504,23 @@ something is in this folder.
      - not routed
      - not read
      - r38_grid_study.rst
+   * - r40
+     - db9eba3, clean checkout, new build folder
+     - stopped in the global routing stage: setup -2.247 after the tree's repair (123 endpoints), global routing overflow 5,545 after 30 extra iterations
+     - -4.917 at placement (ideal clocks), -2.247 after the tree
+     - -273.09 at placement
+     - +0.050 after the tree (flow's corners)
+     - 5,545
+     - not routed
+     - not read
+     - r40_clean_checkout_split_tables.rst
+   * - r41
+     - 228b7d3 after placement (r40's synthesis; floorplan and placement at 3 threads on the new SRAM order)
+     - stopped for the landing in the detailed route of the ECO round (88,672 violations after its 0th iteration); no GDS of the round, no whole sign-off; power and ir pass on the base route (``--only power,ir -D stage=base``: VSS 1.64%, VDD 1.07%)
+     - -0.179 on the routed layout before the ECO round (sign-off's extraction), +0.106 on the round's estimate
+     - -0.972 before the round (the round's timing)
+     - +0.041 (ff, shift) before the round, +0.055 (ff) on the estimate
+     - none
+     - 0 router violations after the base route
+     - not read
+     - r41_east_tables.rst

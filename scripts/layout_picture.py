@@ -43,7 +43,7 @@ UNITS = [
     ("u_schedule_walker", (0, 0, 0)),
     ("u_guardian", (255, 0, 150)),
     ("u_time_base", (0, 160, 255)),
-    ("u_*_rst_sync", (140, 230, 0)),
+    ("u_*_sync", (140, 230, 0)),
 ]
 
 LEVEL_COLOURS = [
@@ -171,8 +171,9 @@ def render(base, draw, height, out, generator):
 
 
 def unit_of(name):
-    if re.fullmatch(r"u_\w+_rst_sync", name):
-        return "u_*_rst_sync"
+    # the reset synchronizers and the link_up synchronizer at the top
+    if re.fullmatch(r"u_\w+_sync", name):
+        return "u_*_sync"
     return name
 
 
