@@ -339,7 +339,8 @@ counts as received and as dropped. A frame dropped at its header (no
 destination, a violation, a disabled or blocked port) or for want of a cell
 counts as dropped, even if it is also in error. A frame that the policer
 rejects at its header also counts as a violation, and an RC frame rejected
-again at its commit counts as received and as a violation. A frame counts as
+again at its commit counts as received and as a violation, as does a TT frame
+whose entry is no longer a valid TT entry when it is committed. A frame counts as
 sent at its launch, so a frame cut on the wire counts as sent and as cut. A
 TT frame too long for its slot counts as released unsent and as too long. A
 TT frame replaced by a newer one of its flow is counted nowhere.
@@ -427,7 +428,11 @@ Flow state
 The flow state of entry *n* is at 0x6000 + 4\ *n*. It is cleared in the 512
 cycles after a core reset. The host reads it and can write it, for example to
 clear it when a flow is changed. A write meets the datapath in an order that is
-free.
+free. A high-word write that makes an entry a valid TT entry, or makes a valid
+TT entry invalid or of another class, also writes 0 to the entry's flow state,
+and the cells of a TT frame buffered there are given back. The cells of a
+frame therefore come back in either order of the entry write and the state
+write.
 
 .. list-table::
    :header-rows: 1
@@ -541,6 +546,11 @@ Collisions
    * - Two dispatchers on one TT flow state
      - Each clears its own pending bit in its own read-modify-write. Their
        order is free, and the outcome does not depend on it.
+   * - A flow-entry write and a commit of a frame of that entry
+     - A commit made after the write is judged by the new entry. A TT frame
+       whose entry is no longer a valid TT entry is released, and an RC frame
+       whose entry has become a valid TT entry is rejected. A TT frame
+       committed before the write is given back by the write.
    * - A TT commit and a dispatcher on one TT flow state
      - Whichever comes first is done whole. A dispatcher that cleared its bit
        first sends the older frame. A commit that came first releases the older
@@ -573,7 +583,10 @@ Resets
      - Every core register, queue and counter is cleared, so every buffered
        frame is lost. The receive and transmit FIFOs and their toggle
        synchronizers are reset at both ends, and the transmitters stop at
-       once. Frames it cuts are counted nowhere. ``host_rx_ready`` and
+       once. Frames it cuts are not counted, but what is left of a frame
+       still arriving after the release is: on a port as dropped, or as a
+       receive error once the switch and the port are enabled again, and
+       from the host as a host frame dropped. ``host_rx_ready`` and
        ``host_tx_valid`` are low. APB accesses to registers and tables end
        with ``apb_pslverr`` and have no effect. After release, the flow
        state is cleared over 512 cycles, while the ports and table accesses
@@ -588,7 +601,9 @@ Resets
        IRQ_STATUS records each cut frame. A frame being received counts as
        cut once its first word has reached the core side of the receive
        FIFO, about 48 port cycles after its delimiter. A frame reset before
-       that is lost in the port and counted nowhere. Nothing restarts until
+       that is lost in the port. What is left of it, if it is still arriving
+       after the release, counts as a receive error, or as dropped while the
+       port or the switch is disabled. Nothing restarts until
        both ends have left reset. The core, the host streams and APB go on.
    * - ``rst_apb_n``
      - The APB slave is reset, and the core closes its end of the

@@ -232,10 +232,14 @@ readers and 18 the policer.
    * - ``st_req``, ``st_op``, ``st_flow``, ``st_wdata``, ``st_min_delta``
      - A state operation for the policer, done whole before any other
        operation on the state memory. ST_READ returns the word.
-       ST_COMMIT_TT writes ``st_wdata`` and returns the old word.
-       ST_COMMIT_RC passes when the old word is not valid or its stamp is at
-       most the new stamp (``st_wdata[30:0]``) less ``st_min_delta``, on a
-       31-bit wrapped difference, and then writes ``{1, stamp}``.
+       ST_COMMIT_TT passes and writes ``st_wdata`` when the entry is a valid
+       TT entry, and returns the old word. ST_COMMIT_RC passes when the
+       entry is not a valid TT entry and the old word is not valid or its
+       stamp is at most the new stamp (``st_wdata[30:0]``) less
+       ``st_min_delta``, on a 31-bit wrapped difference, and then writes
+       ``{1, stamp}``. Both commits read the entry with the state, in the
+       same operation, and wait for a cycle in which the policer does not
+       read the configuration.
    * - ``st_ack``, ``st_pass``, ``st_rdata``
      - The response pulse.
    * - ``tt_req[p]``, ``tt_flow[p]``
@@ -246,7 +250,11 @@ readers and 18 the policer.
        the frame.
    * - ``tb_*``
      - Table access for the registers, word address ``paddr[15:2]``. The
-       datapath goes first.
+       datapath goes first. A state write and an entry's high-word write
+       first read the entry. The state write gives back the references of a
+       TT frame that it removes when that entry is a valid TT entry, and the
+       entry write, when it changes whether the entry is a valid TT entry,
+       writes 0 to the state in the same way.
    * - ``busy``
      - High during the sweep after reset.
 

@@ -90,6 +90,9 @@ module flow_tables
   logic        tb_state_pending;
   logic        tb_class_pending;
   logic        tb_holds_tt;
+  logic        tb_is_config;
+  logic        tb_makes_tt;
+  logic        tb_clear_pending;
   logic        tb_take;
   logic        tb_on_cfg;
   logic        tb_on_sched;
@@ -157,6 +160,12 @@ module flow_tables
   logic [31:0] engine_write_word;
   logic [7:0]  engine_dropped;
   logic        engine_release;
+  logic        engine_checks_entry;
+  logic        engine_read_go;
+  logic        engine_cfg_issue;
+  logic        engine_entry_tt;
+  logic        engine_entry_tt_held;
+  logic        engine_commit_tt;
   logic        engine_policer;
   logic        engine_dispatcher;
   logic        engine_scan;
@@ -228,14 +237,17 @@ module flow_tables
   );
 
   // configuration port
-  assign cfg_scan_issue = ~cfg_rd_req & (scan_state == SCAN_CONFIG);
-  assign cfg_tb_issue = ~cfg_rd_req & (scan_state != SCAN_CONFIG) & (tb_cfg_pending | tb_class_pending);
-  assign cfg_cs = cfg_rd_req | cfg_scan_issue | cfg_tb_issue;
-  assign cfg_we = cfg_tb_issue & tb_cfg_pending & tb_is_write;
+  assign cfg_scan_issue = ~cfg_rd_req & ~engine_cfg_issue & (scan_state == SCAN_CONFIG);
+  assign cfg_tb_issue = ~cfg_rd_req & ~engine_cfg_issue & (scan_state != SCAN_CONFIG)
+                      & (tb_class_pending | (tb_cfg_pending & ~(|cfg_class_return)));
+  assign cfg_cs = cfg_rd_req | engine_cfg_issue | cfg_scan_issue | cfg_tb_issue;
+  assign cfg_we = cfg_tb_issue & ~tb_class_pending & tb_cfg_pending & tb_is_write;
 
   always_comb begin
     if (cfg_rd_req) begin
       cfg_addr = cfg_rd_addr;
+    end else if (engine_cfg_issue) begin
+      cfg_addr = engine_addr;
     end else if (cfg_scan_issue) begin
       cfg_addr = scan_entry;
     end else begin
@@ -280,7 +292,7 @@ module flow_tables
     end else begin
       cfg_valid_pipe <= {cfg_valid_pipe[0], cfg_rd_req};
       cfg_scan_return <= {cfg_scan_return[0], cfg_scan_issue};
-      cfg_tb_return <= {cfg_tb_return[0], cfg_tb_issue & tb_cfg_pending & ~tb_is_write};
+      cfg_tb_return <= {cfg_tb_return[0], cfg_tb_issue & ~tb_class_pending & tb_cfg_pending & ~tb_is_write};
       cfg_class_return <= {cfg_class_return[0], cfg_tb_issue & tb_class_pending};
       sched_p_pipe <= {sched_p_pipe[0], sched_p_req};
       sched_w_pipe <= {sched_w_pipe[0], sched_w_gnt};
@@ -296,7 +308,7 @@ module flow_tables
       state_addr = sweep_addr;
       state_wdata = '0;
     end else begin
-      state_cs = (engine_state == ENGINE_READ) | engine_write_slot;
+      state_cs = ((engine_state == ENGINE_READ) & engine_read_go) | engine_write_slot;
       state_we = engine_write_slot;
       state_addr = engine_addr;
       state_wdata = engine_write_word;
@@ -328,6 +340,7 @@ module flow_tables
   always_ff @(posedge clk) begin
     if (tb_take) begin
       tb_is_write <= tb_write;
+      tb_is_config <= tb_on_cfg;
       tb_high <= tb_addr[0];
       tb_index <= tb_on_cfg ? tb_addr[9:1] : tb_addr[8:0];
       tb_data <= tb_wdata;
@@ -350,12 +363,18 @@ module flow_tables
     end
   end
 
-  // a state write first reads its entry, since only a tt state holds cells
+  // a state write first reads its entry, since only a tt state holds cells.
+  // An entry write reads the old entry too, and clears the state when the
+  // entry starts or stops being a valid tt entry, so that a state never
+  // holds a tt frame under an entry of another class.
   always_ff @(posedge clk) begin
     if (cfg_class_return[1]) begin
       tb_holds_tt <= cfg_lo_rdata[19] & (cfg_lo_rdata[18:16] == CLASS_TT);
     end
   end
+
+  assign tb_makes_tt = stage_word[19] & (stage_word[18:16] == CLASS_TT);
+  assign tb_clear_pending = cfg_we & (tb_holds_tt != tb_makes_tt);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -370,13 +389,14 @@ module flow_tables
         tb_cfg_pending <= tb_on_cfg;
         tb_sched_pending <= tb_on_sched;
         tb_state_pending <= tb_on_state & ~tb_write;
-        tb_class_pending <= tb_on_state & tb_write;
+        tb_class_pending <= (tb_on_state | tb_on_cfg) & tb_write;
       end else begin
-        if (cfg_tb_issue) begin
-          tb_cfg_pending <= 1'b0;
+        if (cfg_tb_issue & tb_class_pending) begin
           tb_class_pending <= 1'b0;
+        end else if (cfg_tb_issue) begin
+          tb_cfg_pending <= 1'b0;
         end
-        if (cfg_class_return[1]) begin
+        if ((cfg_class_return[1] & ~tb_is_config) | tb_clear_pending) begin
           tb_state_pending <= 1'b1;
         end
         if (sched_tb_issue) begin
@@ -399,7 +419,7 @@ module flow_tables
       tb_err <= 1'b0;
     end else begin
       tb_ack <= (tb_take & tb_answer_now)
-              | (cfg_tb_issue & tb_cfg_pending & tb_is_write)
+              | (cfg_we & ~tb_clear_pending)
               | (sched_tb_issue & tb_is_write)
               | cfg_tb_return[1]
               | sched_tb_return[1]
@@ -507,7 +527,9 @@ module flow_tables
           end
         end
         ENGINE_READ: begin
-          engine_state <= ENGINE_WAIT;
+          if (engine_read_go) begin
+            engine_state <= ENGINE_WAIT;
+          end
         end
         ENGINE_WAIT: begin
           engine_state <= ENGINE_EVAL;
@@ -553,7 +575,22 @@ module flow_tables
       engine_write <= tb_is_write;
       engine_for_tb <= 1'b1;
       engine_addr <= tb_index;
-      engine_wdata <= tb_data;
+      engine_wdata <= tb_is_config ? '0 : tb_data;
+    end
+  end
+
+  // entry check
+  // a commit or a scan clear reads the entry with the state, since the host
+  // may have changed the entry after the policer or the scan last read it
+  assign engine_commit_tt = (engine_kind == KIND_PLAIN) & engine_write & ~engine_for_tb;
+  assign engine_checks_entry = engine_commit_tt | (engine_kind == KIND_RC) | (engine_kind == KIND_SCAN);
+  assign engine_read_go = ~(engine_checks_entry & cfg_rd_req);
+  assign engine_cfg_issue = (engine_state == ENGINE_READ) & engine_checks_entry & ~cfg_rd_req;
+  assign engine_entry_tt = cfg_lo_rdata[19] & (cfg_lo_rdata[18:16] == CLASS_TT);
+
+  always_ff @(posedge clk) begin
+    if (engine_state == ENGINE_EVAL) begin
+      engine_entry_tt_held <= engine_entry_tt;
     end
   end
 
@@ -606,12 +643,12 @@ module flow_tables
       engine_write_slot <= 1'b0;
     end else if (engine_state == ENGINE_EVAL) begin
       case (engine_kind)
-        KIND_PLAIN: engine_write_slot <= engine_write;
+        KIND_PLAIN: engine_write_slot <= engine_write & (~engine_commit_tt | engine_entry_tt);
         KIND_TT: engine_write_slot <= engine_tt_hit;
         default: engine_write_slot <= 1'b0;
       endcase
     end else if (engine_state == ENGINE_DECIDE) begin
-      engine_write_slot <= (engine_kind == KIND_RC) ? rc_pass : scan_expired;
+      engine_write_slot <= ((engine_kind == KIND_RC) ? rc_pass : scan_expired) & ~engine_entry_tt_held;
     end else begin
       engine_write_slot <= 1'b0;
     end
@@ -654,13 +691,13 @@ module flow_tables
   always_ff @(posedge clk) begin
     if (engine_state == ENGINE_EVAL) begin
       st_rdata <= state_rdata;
-      st_pass <= 1'b0;
+      st_pass <= engine_entry_tt;
       tt_hit <= engine_tt_hit;
       tt_head <= state_rdata[22:15];
       tt_len <= state_rdata[14:4];
     end else if (engine_state == ENGINE_DECIDE) begin
       st_rdata <= engine_old;
-      st_pass <= rc_pass;
+      st_pass <= rc_pass & ~engine_entry_tt_held;
     end
   end
 

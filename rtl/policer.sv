@@ -916,11 +916,13 @@ module policer
   assign commit_lost = commit_frame.mask & ~commit_room;
 
   // commit sequence
-  assign commit_done = ((commit_state == COMMIT_STATE_WAIT) & commit_st_return & commit_is_tt
+  // a tt commit that finds its entry no longer a valid tt entry is refused,
+  // and its own cells go back in place of an older frame's
+  assign commit_done = ((commit_state == COMMIT_STATE_WAIT) & commit_st_return & commit_is_tt & st_pass
                         & ~(st_rdata[31] & (|st_rdata[30:23])))
                      | ((commit_state == COMMIT_ENQUEUE) & ~(|commit_lost))
                      | ((commit_state == COMMIT_RELEASE) & ch_gnt);
-  assign commit_violation = (commit_state == COMMIT_STATE_WAIT) & commit_st_return & ~commit_is_tt & ~st_pass;
+  assign commit_violation = (commit_state == COMMIT_STATE_WAIT) & commit_st_return & ~st_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1015,7 +1017,7 @@ module policer
   assign enq_desc = commit_frame;
 
   always_ff @(posedge clk) begin
-    if (commit_state == COMMIT_STATE_WAIT && commit_is_tt) begin
+    if (commit_state == COMMIT_STATE_WAIT && commit_is_tt && st_pass) begin
       ch_head <= st_rdata[22:15];
       ch_cells <= cells_of(st_rdata[14:4]);
       ch_dec <= popcount9({1'b0, st_rdata[30:23]});

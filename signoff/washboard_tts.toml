@@ -132,4 +132,5 @@ reason = "rst_port_n clears only the port reset synchronizer, which resets every
 top = "washboard_tts_tb"
 files = ["tb/wtts_model_pkg.sv", "tb/washboard_tts_tb.sv"]
 plusargs = ["+test=host_rate +phase_ps=2900", "+test=launch +phase_ps=8700", "+test=drift +phase_ps=25900",
-            "+test=search +phase_ps=9700", "+test=state_clear +phase_ps=21100", "+test=state_sent +phase_ps=4300"]
+            "+test=search +phase_ps=9700", "+test=state_clear +phase_ps=21100", "+test=state_sent +phase_ps=4300",
+            "+test=flow_change +phase_ps=12700", "+test=flow_change_commit +phase_ps=26500"]

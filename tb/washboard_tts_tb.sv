@@ -575,8 +575,7 @@ module washboard_tts_tb;
   task automatic set_flow(int entry, bit [31:0] low, bit [31:0] high);
     reg_write(FLOW_CONFIG_BASE + 16'(8 * entry), low);
     reg_write(FLOW_CONFIG_BASE + 16'(8 * entry + 4), high);
-    model.flow_low[entry] = low;
-    model.flow_high[entry] = high;
+    model.write_flow(entry, low, high, apb_start_count, apb_end_count);
   endtask
 
   task automatic set_schedule_word(int half, int word, bit [31:0] value);
@@ -2460,6 +2459,130 @@ module washboard_tts_tb;
       scoreboard.error($sformatf("%0d TT frames sent, expected 1", scoreboard.tt_frames_sent));
   endtask
 
+  // one window at 2000 to 2400 and one point at 12000 in both halves, in cluster cycles of 20000
+  task automatic configure_flow_change(int entry, int tag, int port);
+    set_register(REG_GUARD_THRESHOLD, 32'd0);
+    set_flow(entry, flow_word(tag, CLASS_TT, 9'(1 << port)), tt_high(0, 1));
+    set_window(0, 0, 2000, 2400);
+    set_point(0, 0, port, entry, 12000);
+    set_point(1, 0, port, entry, 12000);
+    set_register(REG_CYCLE_LEN, 32'd20000);
+    set_register(REG_DISPATCH_COUNT, 32'h0101);
+    enable_switch(1);
+  endtask
+
+  // a TT flow state that holds a frame, cleared by the host after the flow's entry was changed, first to RC high
+  // and then to valid 0
+  task automatic test_flow_change();
+    logic [31:0] value;
+    bit [31:0] tt_low;
+    bit [31:0] tt_word;
+    int entry;
+    int tag;
+    int cycle;
+    int free_before;
+    string change;
+    wtts_frame held;
+
+    check_reset_values();
+    check_alignment("after reset");
+    entry = 'h174;
+    tag = 'h0F74;
+    tt_low = flow_word(tag, CLASS_TT, 9'h040);
+    tt_word = tt_high(0, 1);
+    configure_flow_change(entry, tag, 6);
+    for (int variant = 0; variant < 2; variant++) begin
+      cycle = 1 + 3 * variant;
+      if (variant == 1)
+        set_flow(entry, tt_low, tt_word);
+      reg_read(REG_BUFFER, value);
+      free_before = int'(value[23:16]);
+      held = send_at(2, CLASS_TT, tag, 258, cycle, 2200);
+
+      // buffered for the point at 12000
+      wait_until(cycle_start(cycle) + 6000);
+      reg_read(FLOW_STATE_BASE + 16'(4 * entry), value);
+      if (!value[31] || value[30:23] != 8'h40 || value[14:4] != 11'd258)
+        scoreboard.error($sformatf("flow state of entry %0d reads %08h while %s waits, expected %s", entry, value,
+                                   held.name(), "bit 31, mask 40 and 258 bytes"));
+      reg_read(REG_BUFFER, value);
+      if (int'(value[23:16]) != free_before - 5)
+        scoreboard.error($sformatf("%0d cells free while %s waits, expected %0d", value[23:16], held.name(),
+                                   free_before - 5));
+
+      // entry first, flow state second
+      if (variant == 0) begin
+        change = "class RC high";
+        set_flow(entry, flow_word(tag, CLASS_RC_HIGH, 9'h040), 32'd1500);
+      end
+      else begin
+        change = "valid 0";
+        set_flow(entry, tt_low & ~32'h0008_0000, tt_word);
+      end
+      reg_write(FLOW_STATE_BASE + 16'(4 * entry), 32'h0);
+      model.clear_tt_state(entry);
+      reg_expect(FLOW_STATE_BASE + 16'(4 * entry), 32'h0, "flow state after a write of 0");
+
+      // at rest two cluster cycles later
+      wait_until(cycle_start(cycle + 2) + 6000);
+      reg_read(REG_BUFFER, value);
+      if (value[23:16] != 8'd192)
+        scoreboard.error($sformatf("%0d cells free at rest after entry %0d took %s and then its flow state, %s %s",
+                                   value[23:16], entry, change, $sformatf("which held %s, was cleared,", held.name()),
+                                   $sformatf("expected 192 (%0d before the frame)", free_before)));
+    end
+    finish_run(1);
+    if (scoreboard.frames_out[6] != 0)
+      scoreboard.error($sformatf("%0d frames sent on port 6 after its TT flow was cleared, expected none",
+                                 scoreboard.frames_out[6]));
+  endtask
+
+  // a maximum TT frame whose entry is changed to RC high after its header was accepted and before its end
+  task automatic test_flow_change_commit();
+    logic [31:0] value;
+    int entry;
+    int tag;
+    wtts_frame changed;
+
+    check_reset_values();
+    check_alignment("after reset");
+    entry = 'h175;
+    tag = 'h0F75;
+    configure_flow_change(entry, tag, 3);
+    changed = send_at(5, CLASS_TT, tag, 1514, 1, 2200);
+
+    // the frame runs from 2200 to about 11300
+    wait_until(cycle_start(1) + 6000);
+    if (sending[5] != changed)
+      scoreboard.error($sformatf("bench: %s is not arriving when its entry is to be changed", changed.name()));
+    set_flow(entry, flow_word(tag, CLASS_RC_HIGH, 9'h008), 32'd1500);
+    if (changed.ingress_done)
+      scoreboard.error($sformatf("bench: %s ended before its entry was changed", changed.name()));
+
+    // read between the commit and the point's read at 11936
+    while (!changed.ingress_done)
+      wait_cycles(10);
+    wait_cycles(100);
+    reg_read(FLOW_STATE_BASE + 16'(4 * entry), value);
+    if (value[31])
+      scoreboard.error($sformatf("flow state of entry %0d reads %08h after %s ended under the RC high entry, %s",
+                                 entry, value, changed.name(), "expected bit 31 clear"));
+
+    wait_until(cycle_start(3));
+    reg_read(REG_BUFFER, value);
+    if (value[23:16] != 8'd192)
+      scoreboard.error($sformatf("%0d cells free two cluster cycles after %s, whose entry became RC high %s",
+                                 value[23:16], changed.name(), "while it arrived, expected 192"));
+    read_counter(5, COUNT_VIOLATIONS, value);
+    if (value != 1)
+      scoreboard.error($sformatf("%0d policing violations on port 5 after %s, whose entry became RC high %s",
+                                 value, changed.name(), "while it arrived, expected 1"));
+    finish_run(1);
+    if (scoreboard.frames_out[3] != 0)
+      scoreboard.error($sformatf("%0d frames sent on port 3 after its TT entry became RC high, expected none",
+                                 scoreboard.frames_out[3]));
+  endtask
+
   // port 3 kept busy by maximum frames while clk_port runs slow, with PCFs in the train and a TT frame at the point
   // that ends it. The train starts at an unused point, and the TT point lies 3 cycles past the end of fourteen
   // maximum frames and four PCFs in the dispatcher's arithmetic, which counts 6 core cycles a byte.
@@ -2623,7 +2746,7 @@ module washboard_tts_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("watchdog_us=%d", watchdog_us))
-      watchdog_us = test_name == "drift" ? 4000 : 1500;
+      watchdog_us = test_name == "drift" ? 4000 : test_name == "flow_change" ? 2500 : 1500;
     void'($urandom(seed));
 
     // the drift run has clk_port 195 ppm slow against clk_core, within the 200 ppm allowed
@@ -2656,7 +2779,7 @@ module washboard_tts_tb;
     start_up();
     if (!(test_name inside {"workload", "resets", "rc", "tt_windows", "tt_multicast", "buffer", "pcf", "schedule",
                             "policing", "settings", "horizon", "scan_reset", "host_rate", "search", "state_clear",
-                            "state_sent", "drift", "launch"})) begin
+                            "state_sent", "drift", "launch", "flow_change", "flow_change_commit"})) begin
       scoreboard.error($sformatf("no test named %s", test_name));
       report();
     end
@@ -2788,6 +2911,22 @@ module washboard_tts_tb;
     wait (started);
     if (test_name == "state_sent") begin
       test_state_sent();
+      report();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "flow_change") begin
+      test_flow_change();
+      report();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "flow_change_commit") begin
+      test_flow_change_commit();
       report();
     end
   end

@@ -78,6 +78,9 @@ package wtts_model_pkg;
   // a frame's commit is taken to follow its end on the wire within this many cycles
   localparam int COMMIT_MAX = 200;
 
+  // a frame's header is taken to be judged within this many cycles of its stamp
+  localparam int HEADER_MAX = 300;
+
   // transparent clock units per core cycle and per nanosecond
   localparam longint TC_PER_CYCLE = 873813;
   localparam real TC_PER_NS = 65536.0;
@@ -433,6 +436,11 @@ package wtts_model_pkg;
     bit [31:0] flow_low[512] = '{default: 0};
     bit [31:0] flow_high[512] = '{default: 0};
 
+    // the low word before the last host write of each entry, and the counts that the write spans
+    bit [31:0] flow_low_before[512] = '{default: 0};
+    longint flow_written_from[512] = '{default: 0};
+    longint flow_written_to[512] = '{default: 0};
+
     bit rc_valid[512] = '{default: 0};
     bit [30:0] rc_stamp[512] = '{default: 0};
     int tt_next[512] = '{default: 0};
@@ -473,6 +481,8 @@ package wtts_model_pkg;
         rc_stamp[i] = '0;
         tt_next[i] = 0;
         tt_record[i].delete();
+        flow_written_from[i] = 0;
+        flow_written_to[i] = 0;
       end
       foreach (violations[i]) begin
         violations[i] = 0;
@@ -533,6 +543,8 @@ package wtts_model_pkg;
       frame.entry = int'(identifier[8:0]);
       low = flow_low[frame.entry];
       high = flow_high[frame.entry];
+      if (tt_entry_changed(frame, identifier))
+        return;
       if (!low[19] || low[15:0] != identifier) begin
         frame.class_code = frame.intent;
         unknown_flows[frame.source]++;
@@ -552,6 +564,35 @@ package wtts_model_pkg;
                                 frame.class_code);
         end
       endcase
+    endfunction
+
+    function void write_flow(int entry, bit [31:0] low, bit [31:0] high, longint from_count, longint to_count);
+      flow_low_before[entry] = flow_low[entry];
+      flow_written_from[entry] = from_count;
+      flow_written_to[entry] = to_count;
+      flow_low[entry] = low;
+      flow_high[entry] = high;
+    endfunction
+
+    function bit serves_tt(bit [31:0] low, bit [15:0] identifier);
+      return low[19] && low[18:16] == 3'(CLASS_TT) && low[15:0] == identifier;
+    endfunction
+
+    // the header was judged under a TT entry that the host rewrote before the frame ended, so the commit no
+    // longer finds the flow TT and counts a violation
+    function bit tt_entry_changed(wtts_frame frame, bit [15:0] identifier);
+      int entry;
+      entry = frame.entry;
+      if (flow_written_to[entry] < frame.stamp || !serves_tt(flow_low_before[entry], identifier) ||
+          serves_tt(flow_low[entry], identifier))
+        return 0;
+      if (flow_written_from[entry] <= frame.stamp + HEADER_MAX) begin
+        ambiguity = $sformatf("%s met the write of entry %0d near its header", frame.name(), entry);
+        return 1;
+      end
+      frame.class_code = CLASS_TT;
+      add_violation(frame, "TT entry changed while the frame arrived");
+      return 1;
     endfunction
 
     function void police_rc(wtts_frame frame, bit [31:0] low, bit [31:0] high);

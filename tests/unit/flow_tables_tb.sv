@@ -107,6 +107,7 @@ module flow_tables_tb;
 
   int          failures = 0;
   logic [31:0] shadow [RANDOM_FLOWS];
+  logic        flow_tt [RANDOM_FLOWS];
   int          answers = 0;
   int          rc_passes = 0;
   int          rc_fails = 0;
@@ -158,9 +159,16 @@ module flow_tables_tb;
     end
   endfunction
 
-  function automatic void check_commit_tt(input int flow, input logic [31:0] value, input logic [31:0] old);
+  // a commit is refused while its entry is not a valid tt entry
+  function automatic void check_commit_tt(input int flow, input logic [31:0] value, input logic [31:0] old,
+                                          input logic pass);
     check_read(flow, old);
-    shadow[flow] = value;
+    if (pass !== flow_tt[flow]) begin
+      fail($sformatf("tt commit of %0d passed %0b, expected %0b", flow, pass, flow_tt[flow]));
+    end
+    if (flow_tt[flow]) begin
+      shadow[flow] = value;
+    end
   endfunction
 
   function automatic void check_commit_rc(input int flow, input logic [31:0] value, input logic [31:0] min_delta,
@@ -169,7 +177,7 @@ module flow_tables_tb;
     logic        expected;
     check_read(flow, old);
     delta = value[30:0] - shadow[flow][30:0];
-    expected = ~shadow[flow][31] | (~delta[30] & ({1'b0, delta} >= min_delta));
+    expected = ~flow_tt[flow] & (~shadow[flow][31] | (~delta[30] & ({1'b0, delta} >= min_delta)));
     if (pass !== expected) begin
       fail($sformatf("rc commit of %0d passed %0b, expected %0b", flow, pass, expected));
     end
@@ -300,7 +308,7 @@ module flow_tables_tb;
       end else if (choice < 6) begin
         value = {1'b1, 8'($urandom), 8'($urandom), 11'($urandom), 4'($urandom)};
         state_op(ST_COMMIT_TT, 9'(flow), value, '0, rdata, pass);
-        check_commit_tt(flow, value, rdata);
+        check_commit_tt(flow, value, rdata, pass);
       end else begin
         if (choice == 9) begin
           value = {1'b0, shadow[flow][30:0] - 31'($urandom_range(1, 100))};
@@ -344,7 +352,7 @@ module flow_tables_tb;
         end
         table_access(1'b1, 14'h1800 + 14'(flow), value, rdata, err);
         answers++;
-        check_release("host write in the random phase", release_of(shadow[flow], value));
+        check_release("host write in the random phase", flow_tt[flow] ? release_of(shadow[flow], value) : '0);
         shadow[flow] = value;
       end
       if (err) begin
@@ -539,6 +547,7 @@ module flow_tables_tb;
     if (rdata !== 32'hC000_11F3) fail("rc stamp not stored");
 
     // tt record cleared bit by bit
+    write_entry(10, {3'd0, 9'd0, 1'b1, CLASS_TT, 16'd10}, 32'd0);
     value = {1'b1, 8'b1000_0101, 8'd77, 11'd1200, 4'd2};
     state_op(ST_COMMIT_TT, 9'd10, value, '0, rdata, pass);
     begin
@@ -559,6 +568,8 @@ module flow_tables_tb;
     // a table write over a tt frame gives back the references still pending,
     // and the write answers once the release is taken
     write_entry(10, {3'd0, 9'd0, 1'b1, CLASS_TT, 16'd10}, 32'd0);
+    check_release("tt entry written again", '0);
+    table_expect(14'h180A, {1'b1, 8'b1000_0001, 8'd77, 11'd1200, 4'd2});
     write_entry(9, {3'd0, 9'd0, 1'b1, CLASS_RC_LOW, 16'd9}, 32'd1000);
     table_write(14'h180A, {1'b1, 8'b1000_0001, 8'd77, 11'd1200, 4'd5});
     check_release("same frame kept", '0);
@@ -590,6 +601,43 @@ module flow_tables_tb;
     table_write(14'h180B, 32'd0);
     check_release("invalid entry", '0);
 
+    // an entry that stops being a valid tt entry gives back its frame and
+    // clears its state, before any later state write
+    write_entry(12, {3'd0, 9'd0, 1'b1, CLASS_TT, 16'd12}, 32'd0);
+    state_op(ST_COMMIT_TT, 9'd12, {1'b1, 8'b0001_0010, 8'd40, 11'd258, 4'd1}, '0, rdata, pass);
+    if (!pass) fail("tt commit on a tt entry refused");
+    check_release("tt commit", '0);
+    write_entry(12, {3'd0, 9'd0, 1'b1, CLASS_RC_HIGH, 16'd12}, 32'd100);
+    check_release("tt entry changed to rc", {8'd40, 5'd5, 4'd2});
+    table_expect(14'h180C, 32'd0);
+    table_write(14'h180C, 32'd0);
+    check_release("state cleared after the change", '0);
+    write_entry(12, {3'd0, 9'd0, 1'b1, CLASS_TT, 16'd12}, 32'd0);
+    state_op(ST_COMMIT_TT, 9'd12, {1'b1, 8'b1000_0000, 8'd41, 11'd64, 4'd0}, '0, rdata, pass);
+    write_entry(12, {3'd0, 9'd0, 1'b0, CLASS_TT, 16'd12}, 32'd0);
+    check_release("tt entry made invalid", {8'd41, 5'd1, 4'd1});
+    table_expect(14'h180C, 32'd0);
+
+    // a commit that finds its entry of another class is refused
+    state_op(ST_COMMIT_TT, 9'd12, {1'b1, 8'b1000_0000, 8'd42, 11'd64, 4'd0}, '0, rdata, pass);
+    if (pass) fail("tt commit on an invalid entry passed");
+    table_expect(14'h180C, 32'd0);
+    write_entry(12, {3'd0, 9'd0, 1'b1, CLASS_TT, 16'd12}, 32'd0);
+    state_op(ST_COMMIT_RC, 9'd12, 32'h0000_1000, 32'd0, rdata, pass);
+    if (pass) fail("rc commit on a tt entry passed");
+    table_expect(14'h180C, 32'd0);
+
+    // an rc stamp is cleared, with nothing given back, when its entry
+    // becomes a tt entry
+    write_entry(13, {3'd0, 9'd0, 1'b1, CLASS_RC_LOW, 16'd13}, 32'd0);
+    state_op(ST_COMMIT_RC, 9'd13, 32'h7FFF_FFFF, 32'd0, rdata, pass);
+    if (!pass) fail("rc commit on an rc entry refused");
+    write_entry(13, {3'd0, 9'd0, 1'b1, CLASS_RC_HIGH, 16'd13}, 32'd0);
+    table_expect(14'h180D, 32'hFFFF_FFFF);
+    write_entry(13, {3'd0, 9'd0, 1'b1, CLASS_TT, 16'd13}, 32'd0);
+    check_release("rc entry changed to tt", '0);
+    table_expect(14'h180D, 32'd0);
+
     // scan entries: rc stale, rc fresh, tt stale, rc high stale
     write_entry(5, {3'd0, 9'd0, 1'b1, CLASS_RC_LOW, 16'd5}, 32'd1000);
     write_entry(6, {3'd0, 9'd0, 1'b1, CLASS_RC_LOW, 16'd6}, 32'd1000);
@@ -603,7 +651,8 @@ module flow_tables_tb;
 
     // random phase on flows the scan leaves alone
     for (int f = 0; f < RANDOM_FLOWS; f++) begin
-      write_entry(f, {3'd0, 9'd0, 1'b1, CLASS_TT, 16'(f)}, 32'd0);
+      flow_tt[f] = f < RANDOM_FLOWS / 2;
+      write_entry(f, {3'd0, 9'd0, 1'b1, flow_tt[f] ? CLASS_TT : CLASS_RC_LOW, 16'(f)}, 32'd0);
       state_op(ST_READ, 9'(f), '0, '0, rdata, pass);
       shadow[f] = rdata;
     end
