@@ -991,6 +991,9 @@ module washboard_tts_tb;
     wtts_frame frame;
     wtts_frame cut_host;
     logic [31:0] cut_before[8];
+    logic [31:0] released_before;
+    int cut_expected;
+    int started_before;
 
     check_reset_values();
     check_alignment("after reset");
@@ -1167,17 +1170,25 @@ module washboard_tts_tb;
     reg_expect(REG_ID, 32'h57A5_0001, "ID after an access cut by the APB reset");
     check_alignment("after the APB reset");
 
-    // a port reset while port 2 both receives and sends a frame cuts two frames there. The frames are kept short
-    // to fit within any horizon of a 3,000-cycle cluster cycle.
+    // a port reset while port 2 both receives and sends a frame cuts two frames there, and one on port 5, which
+    // sends a host frame with another queued behind it. The frames are kept short to fit within any horizon of a
+    // 3,000-cycle cluster cycle.
     wait_senders();
     wait_cycles(1000);
     for (int port = 0; port < 8; port++)
       read_counter(port, COUNT_CUT, cut_before[port]);
+    read_counter(5, COUNT_RELEASED, released_before);
     send(7, make_frame(7, CLASS_BE, 0, 400));
     wait_port_done(7);
     send(2, make_frame(2, CLASS_BE, 0, 400));
-    while (sending[2] == null || send_position[2] < 32 + 300 || rmii_tx_en[2] !== 1'b1 || out_count[2] < 300)
+    started_before = scoreboard.frames_started[5];
+    host_send(make_frame(HOST, CLASS_BE, 0, 400), CLASS_BE, 8'h20);
+    host_send(make_frame(HOST, CLASS_BE, 0, 400), CLASS_BE, 8'h20);
+    while (sending[2] == null || send_position[2] < 32 + 300 || rmii_tx_en[2] !== 1'b1 || out_count[2] < 300 ||
+           rmii_tx_en[5] !== 1'b1)
       @(posedge clk_port);
+    if (host_queue.size() > 0 || host_current != null || scoreboard.frames_started[5] != started_before + 1)
+      scoreboard.error("bench: the second host frame for port 5 was not queued behind the first at the port reset");
     #(port_period / 2.0);
     reset_start = $realtime;
     rst_port_n = 1'b0;
@@ -1188,12 +1199,26 @@ module washboard_tts_tb;
     scoreboard.extend_reset_window($realtime);
     wait_cycles(200);
     for (int port = 0; port < 8; port++) begin
+      cut_expected = port == 2 ? 2 : (port == 5 ? 1 : 0);
       read_counter(port, COUNT_CUT, value);
-      if (value - cut_before[port] != (port == 2 ? 2 : 0))
+      if (value - cut_before[port] != cut_expected)
         scoreboard.error($sformatf("frames cut on port %0d went from %0d to %0d over a port reset that cut %0d, %s",
-                                   port, cut_before[port], value, port == 2 ? 2 : 0,
+                                   port, cut_before[port], value, cut_expected,
                                    "but a frame cut on reception and one cut on the wire are two events"));
     end
+    read_counter(5, COUNT_RELEASED, value);
+    if (value - released_before != 1)
+      scoreboard.error($sformatf("frames released unsent on port 5 went from %0d to %0d over a port reset %s",
+                                 released_before, value, "that found one frame queued"));
+
+    // the queued frame's cells are free again, and so are those of the frame cut while it was read. The rest of
+    // the frame cut on port 2 still comes in and may take cells until it ends.
+    wait_port_done(2);
+    wait_cycles(200);
+    reg_read(REG_BUFFER, value);
+    if (value[23:16] != 8'd192)
+      scoreboard.error($sformatf("%0d cells free after the port reset released every frame, expected 192",
+                                 value[23:16]));
     finish_run(0);
   endtask
 
@@ -2387,10 +2412,12 @@ module washboard_tts_tb;
     finish_run(1, 500000.0);
   endtask
 
-  // eight flows of 16 windows, each frame stamped in the last window while the search starts at the first
+  // eight flows of one or two windows, then eight flows of 16 windows with each frame stamped in the last window
+  // while the search starts at the first
   task automatic test_search();
     int egress;
     int point;
+    int first_window[8] = '{15, 0, 31, 16, 47, 32, 15, 48};
 
     check_reset_values();
     check_alignment("after reset");
@@ -2398,23 +2425,34 @@ module washboard_tts_tb;
     set_register(REG_GUARD_THRESHOLD, 32'd0);
     for (int window = 0; window < 16; window++)
       set_window(0, 48 + window, 1000 + 2000 * window, 2999 + 2000 * window);
+    foreach (first_window[port])
+      if (first_window[port] < 48)
+        set_window(0, first_window[port], 1000, 2999);
     for (int port = 0; port < 8; port++) begin
       egress = (port + 1) % 8;
+      set_flow('h1C0 + port, flow_word('h0FC0 + port, CLASS_TT, 9'(1 << egress)),
+               tt_high(first_window[port], port % 2 ? 1 : 2));
+      set_point(0, port, egress, 'h1C0 + port, 10000 + 100 * port);
       point = 36000 + 100 * port;
       set_flow('h180 + port, flow_word('h0F80 + port, CLASS_TT, 9'(1 << egress)), tt_high(48, 16));
-      set_point(0, port, egress, 'h180 + port, point);
+      set_point(0, 8 + port, egress, 'h180 + port, point);
     end
     set_register(REG_CYCLE_LEN, 32'd40000);
-    set_register(REG_DISPATCH_COUNT, 32'd8);
+    set_register(REG_DISPATCH_COUNT, 32'd16);
     enable_switch(1);
 
-    // all eight delimiters in one port cycle, in the middle of window 63
+    // all eight delimiters in one port cycle, first in windows of one or two, then in the middle of window 63. The
+    // headers are searched in port order, and the window of each odd port lies 16 windows from the last window of
+    // the port before it, whose reads are still on their way when its own search starts.
+    for (int port = 0; port < 8; port++)
+      send(port, make_frame(port, CLASS_TT, 'h0FC0 + port, 60), start_for(cycle_start(0) + 2000), 1);
     for (int port = 0; port < 8; port++)
       send(port, make_frame(port, CLASS_TT, 'h0F80 + port, 60), start_for(cycle_start(0) + 32000), 1);
     wait_until(cycle_start(1) + 1000);
     finish_run(1);
-    if (scoreboard.tt_frames_sent != 8)
-      scoreboard.error($sformatf("%0d of 8 TT frames sent after searches over 16 windows", scoreboard.tt_frames_sent));
+    if (scoreboard.tt_frames_sent != 16)
+      scoreboard.error($sformatf("%0d of 16 TT frames sent after searches over one, two and 16 windows",
+                                 scoreboard.tt_frames_sent));
   endtask
 
   // a TT flow state that holds a frame, cleared by the host before the frame's point
