@@ -283,7 +283,14 @@ module policer
   // header capture
   assign take_da = hdr_da[header_port];
   assign take_stamp = hdr_stamp[header_port];
-  assign take_critical = take_da[47:16] == ct_marker;
+
+  // the marker test is made on the chosen header as the choice is taken, so
+  // that the verdict does not wait for the header multiplexer and the compare
+  always_ff @(posedge clk) begin
+    if (header_free && (|header_waiting)) begin
+      take_critical <= hdr_da[header_choice[2:0]][47:16] == ct_marker;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (header_state == HEADER_TAKE) begin
