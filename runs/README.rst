@@ -524,3 +524,33 @@ something is in this folder.
      - 0 router violations after the base route
      - not read
      - r41_east_tables.rst
+   * - r42
+     - 1840077, clean checkout, new build folder
+     - stopped in the global routing stage: its timing repair held at -2.626 (239 endpoints) from the 1,040th to the 1,110th iteration; overflow cleared after 5 extra iterations
+     - -1.586 at placement (ideal clocks), -2.314 after the tree, -2.626 in global routing's repair
+     - -23.80 at placement
+     - +0.051 after the tree (flow's corners)
+     - none
+     - not routed
+     - 4.027 (cells and SRAMs at the floorplan)
+     - r42_clean_checkout_verdict_path.rst
+   * - r43
+     - 1840077, r42's synthesis and floorplan, placement at 3 threads
+     - placement; the same figures as r42 to the last digit
+     - -1.586 at placement
+     - -23.80 at placement
+     - not timed
+     - not routed
+     - not routed
+     - 4.027
+     - r42_clean_checkout_verdict_path.rst
+   * - r44
+     - 396c572, clean checkout, new build folder (placement at 4 threads, then ``make signoff NUM_CORES=14``)
+     - see its record
+     - +0.175 at placement (ideal clocks)
+     - 0 at placement
+     - see its record
+     - see its record
+     - see its record
+     - 4.027
+     - r44_verdict_register.rst
