@@ -546,11 +546,11 @@ something is in this folder.
      - r42_clean_checkout_verdict_path.rst
    * - r44
      - 396c572, clean checkout, new build folder (placement at 4 threads, then ``make signoff NUM_CORES=14``)
-     - see its record
-     - +0.175 at placement (ideal clocks)
+     - stopped for the landing in the sign-off's extraction of the routed layout, before the ECO round; no whole sign-off
+     - +0.175 at placement (ideal clocks), +0.127 after global routing's repairs, -0.026 on the routed layout (sign-off's extraction, ss func)
      - 0 at placement
-     - see its record
-     - see its record
-     - see its record
+     - +0.018 (ss, shift) on the routed layout, ff not read
+     - none
+     - 0 router violations after the base route
      - 4.027
      - r44_verdict_register.rst

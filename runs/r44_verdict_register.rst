@@ -65,5 +65,57 @@ endpoints, clock-gate enables) to 0.000 ns in 39 iterations and 66 s, with
 300 iterations). Global routing (met1 to met4) cleared its overflow in 7
 extra iterations, 164 s: met1 49.53%, met2 40.26%, met3 44.86%, met4
 11.43%, 12.55 m of wire (r41: 12.73 m). Its repair_design took 321 s, and
-its timing repair started from -0.750 ns and was at -0.258 ns (252
-endpoints, clock-gate enables) after 70 iterations.
+its timing repair (setup margin 0.3 ns) went from -0.750 ns (252
+endpoints, clock-gate enables) to its margin in 188 s. After the hold
+repair of ``grt_post.tcl`` (443 s), worst setup +0.157 ns and hold
++0.051 ns in the flow's corners, no overflow (r41: +0.061 and +0.053).
+``grt_repair.tcl`` then took setup from -0.074 ns to +0.127 ns, hold
++0.051 ns.
+
+Detailed routing
+----------------
+
+The first detailed route took 2,929 s to no violations (88,318 after the
+0th iteration, 2,554 after the 3rd, 2 after the 5th, 0 after the 7th; r41:
+2,225 s). The antenna rounds of ``drt_post.tcl`` found 338 nets, repaired
+them and routed again to no violations, and left 31 nets (31 pins) by the
+flow's own antenna check after 1,012 s (r41: 351 and 31); the ECO round's
+antenna repair follows.
+
+Before the ECO round
+--------------------
+
+The sign-off's extraction of the routed layout (``signoff run --only
+parasitics -D stage=base``, the step whose SPEF the ECO round reads) had
+written these timing reports by the landing, worst slack of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup (ns)
+     - Worst hold (ns)
+   * - func, ss_100C_1v60
+     - -0.026 (``host_tx_ready`` to the clock-gate enable
+       ``clk_core_gate_1765``; the next path +0.019)
+     - +0.238
+   * - func, tt_025C_1v80
+     - +3.143
+     - +0.063
+   * - shift, ss and tt
+     - +17.349, +18.109
+     - +0.018, +0.063
+
+r41 before its round: -0.179 ns at ss, 5 endpoints from the same input.
+The ff reports had not been written when the landing stopped the run, and
+the slew reports were not read against the sign-off's limits (the raw
+report holds the SRAM pins' 0.04 ns limit of the kit's view, which the
+sign-off replaces under ``[[timing.macro_pin]]``).
+
+Stopped
+-------
+
+The landing stopped r44 in that extraction, before the ECO round. Its
+build folder holds every stage up to the routed layout and its GDS, by
+content stamps, so ``make signoff`` there continues from the ECO round's
+inputs. No whole sign-off has run.
