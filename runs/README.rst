@@ -546,10 +546,10 @@ something is in this folder.
      - r42_clean_checkout_verdict_path.rst
    * - r44
      - 396c572, clean checkout, new build folder (placement at 4 threads, then ``make signoff NUM_CORES=14``)
-     - stopped for the landing in the sign-off's extraction of the routed layout, before the ECO round; no whole sign-off
+     - stopped for the landing after the sign-off's extraction of the routed layout, before the ECO round; no whole sign-off
      - +0.175 at placement (ideal clocks), +0.127 after global routing's repairs, -0.026 on the routed layout (sign-off's extraction, ss func)
      - 0 at placement
-     - +0.018 (ss, shift) on the routed layout, ff not read
+     - +0.016 (ff, func and shift) on the routed layout
      - none
      - 0 router violations after the base route
      - 4.027

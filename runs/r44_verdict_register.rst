@@ -86,8 +86,8 @@ Before the ECO round
 --------------------
 
 The sign-off's extraction of the routed layout (``signoff run --only
-parasitics -D stage=base``, the step whose SPEF the ECO round reads) had
-written these timing reports by the landing, worst slack of each:
+parasitics -D stage=base``, the step whose SPEF the ECO round reads) gave,
+worst slack of each timing report:
 
 .. list-table::
    :header-rows: 1
@@ -102,20 +102,23 @@ written these timing reports by the landing, worst slack of each:
    * - func, tt_025C_1v80
      - +3.143
      - +0.063
-   * - shift, ss and tt
-     - +17.349, +18.109
-     - +0.018, +0.063
+   * - func, ff_n40C_1v95
+     - +4.521
+     - +0.016
+   * - shift, ss, tt, ff
+     - +17.349, +18.109, +18.219
+     - +0.018, +0.063, +0.016
 
-r41 before its round: -0.179 ns at ss, 5 endpoints from the same input.
-The ff reports had not been written when the landing stopped the run, and
-the slew reports were not read against the sign-off's limits (the raw
+r41 before its round: -0.179 ns at ss, 5 endpoints from the same input;
+hold +0.041 ns at ff. The slew reports were not read against the
+sign-off's limits (the raw
 report holds the SRAM pins' 0.04 ns limit of the kit's view, which the
 sign-off replaces under ``[[timing.macro_pin]]``).
 
 Stopped
 -------
 
-The landing stopped r44 in that extraction, before the ECO round. Its
+The landing stopped r44 after that extraction, before the ECO round. Its
 build folder holds every stage up to the routed layout and its GDS, by
 content stamps, so ``make signoff`` there continues from the ECO round's
 inputs. No whole sign-off has run.
