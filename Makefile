@@ -155,7 +155,6 @@ final: route
 # database is unchanged. Only the parasitics of that run are needed, not its
 # verdict, so its status is replaced by a test of the three files.
 ECO_RESULTS = $(BUILD)/results/sky130hd/washboard_tts/eco
-SIGNED = $(ECO_RESULTS)
 ECO_SPEF_DIR = $(SIGNOFF_OUT)/pre_eco/parasitics
 ECO_SPEF = $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ECO_SPEF_DIR)/$(corner).spef)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco DESIGN_CONFIG=$(CURDIR)/flow/eco.mk ECO_SPEF_DIR=$(ECO_SPEF_DIR)
@@ -183,6 +182,24 @@ eco: final $(FILL_LYT) $(FILL_RULES)
 	flow/stamp.sh record $(ECO_RESULTS)/6_1_fill.odb $(ECO_ROUTE_INPUTS)
 	test -e $(ECO_RESULTS)/6_final.gds || $(ECO_ORFS) do-6_report do-gds KLAYOUT_TECH_FILE=$(FILL_LYT)
 	test -s $(ECO_RESULTS)/6_final.gds -a -s $(ECO_RESULTS)/6_final.v
+
+# the second eco round takes out what the first left driving only diodes
+# (flow/eco2.tcl); its layout is the one that the sign-off judges
+ECO2_RESULTS = $(BUILD)/results/sky130hd/washboard_tts/eco2
+SIGNED = $(ECO2_RESULTS)
+ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2 DESIGN_CONFIG=$(CURDIR)/flow/eco2.mk
+ECO2_INPUTS = $(ECO_RESULTS)/6_final.odb flow/eco2.mk flow/eco2.tcl flow/eco_util.tcl \
+  flow/metal_fill.tcl $(FILL_RULES)
+
+.PHONY: eco2
+eco2: eco
+	flow/stamp.sh check $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_INPUTS)
+	test -e $(ECO2_RESULTS)/6_1_fill.odb || { \
+	  rm -f $(ECO2_RESULTS)/6_final.*; \
+	  $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=6_0_eco2; }
+	flow/stamp.sh record $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_INPUTS)
+	test -e $(ECO2_RESULTS)/6_final.gds || $(ECO2_ORFS) do-6_report do-gds KLAYOUT_TECH_FILE=$(FILL_LYT)
+	test -s $(ECO2_RESULTS)/6_final.gds -a -s $(ECO2_RESULTS)/6_final.v
 
 # checks of the placed database, all run before the verdict
 CHECK_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
@@ -304,7 +321,7 @@ power-sources: floorplan
 
 # the whole sign-off of the final layout and the project's own checks
 .PHONY: signoff
-signoff: eco power-sources
+signoff: eco2 power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	scripts/physical_checks.sh --odb $(SIGNED)/6_final.odb \

@@ -2,10 +2,10 @@ include = ["signoff/washboard_tts.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# the layout after the eco round; its extraction reads the routed layout
-# before it with -D stage=base
+# the layout after the second eco round (flow/eco2.tcl); the first round's
+# extraction reads the routed layout before it with -D stage=base
 [vars]
-stage = "eco"
+stage = "eco2"
 
 [files]
 synth = "build/flow/results/sky130hd/washboard_tts/base/1_synth.v"
@@ -79,8 +79,10 @@ reason = "the port side's reset, read by the core as link_up through a two-stage
 
 [[crossing]]
 scheme = "synchroniser"
+# core_closed drives the bridge's output port closed, whose name the register
+# takes in the flat netlist
 from = ["u_apb_bridge.apb_req", "u_apb_bridge.apb_closed", "u_apb_bridge.core_ack", "u_apb_bridge.core_in_reset",
-        "u_apb_bridge.core_down", "u_apb_bridge.core_closed"]
+        "u_apb_bridge.core_down", "u_apb_bridge.closed"]
 modes = ["func"]
 reason = "request and acknowledge of the APB bridge's four-phase handshake, and the link bits by which each side learns of the other's reset, each into a two-stage synchronizer of the receiving clock and reset"
 
