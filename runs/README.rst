@@ -546,11 +546,11 @@ something is in this folder.
      - r42_clean_checkout_verdict_path.rst
    * - r44
      - 396c572, clean checkout, new build folder (placement at 4 threads, then ``make signoff NUM_CORES=14``)
-     - stopped for the landing after the sign-off's extraction of the routed layout, before the ECO round; no whole sign-off
-     - +0.175 at placement (ideal clocks), +0.127 after global routing's repairs, -0.026 on the routed layout (sign-off's extraction, ss func)
-     - 0 at placement
-     - +0.016 (ff, func and shift) on the routed layout
+     - the whole sign-off of the ECO round's layout (next session, same build folder): SIGNOFF FAIL, 24 checks pass, DRC and LVS among them; crossings failed on a register's flat name, antenna and clocks only on pending rows no longer needed; slack and electrical open on one net with three dead clones (``runs/signoff.csv``)
+     - -0.267 (1 endpoint); +0.175 at placement (ideal clocks), -0.026 on the routed layout before the ECO round
+     - -0.267
+     - +0.053 (ff, func and shift)
      - none
-     - 0 router violations after the base route
-     - 4.027
+     - none (sign-off ``routing`` and ``drc``)
+     - 4.027 at the floorplan; 1.653 of standard cells after the ECO round (sign-off)
      - r44_verdict_register.rst

@@ -115,10 +115,78 @@ sign-off's limits (the raw
 report holds the SRAM pins' 0.04 ns limit of the kit's view, which the
 sign-off replaces under ``[[timing.macro_pin]]``).
 
-Stopped
--------
+The ECO round
+-------------
 
-The landing stopped r44 after that extraction, before the ECO round. Its
-build folder holds every stage up to the routed layout and its GDS, by
-content stamps, so ``make signoff`` there continues from the ECO round's
-inputs. No whole sign-off has run.
+The next session ran ``make signoff NUM_CORES=14`` in the same clone and
+build folder, which took every stage up to the routed layout by its stamps,
+extracted the routed layout again (1,687 s; the stamp of the first
+extraction had not been recorded) and ran the ECO round. Its own timing
+before any change: setup -0.025 ns at ss in func, hold +0.016 ns at ff,
+13 pins over the slew limit, 31 antenna nets. It added 437 cells (2,871.5
+um\ :sup:`2`, 217 of them diodes), resized 234 and ended at +0.226 ns setup
+at ss and +0.052 ns hold at ff in its own estimate, no slew or capacitance
+miss. The route session routed every signal net again from its guides:
+2,655 s to no violations, then four antenna rounds (194 nets and 308
+diodes, 6 and 10, 1 and 2, none; 759, 653, 607 and 487 s), no router
+violation, no net without wires.
+
+The sign-off of the ECO layout
+------------------------------
+
+``signoff run`` with ``--record`` on the ECO round's layout (stage
+``eco``), SIGNOFF FAIL after 8,330 s (DRC alone 8,322 s, LVS 5,180 s), 24
+checks passing: bench (17 of 17), coverage, mutants, gatesim, equiv, rtl,
+structure, size (107,320 cells without buffers and ties, at most 114,000),
+placement, macros, grid, routing (no open, short or rule violation), power
+(189.7 mW at tt), ir (VSS 1.64%, 29.6 mV; VDD 1.08%, 19.4 mV; both worst at
+``u_buf_ram4``, at most 2%), drc, lvs, corners, parasitics, sdc,
+constrained, exceptions and goals. Hold passes in both modes at the three
+corners, worst +0.053 ns at ff (a tx FIFO word into its scan input), +0.324
+ns at ss in func; setup in shift +17.069 ns at ss. The clock checks pass
+every item: clk_core's port registers spread 0.297 ns at ss against 0.5,
+the test clock's 1.031 ns against 1.2 in shift, clock pin slew 126 ps at
+tt against 150. No net breaks an antenna rule. Not passing:
+
+- ``slack``: setup -0.267 ns at ss in func, 1 endpoint of 61,308:
+  ``g_port[6].u_rx_port/al_req`` to ``u_host_port/ev_rx_drop``. Hold is
+  met in both modes at the three corners.
+- ``electrical``: 6 pins over the slew limit at ss and 3 at tt, in func and
+  in shift, worst ``clone59716/A`` at 1.201 ns; no capacitance miss.
+- ``crossings``: the register ``core_closed`` of the APB bridge drives the
+  bridge's output port ``closed`` and takes its name in the flat netlist,
+  so the synchronizer entry of the configuration named it wrongly; its
+  crossing into ``u_closed_sync`` was unlisted.
+- ``antenna`` and ``clocks`` pass every item, and fail only because their
+  rows in ``signoff/pending`` are no longer needed.
+
+Both timing misses come from one net. The round's setup repair failed on
+``place38930/X`` (RSZ-0075, makeBufferedNet failed) and left three
+``clkbuf_16`` clones on ``net38930`` at x = 3,407 to 3,490 um, 900 um past
+the net's last sink at ``place38930`` (x = 2,582 um), whose outputs reach
+nothing but the antenna diodes that the route session then gave their
+wires. The three clones' inputs, ``place38930/A`` and a diode on the net
+are the five slew misses at ss, and the slow edge costs
+``u_host_port/ev_rx_drop`` its setup (+0.081 ns before the round). The
+round's own timing did not see it: ``net38930`` kept the parasitics of the
+extraction before the round, and the new-net loads of
+``flow/eco_util.tcl`` cover only nets made by the round.
+
+The second ECO round
+--------------------
+
+``flow/eco2.tcl`` (``make eco2``, the variant ``eco2``) takes out every
+buffer or inverter whose output net has no port and no load but diodes,
+with those diodes, and routes their input nets again; nothing is placed or
+moved, so every other net keeps its wires. The tree builder's dummy loads
+(``clkload*``), whose outputs have no net, stay: a first try that counted
+them removed seven. On r44's ECO layout it removes the three clones, 49
+diodes and three ``scan_en`` tree leaves that drive nothing
+(``scan_en_leaf_1012``, ``_841``, ``_832``), and routes ``net38930`` and
+the two ``scan_en`` nets again. A static estimate with the sign-off's
+parasitics at ss, the clones moved behind ``place38930`` and the two nets
+given 0.25 fF/um, put ``ev_rx_drop`` at +0.270 ns.
+
+The router stops at pins without access point (DRT-1231) on nets that the
+round did not touch, as the ECO round's route session does; the script
+takes those nets' wires up and routes again.
