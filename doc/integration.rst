@@ -7,22 +7,21 @@ It takes three asynchronous clocks, one supply and a scan test mode, and
 holds ten SRAMs.
 
 The block is laid out on the one-row floorplan at its fixed outline of
-5,115.20 x 1,719.04 um since run r19. The pin table below is written from
-the r37 layout database by ``make pin-table``, and the hold report in
-``doc/hold_report.rst`` comes from r37 and its sign-off's parasitics; both
-are generated and never edited by hand. The scan chains give r37's figures
-from its own checks, and ``make chain-table`` writes them from the chain
-check's trace of the final database. The timing models were last built
-and checked on r32's layout after its ECO round (see Checking the views).
-Insertion figures in the clock section are r32's. Figures marked
-r15 come from the first full layout on the old 40% floorplan and are kept
-until they are measured again. The layout is not signed off: r32's sign-off
-leaves setup, slew, three antenna nets, a shift clock window and clk_core's
-insertion and skew open (see the README). r41 is the first layout of the
-current RTL, on the SRAM order of 228b7d3 (buffer SRAMs in the three western
-pairs, the flow tables' four at the east end), and has not been through the
-whole sign-off; the supply figures below are r41's, and the pin table, hold
-report and scan chain figures have not been written again from it.
+5,115.20 x 1,719.04 um since run r19. The layout of the current RTL is r44,
+on the SRAM order of 228b7d3 (buffer SRAMs in the three western pairs, the
+flow tables' four at the east end), and its whole sign-off of the layout
+after the ECO round gave SIGNOFF FAIL: setup at ss (-0.267 ns, 1 endpoint)
+and slew at 6 pins are open, all on one net that the second ECO round
+(``make eco2``) mends, and clk_core's insertion and the skew of clk_core,
+clk_port and the test clock miss the project's own clock check (see the
+README). The supply figures and the clock insertion delays below are r44's,
+from that sign-off and the project's own checks with its parasitics. The pin
+table (``make pin-table``), the hold report in ``doc/hold_report.rst``
+(``make hold-report``) and the scan chain table (``make chain-table``) are
+generated and never edited by hand; each names the run it was written
+from. The timing models were last checked on r32's layout after its ECO
+round (see Checking the views). Figures marked r15 come from the first full
+layout on the old 40% floorplan and are kept until they are measured again.
 
 Outline and pins
 ----------------
@@ -63,7 +62,7 @@ its clock pins, so the chip's tree must deliver each clock to the pin early
 by the block's insertion delay, to balance the block's registers against the
 chip's. The insertion delays are those of the timing models, from the pin to
 the earliest and the latest sink, rising edge, from the project's clock
-check on run r32's layout after its ECO round, with the sign-off's extracted
+check on r44's layout after its ECO round, with the sign-off's extracted
 parasitics (a layout that is not signed off).
 
 .. list-table::
@@ -77,26 +76,27 @@ parasitics (a layout that is not signed off).
      - ff_n40C_1v95
    * - ``clk_core``
      - 13.333 ns
-     - 3.99 to 4.86 ns
-     - 2.25 to 2.71 ns
-     - 1.48 to 1.77 ns
+     - 3.74 to 4.53 ns
+     - 2.10 to 2.53 ns
+     - 1.39 to 1.65 ns
    * - ``clk_port``
      - 20 ns
-     - 2.50 to 3.35 ns
-     - 1.42 to 1.88 ns
-     - 0.96 to 1.25 ns
+     - 2.27 to 3.40 ns
+     - 1.28 to 1.89 ns
+     - 0.86 to 1.24 ns
    * - ``clk_apb``
      - 25 ns
-     - 3.19 to 3.39 ns
-     - 1.79 to 1.88 ns
-     - 1.20 to 1.25 ns
+     - 3.19 to 3.38 ns
+     - 1.79 to 1.87 ns
+     - 1.20 to 1.24 ns
 
 The specification's budget is an insertion delay of at most 3.0 ns at ss,
 1.9 ns at tt and 1.4 ns at ff, with a skew within 0.6 ns, against a limit of
-3.5 ns. The r32 trees, like r24's, miss it on ``clk_core`` at ss, tt and ff, whose
-latest sink is an SRAM clock pin, on ``clk_port`` and ``clk_apb`` at ss,
-and on the skew of ``clk_core`` and ``clk_port`` at ss; a top balanced to
-them would change with the next layout.
+3.5 ns. The r44 trees miss the budget on ``clk_core`` at ss, tt and ff
+and on ``clk_port`` and ``clk_apb`` at ss, the limit on ``clk_core`` at ss
+(4.53 ns), and the skew limit on ``clk_core`` at ss (0.79 ns) and on
+``clk_port`` at ss and tt (1.12 and 0.61 ns, its earliest sink a scan
+lockup latch); a top balanced to them would change with the next layout.
 
 In scan shift one 25 MHz test clock (40 ns) drives all three clock pins
 together, and the block times its shift paths with the three pins in phase.
@@ -233,11 +233,11 @@ on the SRAM rings (positions in the strap table above). They continue the chip's
 joined to the straps that cross it.
 
 The block is fed at both ends of every strap, 36 points a net on its west
-and east edges. The sign-off's power figure of r41's routed layout (before
-its ECO round; ``signoff run --only power,ir -D stage=base``) is 187.9 mW at
-tt_025C_1v80 (100.9 mW of it in the SRAMs, 62.3 mW in the clock nets), about
-104 mA at 1.8 V. With the supply held ideal at those points, its static drop
-is 19.2 mV on VDD (1.07%) and 29.6 mV on VSS (1.64%), both worst at
+and east edges. The sign-off's power figure of r44's layout after its ECO
+round is 189.7 mW at tt_025C_1v80, about 105 mA at 1.8 V (r41 before its
+ECO round: 187.9 mW, 100.9 mW of it in the SRAMs and 62.3 mW in the clock
+nets). With the supply held ideal at those points, its static drop is
+19.4 mV on VDD (1.08%) and 29.6 mV on VSS (1.64%), both worst at
 ``u_buf_ram4``. On the 3.2 um straps of r19 it was 34.2 mV (1.90%) and
 46.7 mV (2.60%) at r15's 164.7 mW. Turned, each SRAM's ring is fed from one
 strap a net on one side (``doc/plan.rst``, Power), which the higher drop on
@@ -245,9 +245,9 @@ VSS shows.
 
 The block's drop adds to the chip grid's. Of the 3% allowed in all, the plan
 gives the block 2% (36 mV) and the chip grid 1% (18 mV). On the 10 um straps
-r41 keeps within its share on both rails, and leaves the chip grid at least
-1% (18 mV) at that current, 1.36% (24.4 mV) on VSS and 1.93% (34.8 mV) on
-VDD. The final layout after the ECO round has not yet been judged.
+r44 keeps within its share on both rails (the sign-off's ``ir`` check at
+2%), and leaves the chip grid at least 1% (18 mV) at that current, 1.36%
+(24.4 mV) on VSS and 1.92% (34.6 mV) on VDD.
 
 SRAMs
 -----

@@ -160,7 +160,18 @@ tt against 150. No net breaks an antenna rule. Not passing:
 - ``antenna`` and ``clocks`` pass every item, and fail only because their
   rows in ``signoff/pending`` are no longer needed.
 
-Both timing misses come from one net. The round's setup repair failed on
+The project's own checks that ``make signoff`` runs after the sign-off
+(``scripts/physical_checks.sh`` with the sign-off's parasitics): outline,
+chains (eight of 3,408 or 3,409 flops, 27,268 scan flops, nine lockup
+latches), gray pointers, hold at the three corners in both modes and the
+hold cells (1,439, 0.87% of the standard-cell area) pass. The clock check
+fails on clk_core's insertion at ss (4.527 ns against 3.5; 2.531 at tt,
+1.654 at ff) and on skew: clk_core 0.792 ns at ss, clk_port 1.120 ns at ss
+and 0.612 at tt (its earliest sink the lockup latch ``scan_lockup_7_7``),
+the test clock in shift 2.253, 1.253 and 0.790 ns (r37: clk_core 5.180 and
+1.183 ns at ss).
+
+Both timing misses of the sign-off come from one net. The round's setup repair failed on
 ``place38930/X`` (RSZ-0075, makeBufferedNet failed) and left three
 ``clkbuf_16`` clones on ``net38930`` at x = 3,407 to 3,490 um, 900 um past
 the net's last sink at ``place38930`` (x = 2,582 um), whose outputs reach
