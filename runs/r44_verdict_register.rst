@@ -171,6 +171,13 @@ and 0.612 at tt (its earliest sink the lockup latch ``scan_lockup_7_7``),
 the test clock in shift 2.253, 1.253 and 0.790 ns (r37: clk_core 5.180 and
 1.183 ns at ss).
 
+The shift simulation of the final netlist (``scripts/scan_shift.sh``: two
+runs of 10,235 cycles of a PRBS31 pattern and its inverse) matched every
+``scan_out``, and the four-state reset check (``scripts/reset_xcheck.sh``)
+passed: 30 output bits known from 300 ns on, 5,230 flops with a reset known
+at the release. ``make signoff`` ended with status 2, from the sign-off's
+verdict and the clock check.
+
 Both timing misses of the sign-off come from one net. The round's setup repair failed on
 ``place38930/X`` (RSZ-0075, makeBufferedNet failed) and left three
 ``clkbuf_16`` clones on ``net38930`` at x = 3,407 to 3,490 um, 900 um past
