@@ -19,8 +19,8 @@ from that sign-off and the project's own checks with its parasitics. The pin
 table (``make pin-table``), the hold report in ``doc/hold_report.rst``
 (``make hold-report``) and the scan chain table (``make chain-table``) are
 generated and never edited by hand; each names the run it was written
-from. The timing models were last checked on r32's layout after its ECO
-round (see Checking the views). Figures marked r15 come from the first full
+from, r44 for all three. The timing models were last checked on r32's
+layout after its ECO round (see Checking the views). Figures marked r15 come from the first full
 layout on the old 40% floorplan and are kept until they are measured again.
 
 Outline and pins

@@ -205,6 +205,29 @@ the two ``scan_en`` nets again. A static estimate with the sign-off's
 parasitics at ss, the clones moved behind ``place38930`` and the two nets
 given 0.25 fF/um, put ``ev_rx_drop`` at +0.270 ns.
 
-The router stops at pins without access point (DRT-1231) on nets that the
-round did not touch, as the ECO round's route session does; the script
-takes those nets' wires up and routes again.
+Run by hand in r44's build folder with the committed scripts (the ORFS
+``run`` target that ``make eco2`` calls), three tries:
+
+- The first also removed the tree builder's seven dummy loads
+  (``clkload0`` to ``clkload6``, outputs without a net), which balance
+  their branches: stopped, and such cells are now kept.
+- The second kept every other wire and stopped three times on pins without
+  access point (DRT-1231), each after about ten minutes, each a flop's
+  ``RESET_B`` on a net that the round had not touched
+  (``g_port[4].u_rx_port/al_prev[6]``, ``u_guardian/count[27]``,
+  ``u_frame_buffer/read_bank[1]``): stopped.
+- The third, the committed script, routes the nets of every ``RESET_B`` and
+  ``SET_B`` pin again as well (456 nets): the detailed route reached no
+  violations in 1,322 s without a DRT-1231 stop (2,422 after its 0th
+  iteration). Its first antenna round found 1 net and put 1 diode, and was
+  routing again when the session stopped, so the round has no layout and
+  no sign-off yet.
+
+Hand-off and generated tables
+-----------------------------
+
+``make handoff``, ``make pin-table``, ``make chain-table`` and ``make
+hold-report`` ran on the ECO round's layout with ``RUN=r44``, and ``make
+pictures RUN=r44``. Hold by the report: func +0.324 ns at ss, +0.117 at
+tt, +0.053 at ff. ``make views-check`` did not end before the session
+stopped.
