@@ -219,9 +219,10 @@ Run by hand in r44's build folder with the committed scripts (the ORFS
 - The third, the committed script, routes the nets of every ``RESET_B`` and
   ``SET_B`` pin again as well (456 nets): the detailed route reached no
   violations in 1,322 s without a DRT-1231 stop (2,422 after its 0th
-  iteration). Its first antenna round found 1 net and put 1 diode, and was
-  routing again when the session stopped, so the round has no layout and
-  no sign-off yet.
+  iteration). Its first antenna round found 1 net, put 1 diode and routed
+  again to no violations in 1,123 s; a second antenna round was routing
+  when the session stopped, so the round has no layout and no sign-off
+  yet.
 
 Hand-off and generated tables
 -----------------------------
