@@ -229,11 +229,17 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
       lappend held $inst
     }
   }
-  set repaired [repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN) -iterations 1]
+  # repair_antennas' return value is no count of repaired nets (it returned 1
+  # after 'Found 0 antenna violations'), so a route follows only a round that
+  # added cells
+  set before [llength [$block getInsts]]
+  repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN) -iterations 1
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  if {!$repaired} {
+  set added [expr {[llength [$block getInsts]] - $before}]
+  puts "eco2: antenna round $round added $added cells"
+  if {$added == 0} {
     break
   }
   route "antenna round $round"
