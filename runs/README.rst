@@ -554,3 +554,13 @@ something is in this folder.
      - none (sign-off ``routing`` and ``drc``)
      - 4.027 at the floorplan; 1.653 of standard cells after the ECO round (sign-off)
      - r44_verdict_register.rst
+   * - r45
+     - r44's ECO layout, read only
+     - a study of clk_core's tree at ss with the sign-off's parasitics: 4.527 ns latest, 3.735 earliest, 4.34 ns of it cell delay over eight stages; a trunk proposal estimated at 3.37 ns
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not changed
+     - r45_clk_core_stage_study.rst
