@@ -184,9 +184,8 @@ eco: final $(FILL_LYT) $(FILL_RULES)
 	test -s $(ECO_RESULTS)/6_final.gds -a -s $(ECO_RESULTS)/6_final.v
 
 # the second eco round takes out what the first left driving only diodes
-# (flow/eco2.tcl); its layout is the one that the sign-off judges
+# (flow/eco2.tcl)
 ECO2_RESULTS = $(BUILD)/results/sky130hd/washboard_tts/eco2
-SIGNED = $(ECO2_RESULTS)
 ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2 DESIGN_CONFIG=$(CURDIR)/flow/eco2.mk
 ECO2_INPUTS = $(ECO_RESULTS)/6_final.odb flow/eco2.mk flow/eco2.tcl flow/eco_util.tcl \
   flow/metal_fill.tcl $(FILL_RULES)
@@ -200,6 +199,32 @@ eco2: eco
 	flow/stamp.sh record $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_INPUTS)
 	test -e $(ECO2_RESULTS)/6_final.gds || $(ECO2_ORFS) do-6_report do-gds KLAYOUT_TECH_FILE=$(FILL_LYT)
 	test -s $(ECO2_RESULTS)/6_final.gds -a -s $(ECO2_RESULTS)/6_final.v
+
+# the third eco round upsizes the drivers of nets over the slew limit in the
+# sign-off's extraction of the second round's layout (flow/eco3.tcl); its
+# layout is the one that the sign-off judges
+ECO3_RESULTS = $(BUILD)/results/sky130hd/washboard_tts/eco3
+SIGNED = $(ECO3_RESULTS)
+ECO3_SPEF_DIR = $(SIGNOFF_OUT)/pre_eco3/parasitics
+ECO3_SPEF = $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ECO3_SPEF_DIR)/$(corner).spef)
+ECO3_ORFS = $(ORFS) FLOW_VARIANT=eco3 DESIGN_CONFIG=$(CURDIR)/flow/eco3.mk ECO_SPEF_DIR=$(ECO3_SPEF_DIR)
+ECO3_INPUTS = $(ECO2_RESULTS)/6_final.odb $(ECO3_SPEF) flow/eco3.mk flow/eco3.tcl flow/eco_util.tcl \
+  flow/metal_fill.tcl $(FILL_RULES) constraints/func.sdc constraints/func_scan.sdc
+
+.PHONY: eco3
+eco3: eco2
+	flow/stamp.sh check $(ECO3_SPEF_DIR)/ss_100C_1v60.spef $(ECO2_RESULTS)/6_final.odb
+	test -e $(ECO3_SPEF_DIR)/ss_100C_1v60.spef || \
+	  signoff run $(SIGNOFF_CONFIG) -D stage=eco2 --only parasitics -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pre_eco3 || true
+	for spef in $(ECO3_SPEF); do test -s $$spef || { echo "eco3: no $$spef"; exit 1; }; done
+	flow/stamp.sh record $(ECO3_SPEF_DIR)/ss_100C_1v60.spef $(ECO2_RESULTS)/6_final.odb
+	flow/stamp.sh check $(ECO3_RESULTS)/6_1_fill.odb $(ECO3_INPUTS)
+	test -e $(ECO3_RESULTS)/6_1_fill.odb || { \
+	  rm -f $(ECO3_RESULTS)/6_final.*; \
+	  $(ECO3_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco3.tcl RUN_LOG_NAME_STEM=6_0_eco3; }
+	flow/stamp.sh record $(ECO3_RESULTS)/6_1_fill.odb $(ECO3_INPUTS)
+	test -e $(ECO3_RESULTS)/6_final.gds || $(ECO3_ORFS) do-6_report do-gds KLAYOUT_TECH_FILE=$(FILL_LYT)
+	test -s $(ECO3_RESULTS)/6_final.gds -a -s $(ECO3_RESULTS)/6_final.v
 
 # checks of the placed database, all run before the verdict
 CHECK_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
@@ -321,7 +346,7 @@ power-sources: floorplan
 
 # the whole sign-off of the final layout and the project's own checks
 .PHONY: signoff
-signoff: eco2 power-sources
+signoff: eco3 power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	scripts/physical_checks.sh --odb $(SIGNED)/6_final.odb \

@@ -2,10 +2,11 @@ include = ["signoff/washboard_tts.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# the layout after the second eco round (flow/eco2.tcl); the first round's
-# extraction reads the routed layout before it with -D stage=base
+# the layout after the third eco round (flow/eco3.tcl); the extractions
+# ahead of the first and third rounds read the layouts before them with
+# -D stage=base and -D stage=eco2
 [vars]
-stage = "eco2"
+stage = "eco3"
 
 [files]
 synth = "build/flow/results/sky130hd/washboard_tts/base/1_synth.v"
