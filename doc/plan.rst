@@ -715,12 +715,16 @@ group, so every register is one cell under a leaf, gated or not. At
 tt_025C_1v80 an ``sdlclkp_4`` or ``clkbuf_4`` reaches the clock-pin slew limit
 of 150 ps at about 45 fF, and the groups are sized to keep the placement
 estimate near 37 fF, since routed leaf nets carry about a quarter more. Leaves
-form clusters of up to ten within 300 um, each under a ``clkbuf_16``, clusters
-form regions of up to six within 400 um, and a slice tap drives up to four
-regions. The pin lies over the middle data channel of the SRAM row; its net
-runs down that channel to two roots at the channel's south mouth, one for
-each half of the die, and each root drives two half buffers halfway up the
-logic under the row, which drive pairs of slice taps at equal span. A lone sink, mostly an SRAM clock pin, gets two
+form clusters of up to ten within 300 um, each under a ``clkbuf_16``, and a
+row ``clkbuf_16`` on the middle line of each slice drives a band of up to
+eight clusters; the clusters in the SRAM channels get a row of their own.
+Above the rows, four ``clkinv_16`` in series form an H-tree. The pin lies
+over the middle data channel of the SRAM row, and the inverter at the pin
+drives that channel down to one for each half of the die in the middle of the
+logic, which drives two at the half's quarter point, one for each pair of
+slices, which drive one in the middle of each slice. No trunk net is much
+over 1,300 um, and every register is seven cells from the pin. A lone sink,
+mostly an SRAM clock pin, gets two
 ``clkbuf_1`` in series, which brings the SRAMs level with the registers beside
 them. No clock net has a non-default rule, since the global router repeats its
 extra iterations for each such rule while overflow stands, and clock nets are

@@ -52,7 +52,7 @@ proc clock_stage {name x y input {master sky130_fd_sc_hd__clkbuf_16}} {
   set buffer [clock_cell $master ${name}_buffer $x $y]
   set net [clock_net $name]
   [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $net
+  [$buffer getFirstOutput] connect $net
   return $net
 }
 
@@ -272,37 +272,45 @@ set gate_leaves [llength $leaves]
 lappend leaves {*}[leaf_buffers $free clk_core]
 puts "clock: [llength $gates] gates in $gate_leaves copies, [expr {[llength $leaves] - $gate_leaves}] free leaf buffers"
 
-# a stage costs more at ss than a heavier load does, so the trunk is short:
-# the pin net runs down the data channel under the pin to a root for each
-# half at the channel's south mouth, two half buffers each drive a balanced
-# pair of slices, and the slice taps stand in the middle of each slice, all
-# halfway up the logic under the sram row
+# a stage costs more at ss than a heavier load does, so four clkinv_16 in
+# series form the trunk, an h-tree from the pin to the middle of each slice:
+# a clkinv_16 takes about 0.6 times the delay of a clkbuf_16 on the same load
+# at ss, and the even count keeps every sink on the port's rising edge
+set inverter sky130_fd_sc_hd__clkinv_16
 set pin_box [[$block findBTerm clk_core] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set middle_y [dict get $geometry logic_middle]
-set root_y [expr {[lindex [dict get $geometry row] 1] - 20}]
-set slice_nets {}
-# a buffer at the pin drives the channel: the port's driver (the SDC's
-# buf_4) took 0.58 ns into the channel's 132 fF at ss (r22's placement),
-# and the roots' slow input edge slowed them too; with the pin buffer every
-# leaf input came 0.30 ns earlier at ss on the same placement
-set pin_net [clock_stage clk_core_pin $pin_x [expr {$y1 - 5}] $port_net]
-# a root drove both half buffers over about 1,750 um of wire (375 to 462 fF
-# routed), which gave the half buffers' inputs 1.00 ns of slew at ss and them
-# 1.2 to 1.46 ns of delay (r24), over the 0.75 ns slew limit; a repeater
-# halfway cuts that wire in two. On r24's placement the root nets' estimate
-# fell from 392 to 198 fF, and the latest sink's estimated insertion rose
-# from 4.556 to 4.764 ns, since the estimate saw only 0.6 ns of slew there
-foreach side {west east} half_x [list [expr {$x0 + 2 * $slice}] [expr {$x0 + 6 * $slice}]] {
-  set root_net [clock_stage clk_core_${side}_root $pin_x $root_y $pin_net]
-  set mid_net [clock_stage clk_core_${side}_mid [expr {($pin_x + $half_x) / 2.0}] \
-    [expr {($root_y + $middle_y) / 2.0}] $root_net]
-  foreach pair {{-1.5 0.5} {-0.5 1.5}} name {a b} {
-    set half_net [clock_stage clk_core_${side}_$name $half_x $middle_y $mid_net]
-    foreach offset $pair {
-      set slice_x [expr {$half_x + $offset * $slice}]
-      dict set slice_nets [expr {int(($slice_x - $x0) / $slice)}] [list $slice_x $half_net]
+
+# the port's driver (the SDC's buf_4) took 0.58 ns into the channel's 132 fF
+# at ss (r22's placement), so a cell at the pin drives the channel down to the
+# middle of the logic; eco.tcl knows it by its name
+set pin_net [clock_stage clk_core_pin $pin_x [expr {$y1 - 5}] $port_net $inverter]
+
+# a clkbuf_16 root over about 1,750 um (375 to 462 fF routed, r24) gave its
+# loads 1.00 ns of slew at ss where the placement estimate saw 0.6 ns, and one
+# clkinv_16 over a half's 2,230 um had 0.67 ns at its driver even in the
+# estimate, so each half's run stops at its quarter point, where an inverter
+# for each pair of slices drives 1.5 slices of wire to their middles
+set slice_nets [dict create]
+foreach side {west east} first {0 4} {
+  set side_net [clock_stage clk_core_$side $pin_x $middle_y $pin_net $inverter]
+  set quarter_x [expr {$x0 + ($first + 2) * $slice}]
+  foreach pair [list [list $first [expr {$first + 1}]] [list [expr {$first + 2}] [expr {$first + 3}]]] {
+    set pair_net [clock_stage clk_core_quarter_[lindex $pair 0] $quarter_x $middle_y $side_net $inverter]
+    foreach column $pair {
+      set slice_x [expr {$x0 + ($column + 0.5) * $slice}]
+      dict set slice_nets $column [clock_stage clk_core_slice_$column $slice_x $middle_y $pair_net $inverter]
     }
+  }
+}
+
+# the flow's repair_clock_inverters, run right after this hook, gives every
+# load of a clock inverter an inverter of its own (a quarter's net then carried
+# 0.76 pF, and the latest sink came at 5.1 ns), so the trunk's inverters are
+# held until the tree builder has run; cts_post.tcl lets them go
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $inverter} {
+    $inst setDoNotTouch 1
   }
 }
 
@@ -313,10 +321,10 @@ foreach leaf $leaves {
   dict lappend columns $column $leaf
 }
 
-# clusters of up to ten leaves, regions of up to six clusters, a slice tap
-# for every four regions
+# clusters of up to ten leaves, and rows of up to eight clusters
+set row_bottom [lindex [dict get $geometry row] 1]
 set clusters 0
-set regions 0
+set rows 0
 dict for {column members} $columns {
   set groups {}
   set lone {}
@@ -329,7 +337,7 @@ dict for {column members} $columns {
   }
 
   # a leaf far from the others joins the nearest cluster, since on a lightly
-  # loaded cluster and region of its own it would come early
+  # loaded cluster of its own it would come early
   foreach leaf $lone {
     lassign $leaf x y
     set best -1
@@ -349,25 +357,41 @@ dict for {column members} $columns {
     }
   }
 
-  lassign [dict get $slice_nets $column] slice_x half_net
-  set slice_regions {}
-  foreach region [bisect $groups 6 400] {
-    lappend slice_regions [concat [group_centre $region] [list $region]]
+  # clusters in the sram channels get a row of their own: their wire up the
+  # channel made the top band's row the latest of its slice
+  set channel {}
+  set logic {}
+  foreach group $groups {
+    if {[lindex $group 1] > $row_bottom} {
+      lappend channel $group
+    } else {
+      lappend logic $group
+    }
   }
-  set tap 0
-  foreach part [bisect $slice_regions 4 100000] {
-    set tap_net [clock_stage clk_core_slice_${column}_$tap $slice_x $middle_y $half_net]
-    incr tap
+
+  # bands across the slice, each under a buffer on the slice's middle line
+  set logic [lsort -real -index 1 $logic]
+  set bands [expr {([llength $logic] + 7) / 8}]
+  set parts {}
+  for {set band 0} {$band < $bands} {incr band} {
+    lappend parts [lrange $logic [expr {$band * [llength $logic] / $bands}] \
+      [expr {($band + 1) * [llength $logic] / $bands - 1}]]
+  }
+  if {[llength $channel]} {
+    lappend parts $channel
+  }
+  set slice_x [expr {$x0 + ($column + 0.5) * $slice}]
+  set index 0
+  foreach part $parts {
+    set row_y [expr {min([lindex [group_centre $part] 1], $row_bottom - 10)}]
+    set row_net [clock_stage clk_core_row_${column}_$index $slice_x $row_y [dict get $slice_nets $column]]
+    incr index
+    incr rows
     foreach entry $part {
-      set region [lindex $entry 2]
-      set region_net [clock_stage clk_core_region_$regions {*}[group_centre $region] $tap_net]
-      foreach cluster $region {
-        lassign $cluster x y group
-        move_pins $group [clock_stage clk_core_cluster_$clusters $x $y $region_net]
-        incr clusters
-      }
-      incr regions
+      lassign $entry x y group
+      move_pins $group [clock_stage clk_core_cluster_$clusters $x $y $row_net]
+      incr clusters
     }
   }
 }
-puts "clock: $regions region taps, $clusters cluster buffers"
+puts "clock: $rows row buffers, $clusters cluster buffers"

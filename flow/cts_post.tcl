@@ -1,9 +1,16 @@
+# clk_core's trunk inverters, held through repair_clock_inverters
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match clk_core_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # clk_apb delay between the pin and the tree builder's first buffer: in shift
 # one test clock drives all three trees, and the short apb tree came about
 # 1.5 ns before clk_port and 2.05 ns before clk_core at ss; the delay brings it
 # level with clk_port, and its delay cell scales over the corners about as the
 # buffers of the other trees do
-set block [ord::get_db_block]
 set apb_net [[$block findBTerm clk_apb] getNet]
 set apb_loads {}
 foreach iterm [$apb_net getITerms] {

@@ -26,11 +26,6 @@ foreach sink $::env(PROBE_SINKS) {
   report_checks -path_delay min -to [get_pins $sink] -format full_clock_expanded \
     -fields {slew cap} -digits 3
 }
-foreach side {west east} {
-  foreach stage {root mid a b} {
-    set net clk_core_${side}_$stage
-    if {[get_nets -quiet $net] ne ""} {
-      report_net -digits 3 $net
-    }
-  }
+foreach net [get_nets -quiet {clk_core_pin clk_core_west clk_core_east clk_core_quarter_* clk_core_slice_*}] {
+  report_net -digits 3 [get_full_name $net]
 }
