@@ -7,21 +7,21 @@ It takes three asynchronous clocks, one supply and a scan test mode, and
 holds ten SRAMs.
 
 The block is laid out on the one-row floorplan at its fixed outline of
-5,115.20 x 1,719.04 um since run r19. The layout of the current RTL is r44,
-on the SRAM order of 228b7d3 (buffer SRAMs in the three western pairs, the
-flow tables' four at the east end), and its whole sign-off of the layout
-after the ECO round gave SIGNOFF FAIL: setup at ss (-0.267 ns, 1 endpoint)
-and slew at 6 pins are open, all on one net that the second ECO round
-(``make eco2``) mends, and clk_core's insertion and the skew of clk_core,
-clk_port and the test clock miss the project's own clock check (see the
-README). The supply figures and the clock insertion delays below are r44's,
-from that sign-off and the project's own checks with its parasitics. The pin
-table (``make pin-table``), the hold report in ``doc/hold_report.rst``
-(``make hold-report``) and the scan chain table (``make chain-table``) are
-generated and never edited by hand; each names the run it was written
-from, r44 for all three. The timing models were last checked on r32's
-layout after its ECO round (see Checking the views). Figures marked r15 come from the first full
-layout on the old 40% floorplan and are kept until they are measured again.
+5,115.20 x 1,719.04 um since run r19. The signed-off layout is r46, on the
+SRAM order of 228b7d3 (buffer SRAMs in the three western pairs, the flow
+tables' four at the east end), made by the flow of e9610c2 through three
+ECO rounds: its whole sign-off gave SIGNOFF PASS. Its clock trees miss the
+project's own clock check on clk_core's insertion and on the skew of
+clk_core, clk_port and the test clock (see the README), so a top balanced
+to its insertion delays would change with the next layout, whose clk_core
+trunk is new. The supply figures, the clock insertion delays and the
+timing models' check below are r46's, from that sign-off and the project's
+own checks with its parasitics. The pin table (``make pin-table``), the hold
+report in ``doc/hold_report.rst`` (``make hold-report``) and the scan chain
+table (``make chain-table``) are generated and never edited by hand; each
+names the run it was written from, r46 for all three. Figures marked r15
+come from the first full layout on the old 40% floorplan and are kept until
+they are measured again.
 
 Outline and pins
 ----------------
@@ -62,8 +62,7 @@ its clock pins, so the chip's tree must deliver each clock to the pin early
 by the block's insertion delay, to balance the block's registers against the
 chip's. The insertion delays are those of the timing models, from the pin to
 the earliest and the latest sink, rising edge, from the project's clock
-check on r44's layout after its ECO round, with the sign-off's extracted
-parasitics (a layout that is not signed off).
+check on r46's layout, with the sign-off's extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -76,12 +75,12 @@ parasitics (a layout that is not signed off).
      - ff_n40C_1v95
    * - ``clk_core``
      - 13.333 ns
-     - 3.74 to 4.53 ns
+     - 3.73 to 4.53 ns
      - 2.10 to 2.53 ns
      - 1.39 to 1.65 ns
    * - ``clk_port``
      - 20 ns
-     - 2.27 to 3.40 ns
+     - 2.27 to 3.39 ns
      - 1.28 to 1.89 ns
      - 0.86 to 1.24 ns
    * - ``clk_apb``
@@ -92,7 +91,7 @@ parasitics (a layout that is not signed off).
 
 The specification's budget is an insertion delay of at most 3.0 ns at ss,
 1.9 ns at tt and 1.4 ns at ff, with a skew within 0.6 ns, against a limit of
-3.5 ns. The r44 trees miss the budget on ``clk_core`` at ss, tt and ff
+3.5 ns. The r46 trees miss the budget on ``clk_core`` at ss, tt and ff
 and on ``clk_port`` and ``clk_apb`` at ss, the limit on ``clk_core`` at ss
 (4.53 ns), and the skew limit on ``clk_core`` at ss (0.79 ns) and on
 ``clk_port`` at ss and tt (1.12 and 0.61 ns, its earliest sink a scan
@@ -233,8 +232,7 @@ on the SRAM rings (positions in the strap table above). They continue the chip's
 joined to the straps that cross it.
 
 The block is fed at both ends of every strap, 36 points a net on its west
-and east edges. The sign-off's power figure of r44's layout after its ECO
-round is 189.7 mW at tt_025C_1v80, about 105 mA at 1.8 V (r41 before its
+and east edges. The sign-off's power figure of r46's layout is 189.7 mW at tt_025C_1v80, about 105 mA at 1.8 V (r41 before its
 ECO round: 187.9 mW, 100.9 mW of it in the SRAMs and 62.3 mW in the clock
 nets). With the supply held ideal at those points, its static drop is
 19.4 mV on VDD (1.08%) and 29.6 mV on VSS (1.64%), both worst at
@@ -245,7 +243,7 @@ VSS shows.
 
 The block's drop adds to the chip grid's. Of the 3% allowed in all, the plan
 gives the block 2% (36 mV) and the chip grid 1% (18 mV). On the 10 um straps
-r44 keeps within its share on both rails (the sign-off's ``ir`` check at
+r46 keeps within its share on both rails (the sign-off's ``ir`` check at
 2%), and leaves the chip grid at least 1% (18 mV) at that current, 1.36%
 (24.4 mV) on VSS and 1.92% (34.6 mV) on VDD.
 
@@ -460,6 +458,44 @@ fail:
    * - the late model given as the early one
      - the hold slack of ``host_tx_valid``, among every output's
 
+Results on r46
+~~~~~~~~~~~~~~
+
+``make handoff`` and ``make views-check`` ran on r46's signed-off layout,
+with the sign-off's extraction of it. The check of the abstract, the GDS
+and the netlists passes (244 signal pins on the outline, 18 met5 straps a
+net, obstructions on every layer, 246 pin labels, the ten SRAMs merged),
+and every model passes: 464 port checks of each mode at each corner, none
+outside its tolerance. Each model is written in a session of its own, one
+corner and one mode loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Outside of 464, func and shift
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs
+   * - ss_100C_1v60
+     - 0 and 0
+     - -0.077 ns
+     - +0.070 ns
+     - within 0.002 ns
+   * - tt_025C_1v80
+     - 0 and 0
+     - -0.045 ns
+     - +0.041 ns
+     - within 0.001 ns
+   * - ff_n40C_1v95
+     - 0 and 0
+     - -0.030 ns
+     - +0.027 ns
+     - within 0.001 ns
+
+Each difference is the largest of its kind, the model's slack less the flat
+block's, and both modes give the same figures.
+
 Results on r32
 ~~~~~~~~~~~~~~
 
@@ -558,8 +594,6 @@ show that resistance. On r19 and r21, before the rework, 291 to 377 of the
 their check arcs, one model served setup and hold, and the test clock's
 three pins shared every arc of shift.
 
-The models of the signed layout must be built and checked again before the
-chip takes port timing from them.
 
 Hold
 ----

@@ -564,3 +564,23 @@ something is in this folder.
      - not routed
      - not changed
      - r45_clk_core_stage_study.rst
+   * - r46
+     - r44's build folder: 3cd77cd (second ECO round), e9610c2 (third)
+     - the second ECO round's layout, whole sign-off: SIGNOFF FAIL, 28 checks pass, electrical on one SRAM address pin; the third round's layout (one driver upsized), whole sign-off: SIGNOFF PASS, 29 checks pass (``runs/signoff.csv``); own clock check fails clk_core's insertion and skew
+     - +0.230 (second and third rounds)
+     - 0
+     - +0.053 (ff, func and shift)
+     - none
+     - none (sign-off ``routing`` and ``drc``, both rounds)
+     - 1.653 of standard cells (sign-off)
+     - r46_eco2_eco3.rst
+   * - r47
+     - c568d3c's tree on r44's placement, read only; ``make cts`` and ``make grt`` at 3 threads
+     - global route: clk_core at ss 3.446 ns latest, 0.414 ns skew in the global-route estimate (r44's tree 4.414 and 0.593)
+     - +0.180 after global route (flow's corners)
+     - not read
+     - +0.057 after global route (flow's corners)
+     - none after 6 extra iterations
+     - not routed
+     - not read
+     - r47_h_tree_trunk_cts.rst
