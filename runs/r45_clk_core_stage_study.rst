@@ -1,5 +1,5 @@
 r45: where clk_core's insertion goes, and a trunk that can meet 3.5 ns
-=====================================================================
+======================================================================
 
 A study on r44's ECO layout, with no new layout: OpenROAD read
 ``eco/6_final.odb`` of r44's build folder, the ss Liberty of the cells and
