@@ -10,3 +10,8 @@ export METAL_FILL_RULES = $(BUILD)/views/sky130hd_fill.json
 # the eco round's antenna settings (flow/eco.mk)
 export ECO_ANTENNA_MARGIN = 10
 export ECO_ANTENNA_ROUNDS ?= 4
+# routes of the nets at the router's markers after a route that left some,
+# within ECO3_MARKER_MARGIN um times the round's number, then of every
+# signal net
+export ECO3_MARKER_ROUNDS ?= 2
+export ECO3_MARKER_MARGIN ?= 2
