@@ -584,3 +584,13 @@ something is in this folder.
      - not routed
      - not read
      - r47_h_tree_trunk_cts.rst
+   * - r48
+     - clean checkout of 44b191c, 43cf437 before the ECO rounds; ``make signoff NUM_CORES=14``
+     - the H-tree routed to no violations; own clock check on the routed layout with the sign-off's parasitics: clk_core 3.632 ns latest, 0.572 ns skew at ss; the ECO rounds were running at the landing (see the record)
+     - +0.180 after global route (flow's corners)
+     - not read
+     - +0.057 after global route (flow's corners); own hold check passes
+     - none after 6 extra iterations
+     - none after detailed route (router)
+     - not read
+     - r48_clean_checkout_h_tree.rst
