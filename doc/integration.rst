@@ -7,19 +7,20 @@ It takes three asynchronous clocks, one supply and a scan test mode, and
 holds ten SRAMs.
 
 The block is laid out on the one-row floorplan at its fixed outline of
-5,115.20 x 1,719.04 um since run r19. The signed-off layout is r46, on the
+5,115.20 x 1,719.04 um since run r19. The signed-off layout is r49, on the
 SRAM order of 228b7d3 (buffer SRAMs in the three western pairs, the flow
-tables' four at the east end), made by the flow of e9610c2 through three
-ECO rounds: its whole sign-off gave SIGNOFF PASS. Its clock trees miss the
-project's own clock check on clk_core's insertion and on the skew of
-clk_core, clk_port and the test clock (see the README), so a top balanced
-to its insertion delays would change with the next layout, whose clk_core
-trunk is new. The supply figures, the clock insertion delays and the
-timing models' check below are r46's, from that sign-off and the project's
-own checks with its parasitics. The pin table (``make pin-table``), the hold
+tables' four at the east end), made from a clean checkout by the flow of
+cf8f308, with the clk_core H-tree of inverters, through three ECO rounds:
+its whole sign-off gave SIGNOFF PASS. Its clock trees miss the project's
+own clock check on clk_core's insertion and on the skew of clk_port and
+the test clock (see the README), so a top balanced to its insertion
+delays may change with a later layout. The supply figures, the clock
+insertion delays and the timing models' check below are r49's, from that
+sign-off and the project's own checks with its parasitics, where a
+section does not name another run. The pin table (``make pin-table``), the hold
 report in ``doc/hold_report.rst`` (``make hold-report``) and the scan chain
 table (``make chain-table``) are generated and never edited by hand; each
-names the run it was written from, r46 for all three. Figures marked r15
+names the run it was written from, r49 for all three. Figures marked r15
 come from the first full layout on the old 40% floorplan and are kept until
 they are measured again.
 
@@ -62,7 +63,7 @@ its clock pins, so the chip's tree must deliver each clock to the pin early
 by the block's insertion delay, to balance the block's registers against the
 chip's. The insertion delays are those of the timing models, from the pin to
 the earliest and the latest sink, rising edge, from the project's clock
-check on r46's layout, with the sign-off's extracted parasitics.
+check on r49's layout, with the sign-off's extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -75,27 +76,27 @@ check on r46's layout, with the sign-off's extracted parasitics.
      - ff_n40C_1v95
    * - ``clk_core``
      - 13.333 ns
-     - 3.73 to 4.53 ns
-     - 2.10 to 2.53 ns
-     - 1.39 to 1.65 ns
+     - 3.05 to 3.63 ns
+     - 1.76 to 2.08 ns
+     - 1.18 to 1.38 ns
    * - ``clk_port``
      - 20 ns
-     - 2.27 to 3.39 ns
-     - 1.28 to 1.89 ns
-     - 0.86 to 1.24 ns
+     - 2.26 to 3.33 ns
+     - 1.27 to 1.86 ns
+     - 0.86 to 1.22 ns
    * - ``clk_apb``
      - 25 ns
-     - 3.19 to 3.38 ns
-     - 1.79 to 1.87 ns
-     - 1.20 to 1.24 ns
+     - 3.17 to 3.36 ns
+     - 1.78 to 1.86 ns
+     - 1.19 to 1.24 ns
 
 The specification's budget is an insertion delay of at most 3.0 ns at ss,
 1.9 ns at tt and 1.4 ns at ff, with a skew within 0.6 ns, against a limit of
-3.5 ns. The r46 trees miss the budget on ``clk_core`` at ss, tt and ff
-and on ``clk_port`` and ``clk_apb`` at ss, the limit on ``clk_core`` at ss
-(4.53 ns), and the skew limit on ``clk_core`` at ss (0.79 ns) and on
-``clk_port`` at ss and tt (1.12 and 0.61 ns, its earliest sink a scan
-lockup latch); a top balanced to them would change with the next layout.
+3.5 ns. The r49 trees miss the budget on ``clk_core``, ``clk_port`` and
+``clk_apb`` at ss and on ``clk_core`` at tt, the limit on ``clk_core`` at ss
+(3.63 ns), and the skew limit on ``clk_port`` at ss (1.08 ns, its earliest
+sink a scan
+lockup latch); a top balanced to them may change with a later layout.
 
 In scan shift one 25 MHz test clock (40 ns) drives all three clock pins
 together, and the block times its shift paths with the three pins in phase.
@@ -232,10 +233,10 @@ on the SRAM rings (positions in the strap table above). They continue the chip's
 joined to the straps that cross it.
 
 The block is fed at both ends of every strap, 36 points a net on its west
-and east edges. The sign-off's power figure of r46's layout is 189.7 mW at tt_025C_1v80, about 105 mA at 1.8 V (r41 before its
+and east edges. The sign-off's power figure of r49's layout is 186.7 mW at tt_025C_1v80, about 104 mA at 1.8 V (r41 before its
 ECO round: 187.9 mW, 100.9 mW of it in the SRAMs and 62.3 mW in the clock
 nets). With the supply held ideal at those points, its static drop is
-19.4 mV on VDD (1.08%) and 29.6 mV on VSS (1.64%), both worst at
+19.2 mV on VDD (1.07%) and 29.6 mV on VSS (1.64%), both worst at
 ``u_buf_ram4``. On the 3.2 um straps of r19 it was 34.2 mV (1.90%) and
 46.7 mV (2.60%) at r15's 164.7 mW. Turned, each SRAM's ring is fed from one
 strap a net on one side (``doc/plan.rst``, Power), which the higher drop on
@@ -243,9 +244,9 @@ VSS shows.
 
 The block's drop adds to the chip grid's. Of the 3% allowed in all, the plan
 gives the block 2% (36 mV) and the chip grid 1% (18 mV). On the 10 um straps
-r46 keeps within its share on both rails (the sign-off's ``ir`` check at
+r49 keeps within its share on both rails (the sign-off's ``ir`` check at
 2%), and leaves the chip grid at least 1% (18 mV) at that current, 1.36%
-(24.4 mV) on VSS and 1.92% (34.6 mV) on VDD.
+(24.4 mV) on VSS and 1.93% (34.8 mV) on VDD.
 
 SRAMs
 -----
@@ -457,6 +458,44 @@ fail:
      - its setup slack, about 0.5 ns below the flat block's
    * - the late model given as the early one
      - the hold slack of ``host_tx_valid``, among every output's
+
+Results on r49
+~~~~~~~~~~~~~~
+
+``make handoff`` and ``make views-check`` ran on r49's signed-off layout,
+with the sign-off's extraction of it. The check of the abstract, the GDS
+and the netlists passes (244 signal pins on the outline, 18 met5 straps a
+net, obstructions on every layer, 246 pin labels, the ten SRAMs merged),
+and every model passes: 464 port checks of each mode at each corner, none
+outside its tolerance. Each model is written in a session of its own, one
+corner and one mode loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Outside of 464, func and shift
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs
+   * - ss_100C_1v60
+     - 0 and 0
+     - -0.083 ns (shift -0.084)
+     - +0.075 ns
+     - within 0.003 ns
+   * - tt_025C_1v80
+     - 0 and 0
+     - -0.047 ns
+     - +0.042 ns
+     - within 0.002 ns
+   * - ff_n40C_1v95
+     - 0 and 0
+     - -0.032 ns
+     - +0.025 ns
+     - within 0.001 ns
+
+Each difference is the largest of its kind, the model's slack less the flat
+block's.
 
 Results on r46
 ~~~~~~~~~~~~~~

@@ -594,3 +594,13 @@ something is in this folder.
      - none after detailed route (router)
      - not read
      - r48_clean_checkout_h_tree.rst
+   * - r49
+     - clean checkout of cf8f308; ``make signoff NUM_CORES=14``
+     - SIGNOFF PASS from a clean checkout (29 checks); the third ECO round routed the 456 reset nets to no violations; own clock check fails: clk_core 3.626 ns at ss, clk_port skew 1.076 ns, test clock 1.370 / 0.814 ns
+     - +0.242
+     - 0.000
+     - +0.050 (ff)
+     - none after 6 extra iterations
+     - none (router, sign-off drc)
+     - 1.641
+     - r49_clean_checkout_eco3.rst
